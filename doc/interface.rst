@@ -192,7 +192,7 @@ RE ingest
 
 Each slice has its own ingest port. A job's beats on port k are the REs of antennas 4k to 4k+3: antenna fastest, then subcarrier 0 to 11, then symbol, so a job of n symbols takes 48n beats on each port that it uses. A 16-antenna job uses ports 0 to 3 only, and a 32-antenna job uses all eight. A port accepts the beats of a job only after the job's descriptor has been dispatched to its slice, and the ports run independently: a port may be a whole job ahead of another.
 
-The north ports (4 to 7) show ``re_ready`` low while the block is muted, while it mutes or unmutes, and from a loss of ``pwr_ag_good`` until the next unmute completes. Their beats belong only to 32-antenna jobs.
+The north ports (4 to 7) take beats only of 32-antenna jobs. While the block mutes, they still take the beats of the 32-antenna jobs dispatched before the mute command. After a loss of ``VDD_AG``, they take and drop the beats still owed to the 32-antenna jobs dispatched before the loss, so that every port stays on a job boundary. Apart from these beats, ``re_ready`` is low on these ports while the block is muted, muting or unmuting.
 
 Results
 -------
@@ -279,7 +279,7 @@ End-of-job word:
      - ``noise``
      - noise per antenna and despread symbol that the job's threshold used
 
-A 32-antenna job that is in the slices when ``pwr_ag_good`` falls while unmuted is finished by the south slices alone. Its end-of-job word has ``power_lost`` set, its detection words after the loss are made from slices 0 to 3 and are not specified further, and it does not update the noise estimate.
+A 32-antenna job that is in the slices when ``VDD_AG`` is lost (Power sequence) is finished by the south slices alone. Its end-of-job word has ``power_lost`` set, its detection words after the loss are made from slices 0 to 3 and are not specified further, and it does not update the noise estimate.
 
 Registers
 ---------
@@ -308,7 +308,7 @@ The register file sits in the ``axi_aclk`` domain at 12-bit byte addresses. Read
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - 0x1
+     - 0x0
      - bits 1:0 power state (0 muted, 1 unmuting, 2 unmuted, 3 muting); bit 2 synchronized ``pwr_ag_good``; bit 3 ``power_lost``, sticky, cleared by writing 1; bit 4 an unmute command is pending; bit 5 the core is in reset; bits 10:8 descriptors queued
    * - 0x00C
      - ``THRESHOLD``
@@ -350,13 +350,13 @@ Where requests meet
    * - descriptor queue full (four entries)
      - ``desc_ready`` is low; the descriptor waits
    * - ``CONTROL.enable`` clear, or the AXI domain in reset
-     - ``desc_ready`` is low
+     - ``desc_ready`` is low (after ``axi_aresetn`` falls, from the first ``axi_aclk`` edge in reset, which clears ``CONTROL.enable``)
    * - result queue full
      - ``res_valid`` stays high; detection stops at the next statistic, slices hold their statistics, then stop ingest when both buffers are full, and the descriptor queue fills
    * - register write while a job runs
      - the job keeps its own copy; the write acts on descriptors accepted at or after the first ``clk`` edge that sees it
    * - mute command while a 32-antenna job runs
-     - no 32-antenna job is dispatched after the command is taken; the mute completes after every dispatched 32-antenna job has returned its end-of-job word
+     - no 32-antenna job is dispatched after the command is taken; the mute completes after every dispatched 32-antenna job has returned its end-of-job word to the result queue
    * - 32-antenna descriptor at the head of the queue while muted or muting
      - it waits, and the queue behind it waits, until an unmute completes
    * - unmute command while muting
@@ -371,6 +371,16 @@ Where requests meet
      - each is held until the other arrives; one write is in flight at a time
    * - mute and unmute bits written together
      - ignored
+   * - mute command while unmuting
+     - taken at once, and the block mutes (no 32-antenna job can have been dispatched)
+   * - mute command while muting or muted
+     - no effect, except that it cancels a pending unmute
+   * - unmute command while unmuting or unmuted
+     - ignored
+   * - loss of ``VDD_AG`` in the cycle that ``STATUS.power_lost`` is cleared
+     - the bit stays set
+   * - write to ``CONTROL`` in the first three ``axi_aclk`` cycles after ``rst_n`` falls
+     - the write may be accepted, and its command may act or be discarded, but the block is muted after the reset either way
 
 Power sequence
 --------------
@@ -381,7 +391,7 @@ To unmute, software sets ``CONTROL.unmute``. The sequencer raises ``pwr_ag_req``
 
 To mute, software sets ``CONTROL.mute``. The sequencer stops dispatching 32-antenna jobs. The last 32-antenna job is the last one dispatched before the command was taken. After its end-of-job word, the clamps turn on, the north clocks stop, the north resets assert (clearing the top's north ingest stages too) and ``pwr_ag_req`` falls. The mute is complete when the synchronized ``pwr_ag_good`` has fallen.
 
-A fall of the synchronized ``pwr_ag_good`` while unmuted or unmuting turns the clamps on at once, stops and resets the north row, sets ``STATUS.power_lost`` and lowers ``pwr_ag_req``. The block is then muted.
+A fall of the synchronized ``pwr_ag_good`` while the block holds ``pwr_ag_req`` high (unmuted, unmuting, or muting before ``pwr_ag_req`` falls) is a loss of ``VDD_AG``. It turns the clamps on at once, stops and resets the north row, sets ``STATUS.power_lost`` and lowers ``pwr_ag_req``. The block is then muted, and a pending unmute acts once the synchronized ``pwr_ag_good`` has been low.
 
 Resets
 ------

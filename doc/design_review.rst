@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements before design work (rows DR), and again after those fixes (rows R2). Rows SP are faults found while the specification was written, and rows OP are weaknesses suspected in the first review that cannot be settled on paper. The other suspected weaknesses are settled in the Design specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With 125 um slices and a 288 um top, the north row's north edge is the block's edge, so 160 north scan pins there could only be reached from outside and their 80 outputs had no site for clamps.
+     - high
+     - Every slice pin is on the south edge, and top ports stand only on edges backed by top area, scan on the west strip.
+     - floorplan check of pin sides, top routing without opens, clamp check on the final netlists
+   * - DR-2
+     - Three format 0 users with two HARQ-ACK bits name all 12 shifts (and a format 1 job may name all 84 candidates), so no candidate is left to estimate the noise, the threshold is 0 and noise is reported and cancelled as users.
+     - high
+     - A running noise estimate, updated from a job's unnamed candidates when it has at least 8, seeded by ``NOISE_FLOOR`` and never below it.
+     - bench: noise-only jobs with 84 named format 1 candidates and with 12 named format 0 shifts, expecting no user
+   * - DR-3
+     - A 2-symbol format 0 job carries 96 beats a port, but an ingest that waits for 672 takes 576 beats of the next job and offsets every later job.
+     - high
+     - The descriptor gives the first symbol and the count, REs are taken only after their descriptor, and ingest and processing run over that count.
+     - ``+test=mixed_lengths`` (1, 2, 4 and 14 symbols back to back)
+   * - DR-4
+     - Under sustained load the north row holds job N+1 and the top's north skid buffers hold beats of N+2 when job N ends, so a mute after N lost N+1's north half and left stale beats that misaligned every later job.
+     - high
+     - The mute acts at the dispatch point, every dispatched 32-antenna job finishes first, the north reset clears the top's north ingest stages, and the combiner changes width only between jobs (with R2-4).
+     - ``+test=mute`` under back-to-back traffic, four-state power-cycle simulation of the netlists
+   * - DR-5
+     - ``re_ready`` from a synchronously reset register stays high for up to 589 ps after ``rst_n`` falls, so the source counts a beat that is then dropped. The same holds for ``desc_ready``, ``res_valid`` and the AXI outputs.
+     - high
+     - Every handshake output is gated by its own domain's synchronized reset, which asserts without a clock.
+     - ``+test=resets``: each reset alone between clock edges during a transfer, and an access in the first cycle after it
+   * - DR-6
+     - ``axi_aresetn`` during pass 1 returned the offset table and the threshold to reset values, so passes 2 and 3 and the queued jobs used wrong values, and a level mute register would have changed the power state.
+     - high
+     - Each descriptor copies its offsets and threshold when accepted, and the power state and clamp enable live in the core, commanded by the register file.
+     - ``+test=resets``: AXI reset mid-job with four descriptors queued, every result matching the model
+   * - DR-7
+     - The north row draws 2.4 W/mm2, and with three rails sharing M8 and M9 its ``VDD_AG`` drop was about 2.9%, over the top's share.
+     - medium
+     - Split of 0.3% in the slice and 2.1% in the top, ``VDD_AG`` and ``VSS`` at least 47% each of M8 and M9 over the north row, bumps modelled as pads.
+     - sign-off IR at both levels, IR maps of both rails
+   * - DR-8
+     - An unmute 500 cycles after a mute found ``pwr_ag_good`` still high, opened the clamps at once, and the rail could then fall with the clamps open. A rail lost while unmuted was never seen.
+     - medium
+     - A four-phase handshake, in which a mute completes only after the synchronized good falls and a fall while the request is high is a loss that closes the clamps at once.
+     - ``+test=mute`` (unmute while good is still high), ``+test=power_loss``
+   * - DR-9
+     - The ``pwr_ag_req`` register sits in a scan chain, so the port toggled during shift and the regulator could remove ``VDD_AG`` mid-test while ``test_mode`` held the clamps open.
+     - medium
+     - ``pwr_ag_req`` is the register ORed with ``test_mode``.
+     - scan shift simulation, which checks that ``pwr_ag_req`` stays high
+   * - DR-10
+     - The outside divider puts ``axi_aclk`` 34 to 95 ps after ``clk``, so a path from ``clk`` to ``axi_aclk`` with 25 ps of hold slack at ideal clocks fails by about 9 ps at FF.
+     - medium
+     - A window of 0 to 100 ps at the pins, modelled by source latency in every mode's constraints.
+     - sign-off hold at FF and SS with that window
+   * - R2-1
+     - Losing ``VDD_AG`` during a 32-antenna job hangs the block, because the combiner waits forever on clamped north valids.
+     - high
+     - The jobs in the slices are finished by slices 0 to 3 with ``power_lost`` and no noise update, and queued 32-antenna jobs wait for the next unmute.
+     - ``+test=power_loss``
+   * - R2-2
+     - The descriptor did not carry what decides the bits, namely the payload of a format 0 user, which sets the meaning of each shift, and whether a format 1 payload has one bit or two.
+     - high
+     - Format 0 payload type per initial shift in mask bits 7m+3 to 7m+1, and ``harq_two`` in bit 112.
+     - ``+test=format0`` (every type, overlapping users, an unowned shift), ``+test=format1``
+   * - R2-3
+     - A running noise estimate of E values is wrong for the next job once the antenna count or the symbol count changes.
+     - medium
+     - The estimate is kept per antenna and per despread symbol, and T = t A n nu.
+     - ``+test=mute`` and ``+test=mixed_lengths`` against the model
+   * - R2-4
+     - With the ingest ports in different jobs, "the next job boundary" is different on each port, so the mute had no defined boundary.
+     - high
+     - ``full_array`` in the descriptor, north ports take only 32-antenna jobs' beats, the mute acts at the dispatch point, and a 32-antenna descriptor at the head waits while muted.
+     - ``+test=mute``
+   * - R2-5
+     - A reset of one domain alone broke the other: ``desc_ready`` was gated only by the core reset, the noise floor was read live, and an unmute written during a core reset was lost.
+     - high
+     - ``desc_ready`` gated by ``CONTROL.enable``, which the AXI reset clears, the noise floor copied at descriptor accept, and ``CONTROL`` writes held while the core is in reset.
+     - ``+test=resets``, ``+test=axi``
+   * - R2-6
+     - After a core reset an unmute can act on the supply-good level left from before the reset.
+     - medium
+     - After a core reset an unmute is held until the synchronized ``pwr_ag_good`` has been seen low.
+     - ``+test=mute`` (unmute right after a core reset with good high), ``+test=resets``
+   * - SP-1
+     - The north ports were closed while muting, so a 32-antenna job dispatched before the mute command with north beats still to come never finished and the mute never completed.
+     - high
+     - While muting, the north ports take the beats of the jobs dispatched before the command (Interface corrected).
+     - ``+test=mute`` with a north port a whole job behind when the mute is written
+   * - SP-2
+     - After a loss the source still held the unsent north beats of the jobs dispatched before it, and after the next unmute these were taken as the first 32-antenna job's, as in DR-4.
+     - high
+     - After a loss the north ports take and drop the beats still owed to those jobs.
+     - ``+test=power_loss`` with north beats of two jobs outstanding, then an unmute and 32-antenna jobs against the model
+   * - SP-3
+     - A fall of ``pwr_ag_good`` while muting, with 32-antenna jobs still running, had no defined outcome.
+     - medium
+     - A loss is any fall of the synchronized good while the block holds ``pwr_ag_req`` high (Interface corrected).
+     - ``+test=power_loss`` with the loss during muting
+   * - SP-4
+     - A mute command while unmuting, and commands repeated in a state, had no defined outcome.
+     - medium
+     - Outcomes added to Interface, Where requests meet.
+     - ``+test=mute``
+   * - SP-5
+     - ``desc_ready``, or the core's detection of a command, gated directly by the asynchronously asserted AXI reset changes between ``clk`` edges, where the descriptor queue's or the sequencer's registers can go metastable.
+     - medium
+     - The AXI reset reaches the core only through ``CONTROL.enable``, which it clears on its first ``axi_aclk`` edge, and the command toggles are cleared by the core reset only.
+     - ``+test=resets`` with the AXI reset in each cycle of a descriptor transfer and of a command, sign-off clock-domain check
+   * - SP-6
+     - A ``CONTROL`` write accepted as ``rst_n`` falls, before the register file can see the core reset through its synchronizer, had no defined outcome.
+     - low
+     - The command may act or be discarded, and the block is muted after the reset either way.
+     - ``+test=resets`` with a ``CONTROL`` write in each cycle around the fall of ``rst_n``
+   * - SP-7
+     - ``STATUS`` read 0x1 (unmuting) after reset, while the block is muted.
+     - low
+     - Reset value 0x0 (Interface corrected).
+     - ``+test=axi``, reads of every register after reset
+   * - SP-8
+     - With 4 lanes and one user, ceil(4U / lanes) gives 1 cycle a word, but the single-port residual SRAM needs a read and a write for each word.
+     - medium
+     - A word takes at least 2 cycles, as the regenerator already spaces them.
+     - bench with ``REGEN_LANES`` at 4 and one-user passes
+   * - SP-9
+     - A ``VDD_AG`` that collapses before the synchronized ``pwr_ag_good`` falls lets unknown north outputs through the open clamps for up to four cycles.
+     - medium
+     - The synchronizer sets the clamp register directly, and the regulator must lower ``pwr_ag_good`` at least 10 ns before the rail leaves its range (Integration notes).
+     - ``+test=power_loss`` with north outputs forced unknown 10 ns after ``pwr_ag_good`` falls
+   * - SP-10
+     - When ``test_mode`` falls after scan, the clamps and ``pwr_ag_req`` follow registers that still hold scan data, so the rail can go with the clamps open.
+     - medium
+     - ``test_mode`` may fall only while ``rst_n`` is low (Integration notes).
+     - scan shift simulation, ending with that sequence
+   * - OP-1
+     - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
+     - open
+     - Chain counts are fixed from the first synthesis, and the scan ports of Interface widen if a level needs more chains.
+     - first synthesis of both levels, the CI check of chains, scan shift simulation
+   * - OP-2
+     - About five hold buffers on each of a slice's 422 SRAM inputs would add about 2,100 cells, 7.5% of the slice.
+     - open
+     - Measured before the slice size is fixed.
+     - slice run through clock tree and hold repair
+   * - OP-3
+     - Clock skew between port registers spread along 540 um of spine may exceed the 30 ps allowed at ports.
+     - open
+     - Measured on the routed top.
+     - sign-off port skew at the top

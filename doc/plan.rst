@@ -1,0 +1,552 @@
+Design specification
+====================
+
+Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. It is built in ASAP7 at 1.125 GHz from eight identical hardened partitions (``pucch_slice``, four antennas each, instances ``u_slice_0`` to ``u_slice_7``) under a top (``pucch_top``). Every slice of a job processes that job at the same time on its own antennas. The top sums the slices' candidate statistics, ranks the candidates against a noise threshold, decides the HARQ-ACK and SR bits and sends a cancellation command back, so that each later pass detects on a residual from which the users of the previous pass have been removed. Slices 4 to 7 (the north row) run on the switched supply ``VDD_AG`` and are powered down while the cell runs 16 antennas.
+
+What is seen at the ports and registers is specified in Interface, and the arithmetic in Job processing and number formats. Both win over this page. Sizes, powers and cycle counts on this page are planning estimates unless the table of measured figures at the end names the run that measured them.
+
+Slice
+-----
+
+.. list-table:: Slice units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``slice_ingest``
+     - takes the beats of the slice's port, packs the four antennas of one RE into a 128-bit word and writes it to the filling residual buffer, 48 beats a symbol for the symbol count of ``job_data``, and drops the beats of a ``skip`` job
+   * - ``residual_store``
+     - two ``fakeram_256x128`` behind the wrapper ``residual_ram``, used as a ping-pong pair: one fills with the next job while the other holds the job being processed
+   * - ``correlator``
+     - derotation by the base sequence and the 12-point DFT of each symbol for all four antennas, one word a cycle into 48 bin accumulators (12 bins by 4 antennas)
+   * - ``despreader``
+     - cover despreading of each cyclic shift over the reference and the data symbols for every cover, and, after a command, the channel estimates of the commanded users
+   * - ``estimate_store``
+     - two ``fakeram7_128x64`` behind the wrapper ``estimate_ram`` for the reference-symbol bins, antennas 0 and 1 in one and antennas 2 and 3 in the other, always at the same address
+   * - ``slice_statistics``
+     - the statistic E and the coherent metric M of each candidate over the four antennas, sent in candidate order on ``stat_data``
+   * - ``regenerator``
+     - ``REGEN_LANES`` lanes that rebuild the commanded users on every RE and antenna and subtract their sum from the residual
+   * - ``slice_control``
+     - pass sequencing, the buffer swap, the wait for the command and the estimate step
+
+A slice processes the job in its processing buffer in passes. Pass 1 reads the 12 words of each symbol, one a cycle, into the correlator and then dumps the 12 bins. Bins of reference symbols go to the estimate store and bins of data symbols to spare words of the residual buffer. The despreader then works through the 12 cyclic shifts, one column at a time. For column m it reads the reference and the data bins of that shift in parallel into registers and sends one statistic per cover, working on two covers at a time when the reference and data lengths are equal. After the last statistic of the pass the slice waits for its command. A command with ``done`` ends the job and swaps the buffers. Any other command starts a later pass with an estimate step, in which the despreader reads the reference bins of each of the U commanded users again and writes their estimates into the regenerator's registers. The step must come first, because the pass's own correlation overwrites the reference bins. Every residual word is then read, corrected by the regenerator and written back, and the corrected word also feeds the correlator, so the cancellation and the correlation of the pass are one sweep. Despreading follows as in pass 1.
+
+Each regenerator lane forms one (user, antenna) product a cycle, so a word needs ceil(4U / ``REGEN_LANES``) cycles. The word also needs one read and one write of the single SRAM port, so it never takes fewer than 2 cycles. The floor only acts with 4 lanes and one user. ``REGEN_LANES`` is planned at 2 and accepted from 1 to 4, and it moves the slice's size more than any other choice.
+
+The residual read, subtract and write sits near the period. The SRAM output is registered before the subtraction, and the write data is registered before the SRAM. Every slice port is registered. Every output comes from a flip-flop with a synchronous reset or is qualified by a valid that is reset, and no SRAM output reaches a port without its read-valid, because the kit's SRAM model drives ``rd_out`` unknown on idle cycles.
+
+Format 0 has no DMRS. All its symbols count as reference symbols with cover 0, so the estimate step despreads its one or two symbols, and the cancellation rebuilds every symbol from that estimate with the cover value (2048, 0) and data phase 0.
+
+Top
+---
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``ingest_stage``
+     - a two-entry skid buffer next to the pins of each ingest port and two-entry registered stages to the slice, so that no beat in flight is lost when a ready falls, and for ports 4 to 7 a count of the beats still owed to the 32-antenna jobs dispatched to the north row
+   * - ``descriptor_queue``
+     - four entries, each holding a descriptor with its copies of the slot's offset row, ``THRESHOLD`` and ``NOISE_FLOOR``, dispatched in order to every slice of the job once each shows ``job_ready``
+   * - ``combiner``
+     - sum of E and M over the job's four or eight slices, aligned by handshake and candidate index, in two adder stages
+   * - ``noise_estimator``
+     - the running estimate nu, the threshold T of each job, and the serial division that gives a job's own noise after pass 1
+   * - ``ranker``
+     - threshold test, streaming selection of the four eligible candidates of largest E, and the HARQ-ACK, SR and owner decisions
+   * - ``command_issue``
+     - the command of each pass, the same word to every slice of the job
+   * - ``result_queue``
+     - detection and end-of-job words, with back-pressure to the ranker
+   * - ``axi_regs``
+     - AXI4-Lite slave and register file in the ``axi_aclk`` domain, including the per-slot cyclic-shift offset table
+   * - ``power_control``
+     - the power sequencer, the clamp enable register, the ``pwr_ag_good`` synchronizer, the clock gates and resets of slices 4 to 7, and ``pwr_ag_req``
+   * - ``iso_clamp``
+     - one AND2 of ordinary cells on every output of slices 4 to 7, placed next to the slice pin, passing the output only while the clamp enable is low
+
+The combiner changes between four and eight inputs only at job boundaries, and it never aligns the slices by fixed delays. A slice takes its command only while it waits for one, and its next pass starts when the command arrives, so a command that reaches the north row a cycle later than the south row only delays that row's statistics, and the alignment by candidate index absorbs it. After a loss of ``VDD_AG`` the combiner stops waiting on the north inputs for the jobs already in the slices.
+
+The eight-way sum sits near the period. Each slice output is registered in the slice and again in the top next to the slice pins, and the adder tree is split into two stages.
+
+The threshold of job J, T = t A n nu_J (Job processing and number formats, Combining, noise and threshold), is formed once per job, before the ranker tests J's first candidate. The division that gives nu_job runs serially, one quotient bit a cycle, after J's pass 1 and is not in the command loop. If a short job reaches its first test before the previous job's update is done, the ranker waits for the update, so every job uses every earlier job's update.
+
+The command loop runs from a slice's last statistic of a pass to the command in every slice, transport included. The limit is 14 cycles. Its planned stages are:
+
+.. list-table:: Command loop (estimate)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - last statistic in the slice's output register
+   * - 1
+     - top register next to the slice pins (north row after its clamp)
+   * - 2
+     - combiner input register, after up to about 460 um of wire
+   * - 3, 4
+     - adder stages
+   * - 5
+     - threshold test
+   * - 6
+     - ranker insertion of the last candidate
+   * - 7
+     - decisions and command word
+   * - 8
+     - ``command_issue`` output register
+   * - 9
+     - top register next to the slice pins, after up to about 460 um of wire
+   * - 10
+     - slice input register
+
+That is 10 cycles, 4 below the limit, which leaves room for one more register on each long wire.
+
+Pipeline and cycle budget
+-------------------------
+
+Job N+1 is ingested into one residual buffer while job N is processed from the other, so a job of n symbols spends 48n cycles a port on ingest, hidden behind processing. The slices process one job at a time. The result words of a job leave through ``result_queue`` while the next job runs.
+
+The budget below is for the standard load: a 14-symbol format 1 job, three passes, four users cancelled in each later pass, at 2 lanes. The figures are read from the RTL's schedule, with each step taken as not overlapping the next.
+
+.. list-table:: Cycles per job (estimate)
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Step
+     - Pass 1
+     - Each later pass
+     - How
+   * - estimate step
+     -
+     - 50
+     - 4 users of 7 reference reads, 4 antenna cycles and the pipeline
+   * - correlation, with cancellation in later passes
+     - 336
+     - 1,512
+     - 14 symbols of 12 words and 12 dump writes, a word taking 1 cycle in pass 1 and 8 cycles (ceil(16 / 2)) in a later pass
+   * - despreading and statistics
+     - 270
+     - 270
+     - 12 columns of about 22 cycles (4 slots of two covers over 4 antennas, and the reads of the next column that do not overlap)
+   * - combine, rank and command
+     - 30
+     - 30
+     - the command loop and the slice's restart
+   * - total
+     - 636
+     - 1,862
+     -
+
+A job therefore takes at most about 636 + 2 x 1,862 = 4,360 cycles against the limit of 4,500, a margin of 3%. The correlator takes the words of the next symbol while it dumps, so in a later pass most of the 168 dump cycles hide behind the regenerator, and the job is expected between about 4,050 and 4,360 cycles. The lane count sets the later passes:
+
+.. list-table:: Cycles per job by lane count (estimate, dumps not hidden)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``REGEN_LANES``
+     - cycles a word (U = 4)
+     - later pass
+     - job
+   * - 1
+     - 16
+     - 3,206
+     - 7,048
+   * - 2
+     - 8
+     - 1,862
+     - 4,360
+   * - 3
+     - 6
+     - 1,526
+     - 3,688
+   * - 4
+     - 4
+     - 1,190
+     - 3,016
+
+One lane misses the throughput limit, so the design needs 2 lanes or more, and at 2 lanes the margin is thin enough that the bench's workload run (``FIGURE job_cycles``) decides. These figures stand until it has measured the sustained cycles per job.
+
+Number formats
+--------------
+
+All arithmetic is in two's complement integers, with the roundings and saturations of Job processing and number formats, which is the bit-exact reference. The widths that set the datapath are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Quantity
+     - Width
+     - Where defined
+   * - RE and residual sample
+     - 16 bits I and Q
+     - Interface, Top ports
+   * - derotated sample z
+     - 17 bits
+     - Correlation
+   * - DFT accumulator
+     - 32 bits, exact
+     - Correlation
+   * - bin Z
+     - 16 bits (``round_15``, ``sat16``)
+     - Correlation
+   * - despread SR and SD
+     - 20 bits (``round_11``)
+     - Despreading
+   * - SRt and SDt
+     - 16 bits
+     - Statistics
+   * - E and M of a slice
+     - 32 bits, unsigned and signed
+     - Statistics
+   * - E and M combined
+     - 35 bits
+     - Combining, noise and threshold
+   * - estimate H
+     - 16 bits (``round_14``, ``sat16``)
+     - Channel estimates
+   * - G and the regenerated sum
+     - 17 bits, then ``round_11`` of the exact sum over users
+     - Cancellation
+   * - constants
+     - 2048 scale (13 bits signed), K below 2^14
+     - Constants
+   * - nu, noise floor, nu_job
+     - 32 bits unsigned
+     - Combining, noise and threshold
+   * - threshold T
+     - 50 bits (8-bit t, A up to 32, n up to 14, 32-bit nu)
+     - Combining, noise and threshold
+   * - unnamed sum S_u
+     - 42 bits (up to 84 values of 35 bits)
+     - Combining, noise and threshold
+
+Memories
+--------
+
+Each slice has four SRAMs, each behind its wrapper. A residual buffer holds one job, and the estimate store holds the reference bins of the job being processed.
+
+.. list-table:: Residual buffer words (each ``fakeram_256x128``)
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Words
+     - Contents (four antennas of 32 bits)
+     - Written by
+   * - 12j + k, j < n
+     - RE of job symbol j, subcarrier k
+     - ingest, then each cancellation pass
+   * - 168 + 12d + b, d < n_D
+     - correlator output Z of data symbol d, bin b
+     - the correlation of each pass
+   * - 252 to 255
+     - unused
+     -
+
+.. list-table:: Estimate store words (both ``fakeram7_128x64``, two antennas of 32 bits each)
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Words
+     - Contents
+     - Written by
+   * - 12r + b, r < n_R
+     - correlator output Z of reference symbol r, bin b
+     - the correlation of each pass
+   * - 84 to 127
+     - unused
+     -
+
+The reference bins stay in place from the correlation of a pass until the correlation of the next, so the estimate step after the command can read them again. No estimate is ever written to an SRAM.
+
+Each SRAM has one port, used for one read or one write a cycle. The schedule is:
+
+.. list-table:: Port schedule
+   :header-rows: 1
+   :widths: 22 34 28 16
+
+   * - Phase
+     - Residual buffer (processing)
+     - Estimate store
+     - Cycles
+   * - pass 1, each symbol
+     - 12 reads of 12j + k, then for a data symbol 12 dump writes
+     - for a reference symbol, 12 dump writes
+     - 24
+   * - despreading, column m
+     - n_D reads of 168 + 12d + ((m + o_d) mod 12)
+     - n_R reads of 12r + ((m + o_r) mod 12) alongside
+     - about 22 at 14 symbols
+   * - estimate step, before a later pass
+     - idle
+     - n_R reads for each commanded user
+     - about 50 for U = 4
+   * - later pass, each symbol
+     - for each word a read and, w cycles on, the write of the corrected word, then for a data symbol 12 dump writes
+     - for a reference symbol, 12 dump writes
+     - 12w + 12, with w = max(2, ceil(4U / ``REGEN_LANES``))
+
+Here o_d and o_r are the cyclic-shift offsets of the job symbols that carry data symbol d and reference symbol r. The filling buffer takes one ingest write every four beats and has no other user. The correlator needs the 12 dump cycles because its 48 accumulators serve one symbol at a time.
+
+Every word that a job reads has been written earlier in the same job. Residual words are read only for j < n, data bins only for d < n_D and reference bins only for r < n_R, all written by the job's ingest or its own correlation, and a ``skip`` job reads nothing. No word left unwritten since power-up is therefore ever read.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 52
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - ``core_clk``
+     - ``clk``
+     - 888.8 ps
+     - the slices (slices 4 to 7 through their clock gates), the top datapath and ``power_control``
+   * - ``axi_clk``
+     - ``axi_aclk``
+     - 1,777.6 ps
+     - ``axi_regs``
+
+``axi_aclk`` is ``clk`` divided by two outside the block. Its rising edges fall on every other rising edge of ``clk``, 0 to 100 ps after it at the pins, and every mode's constraints model this window as source latency of ``axi_clk`` (early 0, late 100 ps). Paths between the two clocks are timed as synchronous paths in both directions, and both clock trees are balanced at the registers that cross. The hold check from ``core_clk`` to ``axi_clk`` at the late edge is the one that the window makes hard.
+
+Most values cross between the clocks as levels. The core reads ``CONTROL.enable``, the offset table, ``THRESHOLD`` and ``NOISE_FLOOR``, and the register file reads the power state, the synchronized ``pwr_ag_good``, the pending unmute, ``NOISE`` and the queue count. The ``mute`` and ``unmute`` commands cross as toggles. The register file inverts a level for each command, and the core acts when the level differs from its own registered copy, so each command acts once whatever the phase. The one core event that the register file records, a loss of ``VDD_AG``, is held for two ``clk`` cycles, so exactly one ``axi_aclk`` edge sees it, and sets the sticky ``STATUS.power_lost`` there. A loss wins over a write that clears the bit in the same cycle.
+
+``clk`` enters at the middle of the south edge, and its tree runs along the spine and up the gaps to the channel. Each north slice's clock passes a clock gate (``ICGx*_ASAP7_75t_R`` behind its wrapper) in the channel next to the slice's clock pin. Every slice port is registered on both sides, so the top's tree balances each slice's own insertion delay, taken from its abstract, against the top registers next to its pins. ``axi_aclk`` enters next to ``clk`` and feeds only the east block.
+
+``pwr_ag_good`` is asynchronous and passes a two-stage synchronizer on ``clk``. It and the two reset inputs are the only asynchronous inputs. Each enters only its synchronizer, and the timing exception on it says so.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Implementation and minimum length
+   * - ``rst_n``
+     - A reset synchronizer on ``clk`` asserts its output at once and releases it after two edges. The top's flip-flops clear on the first ``clk`` edge in reset and the south slices' by the third (the top's slice reset register, then the slice's input register). The register file learns of the reset through a two-stage synchronizer on ``axi_aclk``, within three ``axi_aclk`` edges, six ``clk`` cycles. The minimum length of 8 ``clk`` cycles lets it see every core reset before the reset ends.
+   * - ``axi_aresetn``
+     - A reset synchronizer on ``axi_aclk``. The register file, the AXI channels and ``CONTROL.enable`` clear on the first ``axi_aclk`` edge in reset, and ``desc_ready`` falls with ``CONTROL.enable``. The minimum length of 4 ``axi_aclk`` cycles covers this and the synchronizer's release with margin.
+
+Every handshake output of a port is gated by its own domain's synchronized reset, which asserts without a clock, so no transfer completes from the moment a reset input falls (Interface, Top ports).
+
+A core reset alone clears every job, the descriptor and result queues, the noise estimate, the pending unmute and the power sequencer, which returns to muted with the clamps on from the first ``clk`` edge in reset and ``pwr_ag_req`` low. The north slices' clocks stop at that edge, so they are reset again during the next unmute. The register file keeps its contents, ``STATUS.power_lost`` included, and keeps serving reads and writes, except that writes to ``CONTROL`` wait while it sees the core in reset. The core's copies of the command toggles follow the toggles during the reset, so a command issued then acts neither during nor after it. A ``CONTROL`` write accepted before the register file sees the reset, at most three ``axi_aclk`` edges after ``rst_n`` falls, may therefore act or be discarded, and the block is muted after the reset either way.
+
+An AXI reset alone clears the register file, ``STATUS.power_lost`` and ``CONTROL.enable``. ``desc_ready`` is the queue's own ready gated by the ``CONTROL.enable`` register, so it falls just after the first ``axi_aclk`` edge in reset, in time for the next ``clk`` edge. Every descriptor accepted up to that edge copies the register contents from before the reset. The AXI reset reaches the core only through ``CONTROL.enable``, a timed path, and never through the asynchronously asserted reset itself, which could change the queue's accept, or a command's detection, between ``clk`` edges. For the same reason the command toggles are cleared by the core reset and not by the AXI reset, so the core needs no view of the AXI reset to ignore them. Accepted jobs, the power state and the noise estimate live in the core and do not change.
+
+Modes
+-----
+
+.. list-table:: Timing modes
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``core_clk`` 888.8 ps, ``axi_clk`` 1,777.6 ps
+     - ``scan_en`` 0 and ``test_mode`` 0, with the clamp enable left as a timed register output so that its release is timed
+   * - ``muted``
+     - as ``func``
+     - as ``func``, with the clamp enable 1 and the clock gates of slices 4 to 7 off
+   * - ``shift``
+     - both clocks 10 ns, in phase
+     - ``scan_en`` 1, ``test_mode`` 1
+
+Capture runs at speed and is timed as ``func``. The slices are signed off in ``func`` and ``shift``. In operation the block is either unmuted, running 16-antenna and 32-antenna jobs, or muted, running 16-antenna jobs on slices 0 to 3 until a 32-antenna descriptor reaches the head of the queue and waits there.
+
+Power domains
+-------------
+
+``VDD`` supplies the top and slices 0 to 3. ``VDD_AG`` supplies slices 4 to 7 and is switched by the board regulator. ``VSS`` is common. Both supplies have the same voltage, so there are no level shifters. Each slice has only ``VDD`` and ``VSS`` pins, and the top joins the north row's ``VDD`` pins to ``VDD_AG``.
+
+Every output of slices 4 to 7 passes an ``iso_clamp`` in the top, on ``VDD``, before any other load. The clamp is an AND2 of the slice output with the inverse of the clamp enable, so a clamped output is 0. The clamp enable is the clamp register of ``power_control`` gated off by ``test_mode``. A clamp stands next to its slice pin, and the net between the pin and the clamp is excluded from repair buffering, so the clamp stays the first load.
+
+``pwr_ag_req`` is the sequencer's request register ORed with ``test_mode``. Scan needs every slice powered, and during shift that register carries scan data, which must not reach the regulator.
+
+The sequencer has four states, which ``STATUS`` shows.
+
+.. list-table:: Power sequencer
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - State
+     - Behaviour
+     - Leaves to
+   * - muted
+     - clamps on, north clocks stopped, north resets asserted and ``pwr_ag_req`` low, with no 32-antenna job dispatched
+     - unmuting on an unmute command, once the synchronized ``pwr_ag_good`` has been seen low since the last core reset
+   * - unmuting
+     - raises ``pwr_ag_req``, waits without a time limit for the synchronized ``pwr_ag_good``, runs the north clocks with the north resets asserted for 16 cycles, releases them, waits 16 cycles, turns the clamps off and opens the north ports
+     - unmuted at the end, muting at once on a mute command, muted on a loss
+   * - unmuted
+     - 32-antenna jobs are dispatched
+     - muting on a mute command, muted on a loss
+   * - muting
+     - dispatches no further 32-antenna job and, once every dispatched 32-antenna job has ended, turns the clamps on, stops the north clocks, asserts the north resets (clearing the top's north ingest stages) and lowers ``pwr_ag_req``
+     - muted when the synchronized ``pwr_ag_good`` is low, or at once on a loss
+
+The 16 reset cycles cover the reset path into the slice, three registers, with margin. The 16 cycles after release let every north output settle at its reset value before the clamps open. A 32-antenna job counts as ended, for muting, when its end-of-job word enters the result queue, without waiting for the result port.
+
+A loss of ``VDD_AG`` is a fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high, which covers unmuted, unmuting after the good signal rose, and muting before the request falls. The synchronizer output sets the clamp register directly, so the clamps are on within four ``clk`` cycles of the fall at the pin. The sequencer then stops the north clocks, asserts the north resets, lowers ``pwr_ag_req``, sets ``STATUS.power_lost`` and enters muted. A pending unmute stays pending and acts once the synchronized ``pwr_ag_good`` has been low. The jobs already in the slices are finished by slices 0 to 3 with ``power_lost`` in their end-of-job word and without a noise update, and the north ports take and drop the beats still owed to them, so that the first 32-antenna job after the next unmute starts on a job boundary on every port. The outcomes of commands that meet a state change, and of a loss that meets the clearing of ``STATUS.power_lost``, are given in Interface, Where requests meet.
+
+Scan
+----
+
+Every flip-flop except those of the synchronizers and reset synchronizers is a scan flip-flop. A slice has 20 chains and the top 16, 176 in all, each with its own top port. A chain holds at most 350 flip-flops, and chains are planned at 315 or fewer, which holds up to 6,300 flip-flops a slice and 5,040 in the top. The chain counts are fixed from the first synthesis. A chain that passes from ``core_clk`` flip-flops to ``axi_clk`` flip-flops does so through a lockup latch.
+
+Shift runs at 100 MHz with both clocks in phase. ``test_mode`` turns the clamps off, holds ``pwr_ag_req`` high and opens every clock gate, and capture runs at speed. The scan ports stand in the RTL with ``scan_out`` tied low until insertion.
+
+Floorplan
+---------
+
+A slice is a square of side s at 52% utilization, routed on M1 to M6, with all its pins on the south edge. The macros are fixed: ``fakeram_256x128`` is 16.72 x 84.0 um and ``fakeram7_128x64`` is 16.72 x 21.6 um, 3,531 um2 for the four. The first estimate of the cells is 4,100 um2 (6,000 scan flip-flops of 0.36 um2 and 22,000 other cells).
+
+.. list-table:: Slice sizes
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Value
+     - Derivation
+   * - side at exactly 52%
+     - 121 um
+     - sqrt((4,100 + 3,531) / 0.52)
+   * - planned side s
+     - 125 um
+     - 48.8% now, 52% at 4,594 um2 of cells, so cells may grow 12%
+   * - macro column
+     - 16.72 x 107.6 um
+     - residual SRAM, 2 um, estimate SRAM above it
+   * - macro margins
+     - 2 um
+     - from the side edge and the north edge, and a 2 um halo that keeps cells off the SRAM's M4 pin edge
+   * - strip under the macros
+     - 15.4 um
+     - 125 - 2 - 21.6 - 2 - 84.0
+   * - datapath between the columns
+     - 83.56 um
+     - 125 - 2 x (2 + 16.72 + 2)
+   * - placeable area
+     - 11,000 um2
+     - 15,625 less the two macro columns with halos
+   * - cell density in it
+     - 37% (42% at 52%)
+     - 4,100 / 11,000
+
+The residual SRAMs stand against the west and east edges, each with its estimate SRAM above it. The SRAM pins are on M4 along one long edge. The east column is placed unrotated and the west column mirrored about the vertical axis, so that both pin edges face the datapath in the middle. The ingest path and the port registers use the strip along the south edge. The 305 signal pins (``clk``, ``rst_n``, 34 ingest, 69 job, 106 statistics, 53 command and 41 scan) stand on M3 and M5 along the 125 um south edge, an average pitch of 0.41 um. Signals cross the macros on M5 and M6, which the macros leave free.
+
+The top is 600 x 288 um with two rows of four slices.
+
+.. code-block:: text
+
+   y=288 +-----------+-----------+-----------+-----------+------+
+         | u_slice_4 | u_slice_5 | u_slice_6 | u_slice_7 | east |
+   y=163 +-----------+-----------+-----------+-----------+------+
+         |                    channel, 12 um                    |
+   y=151 +----+-----------+-----------+-----------+-----------+-+
+         |west| u_slice_0 | u_slice_1 | u_slice_2 | u_slice_3 | |
+   y=60  +----+           |           |           |           | |
+         |PLL |           |           |           |           | |
+   y=26  |keep+-----------+-----------+-----------+-----------+-+
+         |out |                      spine                      |
+   y=0   +----+-------------------------------------------------+
+         x=0  x=60                                          x=600
+
+.. list-table:: Top sizes
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Item
+     - Value
+     - Derivation
+   * - width
+     - 600 um
+     - keep-out 60, 2 um, 4 slices of 125 with three 12 um gaps (536), 2 um
+   * - height
+     - 288 um
+     - spine 26, slice 125, channel 12, slice 125
+   * - south row
+     - x 62 to 598, y 26 to 151
+     - pushed east by the keep-out
+   * - north row
+     - x 0 to 536, y 163 to 288
+     - flush with the west edge
+   * - east block
+     - 64 x 125 um
+     - 600 - 536, beside the north row
+   * - spine
+     - 540 x 26 um
+     - from the keep-out to the east edge
+   * - west strip
+     - 62 x 103 um
+     - above the keep-out, below the north row
+   * - top area outside slices and keep-out
+     - 44,200 um2
+     - 172,800 - 8 x 15,625 - 3,600
+
+All slices are placed unrotated, so the north row's pins face the channel, and the south row's face the spine. The channel holds the north row's clamps (127 a slice), the top registers next to the north pins (about 260 a slice) and the four north clock gates, about 420 um2 in 6,400 um2. At 12 um it offers 770 horizontal tracks on M2, M4 and M6. The spine holds the south ingest stages, the descriptor queue, and, at its middle, the combiner, ranker and command issue, with the result queue at its east end. Its busiest cut, at the combiner, carries about 570 wires (424 statistic wires from each side and the broadcast job and command buses) across 1,670 horizontal tracks, 34% of them. The east block holds ``axi_regs`` and ``power_control``, and the west strip holds the scan port buffers.
+
+Top signals route on M2 to M7, over the slices on M7 only. M7 is vertical, so horizontal top routes stay in the spine, the channel and the gaps. The north row's buses, about 265 wires a slice, cross the south row on M7, about 14% of a slice's 1,950 tracks. M8 and M9 carry only power. The longest top wire, from a north-west slice pin to the combiner, is about 460 um and is covered in one cycle.
+
+Top ports stand only on edges backed by top area: RE ingest under each slice's column on the spine, descriptors, clocks and resets at the middle of the spine, results at the spine's east end, AXI4-Lite and power control on the east block's edge, and scan on the west strip's edge. The keep-out holds no cells, signal routes or power straps. The power grid, the bumps and the IR-drop split are given in Integration notes.
+
+Measured figures
+----------------
+
+Each planning figure is replaced here by its measured value, together with the run record in ``runs/`` that produced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Plan
+     - Measured
+     - Run
+   * - cycles per job, standard load, 2 lanes
+     - 4,050 to 4,360 (limit 4,500)
+     - not measured
+     -
+   * - command loop
+     - 10 cycles (limit 14)
+     - not measured
+     -
+   * - cells a slice
+     - 28,000
+     - not measured
+     -
+   * - cells of the top's own
+     - 18,000
+     - not measured
+     -
+   * - scan flip-flops a slice and in the top
+     - 6,000 and 4,500
+     - not measured
+     -
+   * - slice side
+     - 125 um (48.8%, limit 52%)
+     - not measured
+     -
+   * - power a slice and in the top
+     - 37 mW and 25 mW
+     - not measured
+     -
+   * - static IR drop, slice
+     - limit 0.3%
+     - not measured
+     -
+   * - static IR drop, top, ``VDD`` and ``VDD_AG``
+     - about 1.95% and 2.07% (limit 2.1%)
+     - not measured
+     -
