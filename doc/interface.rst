@@ -356,7 +356,7 @@ Where requests meet
    * - register write while a job runs
      - the job keeps its own copy; the write acts on descriptors accepted at or after the first ``clk`` edge that sees it
    * - mute command while a 32-antenna job runs
-     - no 32-antenna job is dispatched after the command is taken; the mute completes after every dispatched 32-antenna job has returned its end-of-job word to the result queue
+     - no 32-antenna job is dispatched after the command is taken; the mute completes after every dispatched 32-antenna job has returned its end-of-job word to the result queue; with ``res_ready`` high, that word is at the result port within three cycles of the fall of ``pwr_ag_req``
    * - 32-antenna descriptor at the head of the queue while muted or muting
      - it waits, and the queue behind it waits, until an unmute completes
    * - unmute command while muting
@@ -379,8 +379,6 @@ Where requests meet
      - ignored
    * - loss of ``VDD_AG`` in the cycle that ``STATUS.power_lost`` is cleared
      - the bit stays set
-   * - write to ``CONTROL`` in the first three ``axi_aclk`` cycles after ``rst_n`` falls
-     - the write may be accepted, and its command may act or be discarded, but the block is muted after the reset either way
 
 Power sequence
 --------------
