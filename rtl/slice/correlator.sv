@@ -161,19 +161,19 @@ module correlator (
     word_group = 2'd0;
     word_k2    = 2'd0;
     case (word_index)
-      4'd0:  begin word_group = 2'd0; word_k2 = 2'd0; end
-      4'd1:  begin word_group = 2'd1; word_k2 = 2'd3; end
-      4'd2:  begin word_group = 2'd2; word_k2 = 2'd2; end
-      4'd3:  begin word_group = 2'd0; word_k2 = 2'd1; end
-      4'd4:  begin word_group = 2'd1; word_k2 = 2'd0; end
-      4'd5:  begin word_group = 2'd2; word_k2 = 2'd3; end
-      4'd6:  begin word_group = 2'd0; word_k2 = 2'd2; end
-      4'd7:  begin word_group = 2'd1; word_k2 = 2'd1; end
-      4'd8:  begin word_group = 2'd2; word_k2 = 2'd0; end
-      4'd9:  begin word_group = 2'd0; word_k2 = 2'd3; end
-      4'd10: begin word_group = 2'd1; word_k2 = 2'd2; end
-      4'd11: begin word_group = 2'd2; word_k2 = 2'd1; end
-      default: begin word_group = 2'd0; word_k2 = 2'd0; end
+      4'd0:  {word_group, word_k2} = {2'd0, 2'd0};
+      4'd1:  {word_group, word_k2} = {2'd1, 2'd3};
+      4'd2:  {word_group, word_k2} = {2'd2, 2'd2};
+      4'd3:  {word_group, word_k2} = {2'd0, 2'd1};
+      4'd4:  {word_group, word_k2} = {2'd1, 2'd0};
+      4'd5:  {word_group, word_k2} = {2'd2, 2'd3};
+      4'd6:  {word_group, word_k2} = {2'd0, 2'd2};
+      4'd7:  {word_group, word_k2} = {2'd1, 2'd1};
+      4'd8:  {word_group, word_k2} = {2'd2, 2'd0};
+      4'd9:  {word_group, word_k2} = {2'd0, 2'd3};
+      4'd10: {word_group, word_k2} = {2'd1, 2'd2};
+      4'd11: {word_group, word_k2} = {2'd2, 2'd1};
+      default: {word_group, word_k2} = {2'd0, 2'd0};
     endcase
   end
 
@@ -200,10 +200,10 @@ module correlator (
         y_i    = word_value[32 * antenna +: 16];
         y_q    = word_value[32 * antenna + 16 +: 16];
         case (rho)
-          2'd0:    begin term_i = y_i;  term_q = y_q;  end
-          2'd1:    begin term_i = ~y_q; term_q = y_i;  end
-          2'd2:    begin term_i = ~y_i; term_q = ~y_q; end
-          default: begin term_i = y_q;  term_q = ~y_i; end
+          2'd0:    {term_i, term_q} = {y_i, y_q};
+          2'd1:    {term_i, term_q} = {~y_q, y_i};
+          2'd2:    {term_i, term_q} = {~y_i, ~y_q};
+          default: {term_i, term_q} = {y_q, ~y_i};
         endcase
         old_i = group_now[36 * (4 * antenna + b2) +: 18];
         old_q = group_now[36 * (4 * antenna + b2) + 18 +: 18];
@@ -227,11 +227,13 @@ module correlator (
         default: store[575:0]     <= group_next;
       endcase
     end
-    if (ref_load) begin
-      store[128 * ref_load_position +: 128] <= load_word_estimate;
-    end
-    if (data_load) begin
-      store[128 * (32'd7 + 32'(data_load_position)) +: 128] <= load_word_residual;
+    for (int position = 0; position < 7; position++) begin
+      if (ref_load && ref_load_position == 3'(position)) begin
+        store[128 * position +: 128] <= load_word_estimate;
+      end
+      if (data_load && data_load_position == 3'(position)) begin
+        store[128 * (7 + position) +: 128] <= load_word_residual;
+      end
     end
   end
 
@@ -287,7 +289,7 @@ module correlator (
     end
   end
 
-  // dump, stage 1: corrected group sums and the linear combinations per antenna
+  // dump, stage 1: linear combinations of the group sums per antenna, inversion counts added back
   assign dump_issue = dumping && dump_bin < 4'd12 && !stage_stall;
 
   always_ff @(posedge clk) begin
@@ -302,56 +304,63 @@ module correlator (
     if (dump_issue) begin
       logic [1:0] b1;
       logic [1:0] b2;
+      logic [2:0] count_i [3];
+      logic [2:0] count_q [3];
       b2 = dump_bin[1:0];
       b1 = 2'(dump_bin % 4'd3);
       stage_bin <= dump_bin;
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        logic signed [18:0] v_i [3];
-        logic signed [18:0] v_q [3];
-        logic signed [19:0] a_i;
-        logic signed [19:0] a_q;
-        logic signed [20:0] bc_i;
-        logic signed [20:0] bc_q;
-        logic signed [20:0] d_term;
-        logic signed [20:0] f_term;
-        for (int group = 0; group < 3; group++) begin
-          logic [2:0] count_i;
-          logic [2:0] count_q;
-          count_i = '0;
-          count_q = '0;
-          for (int t = 0; t < 4; t++) begin
-            int         k;
-            logic [1:0] k2;
-            logic [1:0] rho;
-            k   = group + 3 * t;
-            k2  = 2'((3 * k) % 4);
-            rho = code_at(phase_code, k) - 2'(b2 * k2);
-            count_i = count_i + 3'(rho == 2'd1 || rho == 2'd2);
-            count_q = count_q + 3'(rho == 2'd2 || rho == 2'd3);
-          end
-          v_i[group] = 19'($signed(store[576 * group + 36 * (4 * antenna + 32'(b2)) +: 18])) + 19'(count_i);
-          v_q[group] = 19'($signed(store[576 * group + 36 * (4 * antenna + 32'(b2)) + 18 +: 18])) + 19'(count_q);
+      // inversion counts of the group sums, shared by the antennas
+      for (int group = 0; group < 3; group++) begin
+        count_i[group] = '0;
+        count_q[group] = '0;
+        for (int t = 0; t < 4; t++) begin
+          int         k;
+          logic [1:0] k2;
+          logic [1:0] rho;
+          k   = group + 3 * t;
+          k2  = 2'((3 * k) % 4);
+          rho = code_at(phase_code, k) - 2'(b2 * k2);
+          count_i[group] = count_i[group] + 3'(rho == 2'd1 || rho == 2'd2);
+          count_q[group] = count_q[group] + 3'(rho == 2'd2 || rho == 2'd3);
         end
-        a_i    = 20'(v_i[0]) - 20'(v_q[0]);
-        a_q    = 20'(v_i[0]) + 20'(v_q[0]);
-        bc_i   = 21'(v_i[1]) + 21'(v_i[2]) - 21'(v_q[1]) - 21'(v_q[2]);
-        bc_q   = 21'(v_i[1]) + 21'(v_i[2]) + 21'(v_q[1]) + 21'(v_q[2]);
-        d_term = 21'(v_q[1]) - 21'(v_q[2]);
-        f_term = 21'(v_i[1]) - 21'(v_i[2]);
+      end
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        logic signed [17:0] u_i [3];
+        logic signed [17:0] u_q [3];
+        logic signed [20:0] a_i;
+        logic signed [20:0] a_q;
+        logic signed [20:0] x_i;
+        logic signed [20:0] x_q;
+        logic signed [20:0] y_i;
+        logic signed [20:0] y_q;
+        for (int group = 0; group < 3; group++) begin
+          u_i[group] = store[576 * group + 36 * (4 * antenna + 32'(b2)) +: 18];
+          u_q[group] = store[576 * group + 36 * (4 * antenna + 32'(b2)) + 18 +: 18];
+        end
+        a_i = 21'(u_i[0]) - 21'(u_q[0]) + 21'(count_i[0]) - 21'(count_q[0]);
+        a_q = 21'(u_i[0]) + 21'(u_q[0]) + 21'(count_i[0]) + 21'(count_q[0]);
+        x_i = 21'(u_i[1]) + 21'(u_i[2]) - 21'(u_q[1]) - 21'(u_q[2])
+              + 21'(count_i[1]) + 21'(count_i[2]) - 21'(count_q[1]) - 21'(count_q[2]);
+        x_q = 21'(u_i[1]) + 21'(u_i[2]) + 21'(u_q[1]) + 21'(u_q[2])
+              + 21'(count_i[1]) + 21'(count_i[2]) + 21'(count_q[1]) + 21'(count_q[2]);
+        y_i = 21'(u_q[1]) - 21'(u_q[2]) + 21'(u_i[1]) - 21'(u_i[2])
+              + 21'(count_q[1]) - 21'(count_q[2]) + 21'(count_i[1]) - 21'(count_i[2]);
+        y_q = 21'(u_q[1]) - 21'(u_q[2]) - 21'(u_i[1]) + 21'(u_i[2])
+              + 21'(count_q[1]) - 21'(count_q[2]) - 21'(count_i[1]) + 21'(count_i[2]);
         if (b1 == 2'd0) begin
-          stage_e1[antenna][0] <= 22'(a_i) * 22'sd2 + 22'(bc_i) * 22'sd2;
-          stage_e1[antenna][1] <= 22'(a_q) * 22'sd2 + 22'(bc_q) * 22'sd2;
+          stage_e1[antenna][0] <= 22'(a_i) * 22'sd2 + 22'(x_i) * 22'sd2;
+          stage_e1[antenna][1] <= 22'(a_q) * 22'sd2 + 22'(x_q) * 22'sd2;
           stage_c[antenna][0]  <= '0;
           stage_c[antenna][1]  <= '0;
         end else begin
-          stage_e1[antenna][0] <= 22'(a_i) * 22'sd2 - 22'(bc_i);
-          stage_e1[antenna][1] <= 22'(a_q) * 22'sd2 - 22'(bc_q);
+          stage_e1[antenna][0] <= 22'(a_i) * 22'sd2 - 22'(x_i);
+          stage_e1[antenna][1] <= 22'(a_q) * 22'sd2 - 22'(x_q);
           if (b1 == 2'd1) begin
-            stage_c[antenna][0] <= d_term + f_term;
-            stage_c[antenna][1] <= d_term - f_term;
+            stage_c[antenna][0] <= y_i;
+            stage_c[antenna][1] <= y_q;
           end else begin
-            stage_c[antenna][0] <= -(d_term + f_term);
-            stage_c[antenna][1] <= -(d_term - f_term);
+            stage_c[antenna][0] <= -y_i;
+            stage_c[antenna][1] <= -y_q;
           end
         end
       end

@@ -174,38 +174,73 @@ module despreader (
   endfunction
 
   // per pair r = 1 to 3: alpha = cos and beta = sin of the cover phase (length 4: the real
-  // Walsh signs, beta acting on I), then whether beta is imaginary and the middle symbol's sign
-  function automatic logic [79:0] cover_constants(input logic [2:0] length, input logic [2:0] cover_index);
+  // Walsh signs, beta acting on I); alpha also carries whether beta is imaginary and the middle
+  // symbol's sign. Two tables keep each below the synthesis memory limit.
+  function automatic logic [40:0] cover_alpha(input logic [2:0] length, input logic [2:0] cover_index);
     case ({length, cover_index})
-      6'o10: cover_constants = {1'b1, 1'b0, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o20: cover_constants = {1'b1, 1'b0, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o21: cover_constants = {1'b1, 1'b1, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o30: cover_constants = {1'b1, 1'b0, 13'h0800, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o31: cover_constants = {1'b1, 1'b0, 13'h1c00, 13'h0000, 13'h0000, 13'h06ee, 13'h0000, 13'h0000};
-      6'o32: cover_constants = {1'b1, 1'b0, 13'h1c00, 13'h0000, 13'h0000, 13'h1912, 13'h0000, 13'h0000};
-      6'o40: cover_constants = {1'b0, 1'b0, 13'h0800, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o41: cover_constants = {1'b0, 1'b0, 13'h1800, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o42: cover_constants = {1'b0, 1'b1, 13'h0000, 13'h0000, 13'h0000, 13'h0800, 13'h0000, 13'h0000};
-      6'o43: cover_constants = {1'b0, 1'b1, 13'h0000, 13'h0000, 13'h0000, 13'h1800, 13'h0000, 13'h0000};
-      6'o50: cover_constants = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o51: cover_constants = {1'b1, 1'b0, 13'h0279, 13'h1987, 13'h0000, 13'h079c, 13'h04b4, 13'h0000};
-      6'o52: cover_constants = {1'b1, 1'b0, 13'h1987, 13'h0279, 13'h0000, 13'h04b4, 13'h1864, 13'h0000};
-      6'o53: cover_constants = {1'b1, 1'b0, 13'h1987, 13'h0279, 13'h0000, 13'h1b4c, 13'h079c, 13'h0000};
-      6'o54: cover_constants = {1'b1, 1'b0, 13'h0279, 13'h1987, 13'h0000, 13'h1864, 13'h1b4c, 13'h0000};
-      6'o60: cover_constants = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o61: cover_constants = {1'b1, 1'b1, 13'h0400, 13'h1c00, 13'h0000, 13'h06ee, 13'h06ee, 13'h0000};
-      6'o62: cover_constants = {1'b1, 1'b0, 13'h1c00, 13'h1c00, 13'h0000, 13'h06ee, 13'h1912, 13'h0000};
-      6'o63: cover_constants = {1'b1, 1'b1, 13'h1800, 13'h0800, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
-      6'o64: cover_constants = {1'b1, 1'b0, 13'h1c00, 13'h1c00, 13'h0000, 13'h1912, 13'h06ee, 13'h0000};
-      6'o65: cover_constants = {1'b1, 1'b1, 13'h0400, 13'h1c00, 13'h0000, 13'h1912, 13'h1912, 13'h0000};
-      6'o70: cover_constants = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0800, 13'h0000, 13'h0000, 13'h0000};
-      6'o71: cover_constants = {1'b1, 1'b0, 13'h04fd, 13'h1e38, 13'h18cb, 13'h0641, 13'h07cd, 13'h0379};
-      6'o72: cover_constants = {1'b1, 1'b0, 13'h1e38, 13'h18cb, 13'h04fd, 13'h07cd, 13'h1c87, 13'h19bf};
-      6'o73: cover_constants = {1'b1, 1'b0, 13'h18cb, 13'h04fd, 13'h1e38, 13'h0379, 13'h19bf, 13'h07cd};
-      6'o74: cover_constants = {1'b1, 1'b0, 13'h18cb, 13'h04fd, 13'h1e38, 13'h1c87, 13'h0641, 13'h1833};
-      6'o75: cover_constants = {1'b1, 1'b0, 13'h1e38, 13'h18cb, 13'h04fd, 13'h1833, 13'h0379, 13'h0641};
-      6'o76: cover_constants = {1'b1, 1'b0, 13'h04fd, 13'h1e38, 13'h18cb, 13'h19bf, 13'h1833, 13'h1c87};
-      default: cover_constants = {1'b1, 1'b0, 13'h0800, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000};
+      6'o10: cover_alpha = {1'b1, 1'b0, 13'h0000, 13'h0000, 13'h0000};
+      6'o20: cover_alpha = {1'b1, 1'b0, 13'h0000, 13'h0000, 13'h0000};
+      6'o21: cover_alpha = {1'b1, 1'b1, 13'h0000, 13'h0000, 13'h0000};
+      6'o30: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0000, 13'h0000};
+      6'o31: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h0000, 13'h0000};
+      6'o32: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h0000, 13'h0000};
+      6'o40: cover_alpha = {1'b0, 1'b0, 13'h0800, 13'h0000, 13'h0000};
+      6'o41: cover_alpha = {1'b0, 1'b0, 13'h1800, 13'h0000, 13'h0000};
+      6'o42: cover_alpha = {1'b0, 1'b1, 13'h0000, 13'h0000, 13'h0000};
+      6'o43: cover_alpha = {1'b0, 1'b1, 13'h0000, 13'h0000, 13'h0000};
+      6'o50: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0000};
+      6'o51: cover_alpha = {1'b1, 1'b0, 13'h0279, 13'h1987, 13'h0000};
+      6'o52: cover_alpha = {1'b1, 1'b0, 13'h1987, 13'h0279, 13'h0000};
+      6'o53: cover_alpha = {1'b1, 1'b0, 13'h1987, 13'h0279, 13'h0000};
+      6'o54: cover_alpha = {1'b1, 1'b0, 13'h0279, 13'h1987, 13'h0000};
+      6'o60: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0000};
+      6'o61: cover_alpha = {1'b1, 1'b1, 13'h0400, 13'h1c00, 13'h0000};
+      6'o62: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h1c00, 13'h0000};
+      6'o63: cover_alpha = {1'b1, 1'b1, 13'h1800, 13'h0800, 13'h0000};
+      6'o64: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h1c00, 13'h0000};
+      6'o65: cover_alpha = {1'b1, 1'b1, 13'h0400, 13'h1c00, 13'h0000};
+      6'o70: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0800};
+      6'o71: cover_alpha = {1'b1, 1'b0, 13'h04fd, 13'h1e38, 13'h18cb};
+      6'o72: cover_alpha = {1'b1, 1'b0, 13'h1e38, 13'h18cb, 13'h04fd};
+      6'o73: cover_alpha = {1'b1, 1'b0, 13'h18cb, 13'h04fd, 13'h1e38};
+      6'o74: cover_alpha = {1'b1, 1'b0, 13'h18cb, 13'h04fd, 13'h1e38};
+      6'o75: cover_alpha = {1'b1, 1'b0, 13'h1e38, 13'h18cb, 13'h04fd};
+      6'o76: cover_alpha = {1'b1, 1'b0, 13'h04fd, 13'h1e38, 13'h18cb};
+      default: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0000, 13'h0000};
+    endcase
+  endfunction
+
+  function automatic logic [38:0] cover_beta(input logic [2:0] length, input logic [2:0] cover_index);
+    case ({length, cover_index})
+      6'o10: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o20: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o21: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o30: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o31: cover_beta = {13'h06ee, 13'h0000, 13'h0000};
+      6'o32: cover_beta = {13'h1912, 13'h0000, 13'h0000};
+      6'o40: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o41: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o42: cover_beta = {13'h0800, 13'h0000, 13'h0000};
+      6'o43: cover_beta = {13'h1800, 13'h0000, 13'h0000};
+      6'o50: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o51: cover_beta = {13'h079c, 13'h04b4, 13'h0000};
+      6'o52: cover_beta = {13'h04b4, 13'h1864, 13'h0000};
+      6'o53: cover_beta = {13'h1b4c, 13'h079c, 13'h0000};
+      6'o54: cover_beta = {13'h1864, 13'h1b4c, 13'h0000};
+      6'o60: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o61: cover_beta = {13'h06ee, 13'h06ee, 13'h0000};
+      6'o62: cover_beta = {13'h06ee, 13'h1912, 13'h0000};
+      6'o63: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o64: cover_beta = {13'h1912, 13'h06ee, 13'h0000};
+      6'o65: cover_beta = {13'h1912, 13'h1912, 13'h0000};
+      6'o70: cover_beta = {13'h0000, 13'h0000, 13'h0000};
+      6'o71: cover_beta = {13'h0641, 13'h07cd, 13'h0379};
+      6'o72: cover_beta = {13'h07cd, 13'h1c87, 13'h19bf};
+      6'o73: cover_beta = {13'h0379, 13'h19bf, 13'h07cd};
+      6'o74: cover_beta = {13'h1c87, 13'h0641, 13'h1833};
+      6'o75: cover_beta = {13'h1833, 13'h0379, 13'h0641};
+      6'o76: cover_beta = {13'h19bf, 13'h1833, 13'h1c87};
+      default: cover_beta = {13'h0000, 13'h0000, 13'h0000};
     endcase
   endfunction
 
@@ -448,7 +483,8 @@ module despreader (
       for (int stream = 0; stream < 2; stream++) begin
         logic [2:0]         length;
         logic [6:0]         mask;
-        logic [79:0]        constants;
+        logic [40:0]        alpha_constants;
+        logic [38:0]        beta_constants;
         logic               imaginary;
         logic               middle_negative;
         logic signed [12:0] alpha [3];
@@ -473,15 +509,16 @@ module despreader (
           length = (estimate_mode || !format) ? 3'd0 : data_count;
         end
         mask            = position_mask(length);
-        constants       = cover_constants(length, cover1);
-        imaginary       = constants[79];
-        middle_negative = constants[78];
-        alpha[0]        = constants[77:65];
-        alpha[1]        = constants[64:52];
-        alpha[2]        = constants[51:39];
-        beta[0]         = constants[38:26];
-        beta[1]         = constants[25:13];
-        beta[2]         = constants[12:0];
+        alpha_constants = cover_alpha(length, cover1);
+        beta_constants  = cover_beta(length, cover1);
+        imaginary       = alpha_constants[40];
+        middle_negative = alpha_constants[39];
+        alpha[0]        = alpha_constants[38:26];
+        alpha[1]        = alpha_constants[25:13];
+        alpha[2]        = alpha_constants[12:0];
+        beta[0]         = beta_constants[38:26];
+        beta[1]         = beta_constants[25:13];
+        beta[2]         = beta_constants[12:0];
         for (int position = 0; position < 7; position++) begin
           logic [31:0] field;
           field          = store[128 * (7 * stream + position) + 32 * antenna +: 32];
@@ -566,26 +603,31 @@ module despreader (
       stat_candidate2 <= s1_candidate2;
       stat_last_slot  <= s1_last_slot;
       stat_pass_end   <= s1_pass_end;
+      // each output is one multi-operand sum; a subtracted term is inverted and the two carries added back
       for (int stream = 0; stream < 2; stream++) begin
-        logic signed [32:0] ta_i;
-        logic signed [32:0] ta_q;
-        logic signed [32:0] tb_i;
-        logic signed [32:0] tb_q;
-        logic signed [32:0] base_i;
-        logic signed [32:0] base_q;
-        ta_i   = (33'(s1_ta_i_high[stream]) <<< 6) + 33'(s1_ta_i_low[stream]);
-        ta_q   = (33'(s1_ta_q_high[stream]) <<< 6) + 33'(s1_ta_q_low[stream]);
-        tb_i   = (33'(s1_b1_high[stream]) <<< 6) + 33'(s1_b1_low[stream]);
-        tb_q   = (33'(s1_b2_high[stream]) <<< 6) + 33'(s1_b2_low[stream]);
-        if (s1_negate_q[stream]) begin
-          tb_q = -tb_q;
+        logic signed [32:0] common_q;
+        logic signed [32:0] b1_high;
+        logic signed [32:0] b1_low;
+        logic signed [32:0] b2_high;
+        logic signed [32:0] b2_low;
+        logic               negate;
+        negate  = s1_negate_q[stream];
+        b1_high = 33'(s1_b1_high[stream]) <<< 6;
+        b1_low  = 33'(s1_b1_low[stream]);
+        b2_high = 33'(s1_b2_high[stream]) <<< 6;
+        b2_low  = 33'(s1_b2_low[stream]);
+        common_q = (33'(s1_base_q[stream]) <<< 11) + (33'(s1_ta_q_high[stream]) <<< 6) + 33'(s1_ta_q_low[stream]) + 33'sd1024;
+        s2_out1_i[stream] <= 20'(((33'(s1_base_i[stream]) <<< 11) + (33'(s1_ta_i_high[stream]) <<< 6) + 33'(s1_ta_i_low[stream])
+                                 + b1_high + b1_low + 33'sd1024) >>> 11);
+        s2_out2_i[stream] <= 20'(((33'(s1_base_i[stream]) <<< 11) + (33'(s1_ta_i_high[stream]) <<< 6) + 33'(s1_ta_i_low[stream])
+                                 + ~b1_high + ~b1_low + 33'sd1026) >>> 11);
+        if (negate) begin
+          s2_out1_q[stream] <= 20'((common_q + ~b2_high + ~b2_low + 33'sd2) >>> 11);
+          s2_out2_q[stream] <= 20'((common_q + b2_high + b2_low) >>> 11);
+        end else begin
+          s2_out1_q[stream] <= 20'((common_q + b2_high + b2_low) >>> 11);
+          s2_out2_q[stream] <= 20'((common_q + ~b2_high + ~b2_low + 33'sd2) >>> 11);
         end
-        base_i = (33'(s1_base_i[stream]) <<< 11) + ta_i + 33'sd1024;
-        base_q = (33'(s1_base_q[stream]) <<< 11) + ta_q + 33'sd1024;
-        s2_out1_i[stream] <= 20'((base_i + tb_i) >>> 11);
-        s2_out1_q[stream] <= 20'((base_q + tb_q) >>> 11);
-        s2_out2_i[stream] <= 20'((base_i - tb_i) >>> 11);
-        s2_out2_q[stream] <= 20'((base_q - tb_q) >>> 11);
       end
     end
   end

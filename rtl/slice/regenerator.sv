@@ -73,6 +73,13 @@ module regenerator #(
   logic signed [22:0] stage1_gq_low [LANES];
   logic signed [23:0] stage1_gq_high [LANES];
 
+  logic         stageg_valid [LANES];
+  logic         stageg_first [LANES];
+  logic [1:0]   stageg_antenna [LANES];
+  logic [4:0]   stageg_phase [LANES];
+  logic signed [16:0] stageg_g_i [LANES];
+  logic signed [16:0] stageg_g_q [LANES];
+
   logic         stage2_valid [LANES];
   logic         stage2_first [LANES];
   logic [1:0]   stage2_antenna [LANES];
@@ -96,38 +103,38 @@ module regenerator #(
     case (length)
       3'd2: if (phi == 3'd1) c = -13'sd2048;
       3'd3: case (phi)
-              3'd1: begin c = -13'sd1024; s = 13'sd1774; end
-              3'd2: begin c = -13'sd1024; s = -13'sd1774; end
+              3'd1: {c, s} = {-13'sd1024, 13'sd1774};
+              3'd2: {c, s} = {-13'sd1024, -13'sd1774};
               default: ;
             endcase
       3'd4: case (phi)
-              3'd1: begin c = 13'sd0; s = 13'sd2048; end
-              3'd2: begin c = -13'sd2048; s = 13'sd0; end
-              3'd3: begin c = 13'sd0; s = -13'sd2048; end
+              3'd1: {c, s} = {13'sd0, 13'sd2048};
+              3'd2: {c, s} = {-13'sd2048, 13'sd0};
+              3'd3: {c, s} = {13'sd0, -13'sd2048};
               default: ;
             endcase
       3'd5: case (phi)
-              3'd1: begin c = 13'sd633; s = 13'sd1948; end
-              3'd2: begin c = -13'sd1657; s = 13'sd1204; end
-              3'd3: begin c = -13'sd1657; s = -13'sd1204; end
-              3'd4: begin c = 13'sd633; s = -13'sd1948; end
+              3'd1: {c, s} = {13'sd633, 13'sd1948};
+              3'd2: {c, s} = {-13'sd1657, 13'sd1204};
+              3'd3: {c, s} = {-13'sd1657, -13'sd1204};
+              3'd4: {c, s} = {13'sd633, -13'sd1948};
               default: ;
             endcase
       3'd6: case (phi)
-              3'd1: begin c = 13'sd1024; s = 13'sd1774; end
-              3'd2: begin c = -13'sd1024; s = 13'sd1774; end
-              3'd3: begin c = -13'sd2048; s = 13'sd0; end
-              3'd4: begin c = -13'sd1024; s = -13'sd1774; end
-              3'd5: begin c = 13'sd1024; s = -13'sd1774; end
+              3'd1: {c, s} = {13'sd1024, 13'sd1774};
+              3'd2: {c, s} = {-13'sd1024, 13'sd1774};
+              3'd3: {c, s} = {-13'sd2048, 13'sd0};
+              3'd4: {c, s} = {-13'sd1024, -13'sd1774};
+              3'd5: {c, s} = {13'sd1024, -13'sd1774};
               default: ;
             endcase
       3'd7: case (phi)
-              3'd1: begin c = 13'sd1277; s = 13'sd1601; end
-              3'd2: begin c = -13'sd456; s = 13'sd1997; end
-              3'd3: begin c = -13'sd1845; s = 13'sd889; end
-              3'd4: begin c = -13'sd1845; s = -13'sd889; end
-              3'd5: begin c = -13'sd456; s = -13'sd1997; end
-              3'd6: begin c = 13'sd1277; s = -13'sd1601; end
+              3'd1: {c, s} = {13'sd1277, 13'sd1601};
+              3'd2: {c, s} = {-13'sd456, 13'sd1997};
+              3'd3: {c, s} = {-13'sd1845, 13'sd889};
+              3'd4: {c, s} = {-13'sd1845, -13'sd889};
+              3'd5: {c, s} = {-13'sd456, -13'sd1997};
+              3'd6: {c, s} = {13'sd1277, -13'sd1601};
               default: ;
             endcase
       default: ;
@@ -187,7 +194,7 @@ module regenerator #(
   assign port_map = read_map | write_map;
   assign deciding = busy && !all_decided && gap == 4'd0 && words_open != 2'd3
                     && next_symbol <= correlator_symbol + 4'd1
-                    && !port_map[period] && !port_map[period + 4'd3];
+                    && !port_map[period + 4'd1] && !port_map[period + 4'd4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,8 +226,8 @@ module regenerator #(
       lane_busy   <= 1'b0;
       lane_cycle  <= '0;
     end else begin
-      read_map  <= (read_map >> 1) | (deciding ? (MAP'(1) << (period - 4'd1)) : '0);
-      write_map <= (write_map >> 1) | (deciding ? (MAP'(1) << (period + 4'd2)) : '0);
+      read_map  <= (read_map >> 1) | (deciding ? (MAP'(1) << period) : '0);
+      write_map <= (write_map >> 1) | (deciding ? (MAP'(1) << (period + 4'd3)) : '0);
       if (deciding) begin
         gap         <= spacing - 4'd1;
         ring_decide <= ring_decide + 2'd1;
@@ -337,10 +344,12 @@ module regenerator #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage1_valid[lane] <= 1'b0;
+        stageg_valid[lane] <= 1'b0;
         stage2_valid[lane] <= 1'b0;
       end else begin
         stage1_valid[lane] <= valid;
-        stage2_valid[lane] <= stage1_valid[lane];
+        stageg_valid[lane] <= stage1_valid[lane];
+        stage2_valid[lane] <= stageg_valid[lane];
       end
     end
 
@@ -365,8 +374,16 @@ module regenerator #(
     always_ff @(posedge clk) begin
       logic signed [30:0] g_raw_i;
       logic signed [30:0] g_raw_q;
-      logic signed [17:0] g_i;
-      logic signed [17:0] g_q;
+      g_raw_i = (31'(stage1_gi_high[lane]) <<< 6) + 31'(stage1_gi_low[lane]) + 31'sd1024;
+      g_raw_q = (31'(stage1_gq_high[lane]) <<< 6) + 31'(stage1_gq_low[lane]) + 31'sd1024;
+      stageg_first[lane]   <= stage1_first[lane];
+      stageg_antenna[lane] <= stage1_antenna[lane];
+      stageg_phase[lane]   <= stage1_phase[lane];
+      stageg_g_i[lane]     <= 17'(g_raw_i >>> 11);
+      stageg_g_q[lane]     <= 17'(g_raw_q >>> 11);
+    end
+
+    always_ff @(posedge clk) begin
       logic [25:0]        p;
       logic signed [12:0] p_c;
       logic signed [12:0] p_s;
@@ -374,19 +391,19 @@ module regenerator #(
       logic signed [6:0]  p_s_high;
       logic signed [6:0]  p_c_low;
       logic signed [6:0]  p_s_low;
-      g_raw_i  = (31'(stage1_gi_high[lane]) <<< 6) + 31'(stage1_gi_low[lane]) + 31'sd1024;
-      g_raw_q  = (31'(stage1_gq_high[lane]) <<< 6) + 31'(stage1_gq_low[lane]) + 31'sd1024;
-      g_i      = 18'(g_raw_i >>> 11);
-      g_q      = 18'(g_raw_q >>> 11);
-      p        = phase_value(stage1_phase[lane]);
+      logic signed [16:0] g_i;
+      logic signed [16:0] g_q;
+      g_i      = stageg_g_i[lane];
+      g_q      = stageg_g_q[lane];
+      p        = phase_value(stageg_phase[lane]);
       p_c      = p[25:13];
       p_s      = p[12:0];
       p_c_high = p_c[12:6];
       p_s_high = p_s[12:6];
       p_c_low  = {1'b0, p_c[5:0]};
       p_s_low  = {1'b0, p_s[5:0]};
-      stage2_first[lane]   <= stage1_first[lane];
-      stage2_antenna[lane] <= stage1_antenna[lane];
+      stage2_first[lane]   <= stageg_first[lane];
+      stage2_antenna[lane] <= stageg_antenna[lane];
       stage2_xi_low[lane]  <= 25'(g_i * p_c_low) - 25'(g_q * p_s_low);
       stage2_xq_low[lane]  <= 25'(g_i * p_s_low) + 25'(g_q * p_c_low);
       stage2_xi_high[lane] <= 26'(g_i * p_c_high) - 26'(g_q * p_s_high);
@@ -398,17 +415,12 @@ module regenerator #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (stage2_valid[lane]) begin
-        logic signed [31:0] x_i;
-        logic signed [31:0] x_q;
-        x_i = (32'(stage2_xi_high[lane]) <<< 6) + 32'(stage2_xi_low[lane]);
-        x_q = (32'(stage2_xq_high[lane]) <<< 6) + 32'(stage2_xq_low[lane]);
-        if (stage2_first[lane]) begin
-          sum_i[stage2_antenna[lane]] <= x_i;
-          sum_q[stage2_antenna[lane]] <= x_q;
-        end else begin
-          sum_i[stage2_antenna[lane]] <= sum_i[stage2_antenna[lane]] + x_i;
-          sum_q[stage2_antenna[lane]] <= sum_q[stage2_antenna[lane]] + x_q;
-        end
+        logic signed [31:0] running_i;
+        logic signed [31:0] running_q;
+        running_i = stage2_first[lane] ? 32'sd0 : sum_i[stage2_antenna[lane]];
+        running_q = stage2_first[lane] ? 32'sd0 : sum_q[stage2_antenna[lane]];
+        sum_i[stage2_antenna[lane]] <= running_i + (32'(stage2_xi_high[lane]) <<< 6) + 32'(stage2_xi_low[lane]);
+        sum_q[stage2_antenna[lane]] <= running_q + (32'(stage2_xq_high[lane]) <<< 6) + 32'(stage2_xq_low[lane]);
       end
     end
   end

@@ -105,8 +105,10 @@ module slice_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid_q && antenna != 2'd3) begin
-      packed_beats[32 * antenna +: 32] <= beat_q;
+    for (int a = 0; a < 3; a++) begin
+      if (beat_valid_q && antenna == 2'(a)) begin
+        packed_beats[32 * a +: 32] <= beat_q;
+      end
     end
   end
 

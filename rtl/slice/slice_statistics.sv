@@ -43,7 +43,6 @@ module slice_statistics (
 
   // entries are statistic words without the last flag: candidate, M_Q, M_I, E
   logic [102:0] accumulator [2];
-  logic [102:0] part        [2];
   logic [102:0] total       [2];
   logic [102:0] stack       [2];
   logic [1:0]  stack_depth;
@@ -131,20 +130,15 @@ module slice_statistics (
     end
   end
 
-  // stage 2: sum over antennas
+  // stage 2: sum over antennas, the running sum and both split parts in one addition
   always_comb begin
     for (int candidate = 0; candidate < 2; candidate++) begin
-      logic [31:0] e;
-      logic [31:0] mi;
-      logic [31:0] mq;
-      e  = (32'(t1_e_high[candidate]) <<< 8) + 32'(t1_e_low[candidate]);
-      mi = (32'(t1_mi_high[candidate]) <<< 8) + 32'(t1_mi_low[candidate]);
-      mq = (32'(t1_mq_high[candidate]) <<< 8) + 32'(t1_mq_low[candidate]);
-      part[candidate]  = {candidate == 0 ? t1_candidate1 : t1_candidate2, mq, mi, e};
-      total[candidate] = {part[candidate][102:96],
-                          accumulator[candidate][95:64] + mq,
-                          accumulator[candidate][63:32] + mi,
-                          accumulator[candidate][31:0] + e};
+      logic [95:0] running;
+      running          = t1_first ? 96'd0 : accumulator[candidate][95:0];
+      total[candidate] = {candidate == 0 ? t1_candidate1 : t1_candidate2,
+                          running[95:64] + (32'(t1_mq_high[candidate]) <<< 8) + 32'(t1_mq_low[candidate]),
+                          running[63:32] + (32'(t1_mi_high[candidate]) <<< 8) + 32'(t1_mi_low[candidate]),
+                          running[31:0] + (32'(t1_e_high[candidate]) <<< 8) + 32'(t1_e_low[candidate])};
     end
   end
 
@@ -260,8 +254,8 @@ module slice_statistics (
         stack[stack_depth[0]] <= total[1];
       end
     end else if (t1_valid && advance) begin
-      accumulator[0] <= t1_first ? part[0] : total[0];
-      accumulator[1] <= t1_first ? part[1] : total[1];
+      accumulator[0] <= total[0];
+      accumulator[1] <= total[1];
     end
   end
 
