@@ -447,6 +447,53 @@ def case_desc_error(rng):
             'sequence, slot) between good jobs', 0x40, plans)
 
 
+def faded_gains(rng, antennas, power, faded_slice):
+    """Rayleigh gains with the four antennas of one slice left without signal."""
+    gains = channel_gains(rng, antennas, power)
+    for a in range(4 * faded_slice, 4 * faded_slice + 4):
+        gains[a] = 0j
+    return gains
+
+
+def case_faded_slices(rng):
+    plans = []
+    noise_power = 2 * NOISE_SIGMA * NOISE_SIGMA
+
+    # each user misses one slice, whose noise-only metric then sits near the combined one
+    for n in range(4):
+        full = 1 if n < 3 else 0
+        slices = 8 if full else 4
+        users = format1_users(rng, 14, [rng.uniform(-3.0, 3.0) for _ in range(8)], 0.02)
+        for u, user in enumerate(users):
+            user.gains = faded_gains(rng, 4 * slices, noise_power * 10 ** (user.snr_db / 10),
+                                     (u + n) % slices)
+        plans.append(Plan(0xB0 + n, full_array=full, harq_two=(n + 1) % 2,
+                          sequence=rng.randrange(30), slot=rng.randrange(20),
+                          mask=candidate_mask(user_candidates(Plan(0, users=users))), users=users))
+
+    # a named user near full scale saturates Z with both signs
+    users = format1_users(rng, 10, [40.0, 12.0, 6.0], 0.0)
+    plans.append(Plan(0xB4, symbols=10, first_symbol=2, harq_two=1, sequence=rng.randrange(30),
+                      slot=rng.randrange(20),
+                      mask=candidate_mask(user_candidates(Plan(0, symbols=10, users=users))),
+                      users=users))
+    users = [User(owner=m, payload=2, bits=(rng.randrange(2), rng.randrange(2)),
+                  snr_db=snr, timing=0.0) for m, snr in ((1, 42.0), (6, 9.0))]
+    plans.append(Plan(0xB5, fmt=0, symbols=2, first_symbol=8, harq_two=0,
+                      sequence=rng.randrange(30), slot=rng.randrange(20),
+                      mask=format0_mask([(1, 2), (6, 2)]), users=users))
+    return ('weak users that each miss one slice, so that the high bits of every slice\'s '
+            'metric decide bits, and two jobs whose REs saturate Z', 0x40, plans)
+
+
+def case_power_loss_owed(rng):
+    _, threshold, plans = case_mute_mix(rng)
+    for index in (0, 2, 6):
+        plans[index].power_lost = True
+    return ('the mute_mix jobs from another seed, losing VDD_AG in three 32-antenna jobs, '
+            'twice with north beats still owed', threshold, plans)
+
+
 CASES = (
     ('workload', 1001, case_workload),
     ('format0', 1002, case_format0),
@@ -458,6 +505,8 @@ CASES = (
     ('mute_mix', 1008, case_mute_mix),
     ('desc_error', 1009, case_desc_error),
     ('power_loss', 1008, case_power_loss),
+    ('faded_slices', 1010, case_faded_slices),
+    ('power_loss_owed', 1011, case_power_loss_owed),
 )
 
 

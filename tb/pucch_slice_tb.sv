@@ -290,6 +290,9 @@ module pucch_slice_tb;
   int job_gap = 0;
   int re_gap = 0;
   int stat_stall = 0;
+  int stat_period = 1;
+  bit stat_hold = 1'b0;
+  bit patterns_on = 1'b0;
   int command_delay_max = 1;
   int jobs_sent = 0;
   int beats_sent = 0;
@@ -356,7 +359,7 @@ module pucch_slice_tb;
         stats_seen++;
       end
     end
-    stat_ready <= !chance(stat_stall);
+    stat_ready <= !chance(stat_stall) && !stat_hold && cycle % stat_period == 0;
 
     if (!restarting && command_pending && cycle >= command_cycle) begin
       cmd_valid <= 1'b1;
@@ -422,6 +425,35 @@ module pucch_slice_tb;
     end
   endtask
 
+  // stat_ready patterns in turn: free, random, one cycle in two to five, held
+  always @(posedge clk) begin : patterns
+    int left;
+    if (!patterns_on) begin
+      left = 0;
+    end else if (left > 0) begin
+      left--;
+    end else begin
+      stat_stall = 0;
+      stat_period = 1;
+      stat_hold = 1'b0;
+      case ($urandom % 4)
+        0: left = 200 + $urandom % 1300;
+        1: begin
+          stat_stall = 20 + $urandom % 60;
+          left = 300 + $urandom % 2000;
+        end
+        2: begin
+          stat_period = 2 + $urandom % 4;
+          left = 300 + $urandom % 2000;
+        end
+        default: begin
+          stat_hold = 1'b1;
+          left = 50 + $urandom % 700;
+        end
+      endcase
+    end
+  end
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "run";
     if (!$value$plusargs("case=%s", case_name)) case_name = "mixed_lengths";
@@ -439,7 +471,11 @@ module pucch_slice_tb;
     progress = cycle;
 
     case (test_name)
-      "run": drain();
+      "run": begin
+        patterns_on = !$test$plusargs("stall");
+        drain();
+        patterns_on = 1'b0;
+      end
       "reset": begin
         // once in a later pass, once during ingest
         while (commands_sent < 2) @(posedge clk);

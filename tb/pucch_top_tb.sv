@@ -356,6 +356,8 @@ module pucch_top_tb;
   int re_gap = 0;
   int res_stall = 0;
   bit res_hold = 1'b0;
+  int res_period = 1;
+  logic [7:0] port_hold = '0;
   int desc_sent = 0;
   int beat_sent [8] = '{default: 0};
   longint source_progress = 0;
@@ -390,7 +392,7 @@ module pucch_top_tb;
       next = restarting ? 0 : beat_sent[k] + int'(take);
       beat_sent[k] <= next;
       if (restarting || !re_valid[k] || re_ready[k]) begin
-        if (next < port_total[k] && !chance(re_gap)) begin
+        if (next < port_total[k] && !chance(re_gap) && !port_hold[k]) begin
           re_valid[k] <= 1'b1;
           re_data[32*k +: 32] <= beat_list[k * MAX_BEATS + next];
         end else begin
@@ -447,7 +449,7 @@ module pucch_top_tb;
       result_progress <= cycle;
       if (checks_on) check_result(res_data);
     end
-    res_ready <= !res_hold && !chance(res_stall);
+    res_ready <= !res_hold && !chance(res_stall) && cycle % res_period == 0;
   end
 
   // a result waits with its data until taken
@@ -510,8 +512,10 @@ module pucch_top_tb;
   bit mute_closing = 1'b0;
   longint request_fall_cycle = 0;
   int since_test_mode = 100;
+  int owed_until [8] = '{default: 0};
   always @(posedge clk) begin
     bit closed;
+    bit owed;
     reset_edges <= rst_n ? 0 : reset_edges + 1;
     since_test_mode <= test_mode ? 0 : (since_test_mode < 100 ? since_test_mode + 1 : since_test_mode);
     good_high <= pwr_ag_good ? (good_high < 1000000 ? good_high + 1 : good_high) : 0;
@@ -532,9 +536,13 @@ module pucch_top_tb;
       if (rst_n && !request_before && pwr_ag_req && need_good_low)
         fail("pwr_ag_req rose before pwr_ag_good had fallen since the last mute or core reset");
       closed = !pwr_ag_req || good_low >= 6 || good_high < 32 || mute_closing;
-      if (rst_n && closed && re_ready[7:4] != 4'd0)
-        fail($sformatf("north re_ready %b while the north row is off or switching (req %0d, good high %0d, good low %0d cycles)",
-                       re_ready[7:4], pwr_ag_req, good_high, good_low));
+      // beats still owed to a job dispatched before a supply loss are taken and dropped
+      for (int k = 4; k < 8; k++) begin
+        owed = beat_sent[k] < owed_until[k];
+        if (rst_n && closed && re_ready[k] && !owed)
+          fail($sformatf("north re_ready %b while the north row is off or switching (req %0d, good high %0d, good low %0d cycles)",
+                         re_ready[7:4], pwr_ag_req, good_high, good_low));
+      end
     end
   end
 
@@ -952,6 +960,9 @@ module pucch_top_tb;
     span = end_cycle[job_count - 1] - end_cycle[first];
     $display("workload: %0d jobs, end-of-job words %0d to %0d over %0d cycles", job_count, first, job_count - 1, span);
     $display("FIGURE job_cycles %0d", (span + (job_count - 1 - first) / 2) / (job_count - 1 - first));
+    // three passes cancelling four users each, at the planned two regeneration lanes
+    if (span > longint'(4500) * (job_count - 1 - first))
+      fail($sformatf("sustained workload takes %0d cycles a job, more than 4500", span / (job_count - 1 - first)));
   endtask
 
   task automatic run_backpressure();
@@ -966,10 +977,34 @@ module pucch_top_tb;
       logic [31:0] status;
       wait_cycles(500 + $urandom % 2500);
       if (jobs_done >= job_count) break;
-      res_hold = 1'b1;
-      wait_cycles(200 + $urandom % 1800);
-      read_status(status);
-      res_hold = 1'b0;
+      case ($urandom % 4)
+        // results held, so the slices stop on a full statistic path
+        0: begin
+          res_hold = 1'b1;
+          wait_cycles(200 + $urandom % 1800);
+          read_status(status);
+          res_hold = 1'b0;
+        end
+        // one port held, so that its slice falls behind and the others wait on their statistics
+        1: begin
+          port_hold[$urandom % 8] = 1'b1;
+          wait_cycles(300 + $urandom % 3000);
+          port_hold = '0;
+        end
+        // res_ready in one cycle of every two to five
+        2: begin
+          res_period = 2 + $urandom % 4;
+          wait_cycles(1000 + $urandom % 3000);
+          res_period = 1;
+        end
+        default: begin
+          port_hold = 8'($urandom) & 8'($urandom);
+          res_period = 2 + $urandom % 2;
+          wait_cycles(500 + $urandom % 2000);
+          port_hold = '0;
+          res_period = 1;
+        end
+      endcase
     end
     drain();
   endtask
@@ -1037,12 +1072,15 @@ module pucch_top_tb;
   // VDD_AG lost while a 32-antenna job is in the slices
   task automatic run_power_loss();
     int lost;
+    int losses;
     logic [31:0] status;
     longint start;
     power_on_reset();
     write_case_registers();
     power_up();
     if (lost_tags.size() == 0) fail_now("the power loss case names no power-lost job");
+    losses = 0;
+    owed_until = '{default: 0};
     for (int j = 0; j < job_count; j++) begin
       if (!job_lost[j]) continue;
       lost = j;
@@ -1052,11 +1090,20 @@ module pucch_top_tb;
       start_traffic(lost);
       wait_jobs(lost);
       start_traffic(lost + 1);
-      for (int k = 4; k < 8; k++) while (beat_sent[k] < port_start[k][lost + 1]) @(posedge clk);
-      wait_cycles(1 + $urandom % 40);
+      if (losses == 0) begin
+        for (int k = 4; k < 8; k++) while (beat_sent[k] < port_start[k][lost + 1]) @(posedge clk);
+        wait_cycles(1 + $urandom % 40);
+      end else begin
+        // later losses leave a quarter or three quarters of the north beats owed
+        int part;
+        part = losses % 2 == 1 ? job_beats[lost] / 4 : 3 * job_beats[lost] / 4;
+        while (beat_sent[4] < port_start[4][lost] + part) @(posedge clk);
+        for (int k = 4; k < 8; k++) owed_until[k] = port_start[k][lost + 1];
+      end
       if (jobs_done != lost) fail_now($sformatf("job %0d ended before the supply could be cut", lost));
       supply_lost = 1'b1;
       test_progress = cycle;
+      losses++;
 
       start = cycle;
       while (pwr_ag_req) begin
@@ -1067,6 +1114,13 @@ module pucch_top_tb;
         end
       end
       wait_jobs(lost + 1, 100000);
+      start = cycle;
+      for (int k = 4; k < 8; k++)
+        while (beat_sent[k] < port_start[k][lost + 1]) begin
+          @(posedge clk);
+          if (cycle - start > 20000) fail_now($sformatf("port %0d took %0d of the beats owed to power-lost job %0d", k,
+                                                        beat_sent[k] - port_start[k][lost], lost));
+        end
 
       // sticky, cleared by writing one
       read_status(status);
@@ -1551,11 +1605,11 @@ module pucch_top_tb;
     case (test_name)
       "workload": cases = '{"workload"};
       "format0": cases = '{"format0"};
-      "format1": cases = '{"format1_all", "format1_none"};
+      "format1": cases = '{"format1_all", "format1_none", "faded_slices"};
       "many_users": cases = '{"many_users"};
-      "backpressure": cases = '{"mixed_lengths"};
+      "backpressure": cases = '{"mixed_lengths", "workload"};
       "mute": cases = '{"mute_mix"};
-      "power_loss": cases = '{"power_loss"};
+      "power_loss": cases = '{"power_loss", "power_loss_owed"};
       "resets": cases = '{"mixed_lengths"};
       "axi": cases = '{"format0"};
       "noise": cases = '{"noise_only"};
