@@ -1,0 +1,174 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+CPUS ?=
+RTL_DIR ?= $(CURDIR)/rtl
+BUILD := build/flow
+
+export FLOW_HOME
+PIN := $(if $(CPUS),taskset -c $(CPUS))
+STAMP := flow/stamp.sh
+OPENROAD = $(PIN) openroad -exit -no_init -threads $(NUM_CORES)
+
+# the platform overwrites DONT_USE_CELLS, so it goes on make's command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE)' RTL_DIR=$(RTL_DIR) SKIP_REPORT_METRICS=1
+
+SLICE := $(BUILD)/slice
+TOP := $(BUILD)/top
+SWEEP := 2 3 4
+
+RTL_SLICE = $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
+RTL_TOP = $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/top/*.sv))
+SYNTH_SETTINGS = flow/asap7.mk $(STAMP)
+KIT_TCL = flow/common/kit.tcl
+GRID_TCL = $(KIT_TCL) flow/common/supply.tcl
+PLACE_TCL = $(KIT_TCL) flow/common/constrained.tcl
+REPORT_TCL = $(KIT_TCL) flow/common/timing_classes.tcl
+SLICE_SDC = $(sort $(wildcard constraints/pucch_slice_*.sdc))
+TOP_SDC = $(sort $(wildcard constraints/pucch_top_*.sdc))
+# a stage's script is its database's name less the number (4_global_place: global_place.tcl)
+STEP = $(shell echo $* | cut -d_ -f2-)
+SLICE_VIEWS = $(SLICE)/pucch_slice.lef $(foreach corner,slow typical fast,$(SLICE)/pucch_slice_$(corner).lib)
+
+.PHONY: all synth-slice synth-slice-sweep floorplan-slice place-slice abstract-slice ci-slice \
+        synth-top floorplan-top place-top check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place-top check-floorplan
+
+# A stage's stamp holds a digest of its inputs' contents and settings, and is rewritten only when
+# that changes, so a stage reruns on new content and never on a date alone.
+FORCE:
+
+# slice synthesis
+
+synth-slice: $(SLICE)/1_synth.v
+
+$(SLICE)/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_SLICE) $(SYNTH_SETTINGS) flow/slice/config.mk flow/slice/synth.sdc -- '$(DONT_USE)'
+
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.stamp
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(CURDIR)/$(@D)/orfs clean_synth
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(CURDIR)/$(@D)/orfs synth
+	cp $(@D)/orfs/results/asap7/pucch_slice/base/1_2_yosys.v $@
+	python3 scripts/cell_mix.py $@ | tee $(@D)/1_synth_cells.txt
+
+# first synthesis at each lane count, for the choice of REGEN_LANES
+
+synth-slice-sweep: $(foreach lanes,$(SWEEP),$(BUILD)/slice-lanes$(lanes)/1_synth.v)
+
+$(BUILD)/slice-lanes%/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_SLICE) $(SYNTH_SETTINGS) flow/slice/config.mk flow/slice/synth.sdc -- '$(DONT_USE)' $*
+
+$(BUILD)/slice-lanes%/1_synth.v: $(BUILD)/slice-lanes%/1_synth.stamp
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(CURDIR)/$(@D)/orfs REGEN_LANES=$* clean_synth
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(CURDIR)/$(@D)/orfs REGEN_LANES=$* synth
+	cp $(@D)/orfs/results/asap7/pucch_slice/base/1_2_yosys.v $@
+	python3 scripts/cell_mix.py $@ | tee $(@D)/1_synth_cells.txt
+
+# slice floorplan, grid and placement
+
+floorplan-slice: $(SLICE)/2_floorplan.odb
+place-slice: $(SLICE)/5_place.odb
+abstract-slice: $(SLICE_VIEWS)
+
+# CI: synthesis through global placement, which stops on an unconstrained endpoint,
+# a name in the SDC that matches nothing, an illegal macro or an open supply; then
+# sign-off's early checks of the constraints and taps on that database
+ci-slice: $(SLICE)/4_global_place.odb
+	$(PIN) signoff run signoff/pucch_slice.toml --early $< -j $(NUM_CORES) --out $(BUILD)/signoff-early-slice
+
+$(SLICE)/2_floorplan.stamp: $(SLICE)/1_synth.v FORCE
+	@$(STAMP) $@ $< flow/slice/floorplan.tcl $(KIT_TCL) $(SLICE_SDC)
+
+$(SLICE)/3_pdn.stamp: $(SLICE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/slice/pdn.tcl $(GRID_TCL)
+
+$(SLICE)/4_global_place.stamp: $(SLICE)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/slice/global_place.tcl $(PLACE_TCL) $(SLICE_SDC)
+
+$(SLICE)/5_place.stamp: $(SLICE)/4_global_place.odb FORCE
+	@$(STAMP) $@ $< flow/slice/place.tcl $(REPORT_TCL) $(SLICE_SDC)
+
+$(SLICE)/abstract.stamp: $(SLICE)/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/slice/abstract.tcl $(KIT_TCL) $(SLICE_SDC)
+
+$(SLICE)/%.odb: $(SLICE)/%.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	BUILD_DIR=$(@D) $(OPENROAD) flow/slice/$(STEP).tcl \
+	    2>&1 | tee $(@D)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_VIEWS) &: $(SLICE)/abstract.stamp
+	for corner in slow typical fast; do \
+	    BUILD_DIR=$(SLICE) CORNER=$$corner $(OPENROAD) flow/slice/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# top synthesis, with the slices by their timing view
+
+synth-top: $(TOP)/1_synth.v
+
+# Synthesis takes only the slice's ports from its view, so the slice's RTL header stands
+# for it here, and a new placement of the slice does not synthesize the top again.
+$(TOP)/1_synth.stamp: $(SLICE_VIEWS) FORCE
+	@$(STAMP) $@ $(RTL_TOP) $(RTL_DIR)/slice/pucch_slice.sv $(SYNTH_SETTINGS) flow/top/config.mk flow/top/synth.sdc -- '$(DONT_USE)'
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(@D)/orfs SLICE_DIR=$(CURDIR)/$(SLICE) clean_synth
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(@D)/orfs SLICE_DIR=$(CURDIR)/$(SLICE) synth
+	cp $(@D)/orfs/results/asap7/pucch_top/base/1_2_yosys.v $@
+	python3 scripts/cell_mix.py $@ | tee $(@D)/1_synth_cells.txt
+
+# top floorplan, grid and placement
+
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/5_place.odb
+
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(SLICE_VIEWS) flow/top/floorplan.tcl flow/pucch_top.upf $(KIT_TCL) $(TOP_SDC)
+
+$(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/top/pdn.tcl flow/pucch_top.upf $(GRID_TCL)
+
+$(TOP)/4_global_place.stamp: $(TOP)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/top/global_place.tcl $(PLACE_TCL) $(TOP_SDC)
+
+$(TOP)/5_place.stamp: $(TOP)/4_global_place.odb FORCE
+	@$(STAMP) $@ $< flow/top/place.tcl $(REPORT_TCL) $(TOP_SDC)
+
+$(TOP)/%.odb: $(TOP)/%.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	BUILD_DIR=$(@D) SLICE_DIR=$(SLICE) $(OPENROAD) flow/top/$(STEP).tcl \
+	    2>&1 | tee $(@D)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# floorplan targets held against the placed databases and the flow's settings
+
+check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
+	LEVEL=slice ODB=$(SLICE)/5_place.odb FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=top ODB=$(TOP)/5_place.odb SLICE_LEF=$(SLICE)/pucch_slice.lef $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(SLICE) $(TOP) $(BUILD)/slice-lanes*
+
+# continuous integration: the benches and mutants of both levels beside the slice flow
+# through global placement, then the early constraint checks of both levels
+
+SIGNOFF_CI := build/signoff
+
+.PHONY: ci ci-function ci-flow
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/pucch_slice.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/ci-slice
+	signoff run signoff/pucch_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/ci-top
+
+ci-flow: ci-slice
+	signoff run signoff/pucch_slice.toml --early $(SLICE)/4_global_place.odb -j 4 --out $(SIGNOFF_CI)/early-slice
+	LEVEL=slice ODB=$(SLICE)/4_global_place.odb FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) synth-top
+	signoff run signoff/pucch_top.toml --early $(TOP)/1_synth.v -j 4 --out $(SIGNOFF_CI)/early-top

@@ -1,0 +1,12 @@
+# pucch_slice, functional mode (ps, fF)
+
+# core clock
+create_clock -name core_clk -period 888.8 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan held off
+# capture is timed in this mode, so only the shift path through the scan mux is left out
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] pucch_slice_ports.sdc]

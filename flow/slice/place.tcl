@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common timing_classes.tcl]
+set build $::env(BUILD_DIR)
+
+suppress_message STA 1212
+read_kit_lefs
+read_db $build/4_global_place.odb
+read_kit_liberty slow
+read_constraints constraints/pucch_slice_func.sdc
+set_kit_parasitics
+estimate_parasitics -placement
+
+# slew, capacitance and fanout
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# placed timing at SS, ideal clocks
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_timing_classes $build/reports/5_place_classes.rpt
+report_design_area
+
+write_db $build/5_place.odb

@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+set build $::env(BUILD_DIR)
+set slice_dir $::env(SLICE_DIR)
+
+suppress_message STA 1212
+read_kit_lefs
+read_lef $slice_dir/pucch_slice.lef
+read_kit_liberty slow
+read_liberty $slice_dir/pucch_slice_slow.lib
+read_verilog $build/1_synth.v
+link_design pucch_top
+read_constraints constraints/pucch_top_func.sdc
+set block [ord::get_db_block]
+
+# slices by name, u_slice_0 to u_slice_7
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pucch_slice"} {
+        regexp {u_slice_(\d+)$} [$inst getName] -> index
+        dict set slices $index $inst
+    }
+}
+if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
+    error "expected u_slice_0 to u_slice_7, found [dict keys $slices]"
+}
+set slice_master [[dict get $slices 0] getMaster]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+
+# The south row stands on the spine east of the PLL keep-out, the north row one
+# channel above it and flush west. The east block lies east of the north row, and one
+# channel east of the south row carries the results to the east edge.
+set keepout 60.0
+# 11.9 um, so that place_macro's snap to the grid keeps every channel within 12 um
+set channel 11.9
+set spine 26.0
+set south_y $spine
+set north_y [expr {$spine + $slice_height + $channel}]
+set die_width [expr {ceil(($keepout + 4 * $slice_width + 4 * $channel) / 0.054) * 0.054}]
+set die_height [expr {ceil(($north_y + $slice_height) / 0.27) * 0.27}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+# slices, unmirrored, so both rows face south
+for {set k 0} {$k < 4} {incr k} {
+    set x [expr {$keepout + $k * ($slice_width + $channel)}]
+    place_macro -macro_name u_slice_$k -location [list $x $south_y] -orientation R0
+    set x [expr {$k * ($slice_width + $channel)}]
+    place_macro -macro_name u_slice_[expr {$k + 4}] -location [list $x $north_y] -orientation R0
+}
+dict for {index inst} $slices {
+    $inst setPlacementStatus FIRM
+}
+
+# PLL keep-out: no rows or cells, and no wires on the signal layers
+odb::dbBlockage_create $block 0 0 [dbu $keepout] [dbu $keepout]
+foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] >= [dbu $keepout]} {
+        continue
+    }
+    set site [$row getSite]
+    set first [expr {int(ceil([dbu $keepout] / double([$site getWidth])))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [expr {[$row getSiteCount] - $first}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$first * [$site getWidth]}] [$bbox yMin] $orient HORIZONTAL \
+        $count [$site getWidth]
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 [dbu $keepout] [dbu $keepout]
+}
+
+# signals up to M7; M8 and M9 carry only the supplies
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# pins
+# Ports stand only where top area backs the edge. Each ingest port is placed under its
+# slice's column, with the descriptors, clocks and resets between the two middle columns.
+set bands {}
+for {set k 0} {$k < 4} {incr k} {
+    lappend bands [expr {$k + 4}] [expr {$k * ($slice_width + $channel)}]
+    lappend bands $k [expr {$keepout + $k * ($slice_width + $channel)}]
+}
+set pitch [expr {($die_width - $keepout) / 8.0}]
+set band 30.0
+set position 0
+foreach {index column} $bands {
+    set centre [expr {$keepout + ($position + 0.5) * $pitch}]
+    set from [expr {$centre - $band / 2}]
+    set to [expr {$centre + $band / 2}]
+    if {$from < $column || $to > $column + $slice_width} {
+        error "ingest band of slice $index leaves its column"
+    }
+    set bit [expr {32 * $index}]
+    set_io_pin_constraint -region bottom:[format %.3f-%.3f $from $to] -pin_names [get_ports \
+        [list re_data\[[join [lmap offset {0 31} {expr {$bit + $offset}}] :]\] re_valid\[$index\] re_ready\[$index\]]]
+    dict set centres $position $centre
+    incr position
+}
+set from [expr {[dict get $centres 3] + $band / 2 + 2}]
+set to [expr {[dict get $centres 4] - $band / 2 - 2}]
+set_io_pin_constraint -region bottom:[format %.3f-%.3f $from $to] \
+    -pin_names [get_ports {desc_data* desc_valid desc_ready clk axi_aclk rst_n axi_aresetn}]
+
+set half [expr {$die_height / 2}]
+set_io_pin_constraint -region right:[format %.3f-%.3f 1.0 [expr {$half - 1}]] \
+    -pin_names [get_ports {res_data* res_valid res_ready}]
+set_io_pin_constraint -region right:[format %.3f-%.3f [expr {$north_y + 1}] [expr {$die_height - 1}]] \
+    -pin_names [get_ports {s_axi_* pwr_ag_req pwr_ag_good}]
+set_io_pin_constraint -region left:[format %.3f-%.3f [expr {$keepout + 1}] [expr {$north_y - 1}]] \
+    -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}]
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+    -exclude top:* -exclude left:0-[expr {$keepout + 1}] -exclude left:[expr {$north_y - 1}]-$die_height \
+    -exclude bottom:0-[expr {$keepout + 1}]
+
+# The rails of the rows at the die's south and north edges would lie half outside it,
+# where pdngen can't drop their vias, so those two rows go.
+foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] == 0 || [$bbox yMax] >= [dbu $die_height]} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# taps; rows are cut around the slices
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1 -halo_width_y 1
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common supply.tcl]
+set build $::env(BUILD_DIR)
+set slice_dir $::env(SLICE_DIR)
+
+read_kit_lefs
+read_lef $slice_dir/pucch_slice.lef
+read_db $build/2_floorplan.odb
+set block [ord::get_db_block]
+
+# supplies, as flow/pucch_top.upf has them
+# Slices 4 to 7 form PD_AG and take VDD_AG on their VDD pins; the rest of the block,
+# the clamps included, is on VDD.
+set north {^u_slice_[4-7]$}
+add_global_connection -net VDD -inst_pattern {^(?!u_slice_[4-7]$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_AG -inst_pattern $north -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_AG
+
+# top cells and mesh
+# Rails on M1 and M2 feed M5 straps in the spine, channels and east block, which join the
+# M8 and M9 mesh through stacked vias. The slices' M1 to M6 cut the M5 straps. The mesh
+# carries VDD_AG across the die too, so that the four north slices form one net.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0 -nets {VDD VSS VDD_AG}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0 -nets {VDD VSS VDD_AG}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# M7 straps over each slice meet its M6 supply pins and the mesh's M8 straps of the
+# slice's own supply: VDD over the south row, VDD_AG over the north row.
+define_pdn_grid -name slices -macro -cells pucch_slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
+
+pdngen
+
+check_supplies $block {VDD VDD_AG VSS}
+
+write_db $build/3_pdn.odb

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common timing_classes.tcl]
+set build $::env(BUILD_DIR)
+set slice_dir $::env(SLICE_DIR)
+
+suppress_message STA 1212
+read_kit_lefs
+read_lef $slice_dir/pucch_slice.lef
+read_db $build/4_global_place.odb
+read_kit_liberty slow
+read_liberty $slice_dir/pucch_slice_slow.lib
+read_constraints constraints/pucch_top_func.sdc
+set_kit_parasitics
+estimate_parasitics -placement
+
+# Each north-row output must reach its clamp first, so the nets from those pins take no buffer.
+set block [ord::get_db_block]
+set clamped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_slice_[4-7]$} [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [get_nets [[$iterm getNet] getName]]
+            incr clamped
+        }
+    }
+}
+puts "north-row output nets kept whole: $clamped"
+
+# slew, capacitance and fanout
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# placed timing at SS, ideal clocks, the slices by their placed view
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_timing_classes $build/reports/5_place_classes.rpt
+report_design_area
+
+write_db $build/5_place.odb

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# Draws a placed database as a small PNG: cell density in grey, macros and
+# hardened blocks in blue, placement blockages in red.
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH]
+import struct
+import sys
+import zlib
+
+import odb
+
+database_path = sys.argv[1]
+picture_path = sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 480
+
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = width / die.dx()
+height = max(1, int(die.dy() * scale))
+
+density = [[0.0] * width for _ in range(height)]
+macro = [[False] * width for _ in range(height)]
+blocked = [[False] * width for _ in range(height)]
+pixel_area = (1.0 / scale) ** 2
+
+
+def pixels(box):
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
+    x1 = min(width - 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = max(0, int((box.yMin() - die.yMin()) * scale))
+    y1 = min(height - 1, int((box.yMax() - die.yMin()) * scale))
+    return x0, x1, y0, y1
+
+
+def area(box):
+    return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
+
+
+for instance in block.getInsts():
+    if not instance.isPlaced():
+        continue
+    box = instance.getBBox()
+    x0, x1, y0, y1 = pixels(box)
+    if instance.getMaster().isBlock():
+        for y in range(y0, y1 + 1):
+            for x in range(x0, x1 + 1):
+                macro[y][x] = True
+    else:
+        density[y0][x0] += area(box) / pixel_area
+
+for blockage in block.getBlockages():
+    x0, x1, y0, y1 = pixels(blockage.getBBox())
+    for y in range(y0, y1 + 1):
+        for x in range(x0, x1 + 1):
+            blocked[y][x] = True
+
+rows = []
+for y in range(height - 1, -1, -1):
+    row = bytearray([0])
+    for x in range(width):
+        if macro[y][x]:
+            row += bytes((70, 110, 190))
+        elif blocked[y][x]:
+            row += bytes((220, 80, 80))
+        else:
+            level = 255 - int(200 * min(1.0, density[y][x]))
+            row += bytes((level, level, level))
+    rows.append(bytes(row))
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+with open(picture_path, "wb") as picture:
+    picture.write(b"\x89PNG\r\n\x1a\n")
+    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    picture.write(chunk(b"IDAT", zlib.compress(b"".join(rows), 9)))
+    picture.write(chunk(b"IEND", b""))

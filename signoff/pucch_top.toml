@@ -1,0 +1,75 @@
+include = "signoff/pucch_top.limits.toml"
+design = "designs/pucch_top.json"
+patience = 3
+
+[vars]
+slice = "build/flow/slice"
+
+# the divided AXI clock rises with every other core clock edge
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/top/1_synth.v"
+odb = "build/flow/top/6_final.odb"
+gds = "build/flow/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pucch_top_func.sdc"]
+
+[[mode]]
+name = "muted"
+sdc = ["constraints/pucch_top_muted.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pucch_top_shift.sdc"]
+
+[[macro]]
+name = "pucch_slice"
+lef = "$slice/pucch_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/pucch_slice_slow.lib", fast = "$slice/pucch_slice_fast.lib", typical = "$slice/pucch_slice_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+# scan ports, used only in shift, keep half a core period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "muted"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+# the supply request to the board regulator, also half a core period outside
+[[timing.port]]
+name = "pwr_ag_req"
+modes = ["func", "muted"]
+output_ns = [0.0, 0.4444]
+
+# In shift every port keeps its functional budget, the tightest of which is 355 ps.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ag_good"]
+reason = "the board regulator's supply-good has no clock and passes a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+reason = "both resets assert without a clock and are released through reset synchronizers"
