@@ -85,7 +85,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R2-5
      - A reset of one domain alone broke the other: ``desc_ready`` was gated only by the core reset, the noise floor was read live, and an unmute written during a core reset was lost.
      - high
-     - ``desc_ready`` gated by ``CONTROL.enable``, which the AXI reset clears, the noise floor copied at descriptor accept, and ``CONTROL`` writes held while the core is in reset.
+     - ``desc_ready`` gated by ``CONTROL.enable`` and by the synchronized AXI reset, the noise floor copied at descriptor accept, and ``CONTROL`` writes held while the core is in reset.
      - ``+test=resets``, ``+test=axi``
    * - R2-6
      - After a core reset an unmute can act on the supply-good level left from before the reset.
@@ -115,13 +115,13 @@ The plan was reviewed by reading it against the requirements before design work 
    * - SP-5
      - ``desc_ready``, or the core's detection of a command, gated directly by the asynchronously asserted AXI reset changes between ``clk`` edges, where the descriptor queue's or the sequencer's registers can go metastable.
      - medium
-     - The AXI reset reaches the core only through ``CONTROL.enable``, which it clears on its first ``axi_aclk`` edge, and the command toggles are cleared by the core reset only.
-     - ``+test=resets`` with the AXI reset in each cycle of a descriptor transfer and of a command, sign-off clock-domain check
+     - Not removed. ``desc_ready`` and the command detection are ANDed with the synchronized AXI reset, the same gating that DR-5 applies to every port handshake, because gating through ``CONTROL.enable`` alone left ``desc_ready`` high for two ``clk`` edges into an AXI reset. The exposure is that of DR-5 and stays open.
+     - ``+test=resets`` with the AXI reset in each cycle of a descriptor transfer and of a command
    * - SP-6
-     - A ``CONTROL`` write accepted as ``rst_n`` falls, before the register file can see the core reset through its synchronizer, had no defined outcome.
+     - A ``CONTROL`` write accepted as ``rst_n`` falls, before the register file sees the core reset through a two-stage synchronizer, acts on a core in reset.
      - low
-     - The command may act or be discarded, and the block is muted after the reset either way.
-     - ``+test=resets`` with a ``CONTROL`` write in each cycle around the fall of ``rst_n``
+     - The register file takes the core reset through a reset synchronizer of its own on ``axi_aclk``, which asserts with ``rst_n``, and the ``CONTROL`` write handshakes are gated by it, so no ``CONTROL`` write is accepted once ``rst_n`` is low.
+     - ``+test=resets`` with a ``CONTROL`` write in each cycle around the fall of ``rst_n`` (failed before the change, passes after)
    * - SP-7
      - ``STATUS`` read 0x1 (unmuting) after reset, while the block is muted.
      - low
@@ -142,6 +142,11 @@ The plan was reviewed by reading it against the requirements before design work 
      - medium
      - ``test_mode`` may fall only while ``rst_n`` is low (Integration notes).
      - scan shift simulation, ending with that sequence
+   * - SP-11
+     - A user's regenerated signal is the flat channel estimate times the ideal sequence, so cancellation removes its own bins exactly and leaves the leakage of a timing offset into neighbouring shifts. In the bench's vectors, cancelling changes no detection and moves other candidates' energies by less than 0.1%.
+     - medium
+     - Open. The cancellation arithmetic is checked word for word against the model, but no case shows a detection that only cancellation makes.
+     - a case with a timing offset large enough that a weak neighbour is found only after cancellation, once the estimate models the offset
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open

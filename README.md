@@ -6,7 +6,7 @@ The design is not signed off. It has its full-size RTL, a bit-exact model and a 
 
 ![Placed slice](runs/pictures/pucch_slice_placed.png)
 
-Placed `pucch_slice` (run `slice_place_1`): cell density in grey, SRAMs in blue, 202 x 202 um. The placed top (915 x 443 um, slices in blue, the PLL keep-out in red) is in `runs/pictures/pucch_top_placed.png`.
+Placed `pucch_slice` (run `slice-place-1`): cell density in grey, SRAMs in blue, 202 x 202 um. The placed top (915 x 443 um, slices in blue, the PLL keep-out in red) is in `runs/pictures/pucch_top_placed.png`.
 
 ## Targets
 
@@ -17,10 +17,10 @@ Placed `pucch_slice` (run `slice_place_1`): cell density in grey, SRAMs in blue,
 | Mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 15 of 20; slice 29 of 30 and 15 of 20 | `signoff --only mutants` | be207fe |
 | Slice cells, first synthesis | plan 28,000, limit 56,000 | 149,711 at `REGEN_LANES` 2 | `runs/slice_lanes.rst` | c2483b2 |
 | SLVT share, slice synthesis | 28% | 24.0% | `runs/slice_lanes.rst` | c2483b2 |
-| Slice utilization | 52% | 52.0% at floorplan, 60.5% after placement repair | `slice_place_1` | this landing |
-| Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -801 ps (4,857 failing internal endpoints) | `slice_place_1` | this landing |
-| Top own cells, first synthesis | plan 18,000, limit 36,000 | 39,286 | `top_synthesis` | this landing |
-| Top placed setup at SS | WNS no worse than -45 ps | -665 ps (slice boundary), -603 ps (descriptor queue) | `top_place_1` (run 2) | this landing |
+| Slice utilization | 52% | 52.0% at floorplan, 60.5% after placement repair | `slice-place-1` | 46d4c13 |
+| Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -801 ps (4,857 failing internal endpoints) | `slice-place-1` | 46d4c13 |
+| Top own cells, first synthesis | plan 18,000, limit 36,000 | 39,286 | `top-synth-1` | 46d4c13 |
+| Top placed setup at SS | WNS no worse than -45 ps | -665 ps (slice boundary), -603 ps (descriptor queue) | `top-place-2` | 46d4c13 |
 | Command loop | 14 cycles | 8 to 9 by construction, not measured in simulation | | |
 | Scan chains | 350 flops | not inserted | | |
 | Static IR drop | 0.3% slice, 2.1% top | not run | | |
