@@ -41,7 +41,8 @@ top's mutation run passed its bench with no mutant on.
      - stopped, bench fails with no mutant
      - 24 of 30 caught, then 26 of 30 after new tests
    * - slice flops after ORFS synthesis
-     - 1,231 (store and ingest registers removed as constant)
+     - 1,231, on an earlier RTL that also differed in other ways, so the drop is not
+       attributed to this fault alone
      - 6,181
 
 Not checked: which of ``read_slang`` and ``write_verilog`` departs from the
