@@ -42,6 +42,8 @@ Open: the slice's size (5.3 times the plan) and both levels' placed timing; the 
 - `signoff run --early` on the slice's placed database and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl` on the placed slice.
 
+On a clean clone of commit 46d4c13 with an empty HOME, `.ci/run` passed in 43 minutes on 15 cores, over the 20 minutes aimed at, mostly in the slice's synthesis and global placement at 150,000 cells.
+
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts and its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator and Python 3. `make` rebuilds every result from the committed files into `build/`.
