@@ -112,12 +112,19 @@ module pucch_slice #(
   logic [1:0]    estimate_antenna;
   logic [31:0]   estimate_value;
 
+  logic          reset_n;
+
   // scan chains are stitched at insertion
   assign scan_out = '0;
 
+  // reset port register; placement buffers its fanout
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   slice_control u_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .job_data         (job_data),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
@@ -149,7 +156,7 @@ module pucch_slice #(
 
   slice_ingest u_ingest (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .re_data      (re_data),
     .re_valid     (re_valid),
     .re_ready     (re_ready),
@@ -166,7 +173,7 @@ module pucch_slice #(
 
   residual_store u_residual (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .fill_select      (fill_select),
     .fill_write       (fill_write),
     .fill_address     (fill_address),
@@ -192,7 +199,7 @@ module pucch_slice #(
 
   estimate_store u_estimate (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .dump_write   (dump_estimate_write),
     .dump_address (dump_estimate_address),
     .dump_data    (dump_data),
@@ -203,7 +210,7 @@ module pucch_slice #(
 
   correlator u_correlator (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .start                 (correlate_start),
     .cancel_mode           (correlate_cancel),
     .symbols               (symbols),
@@ -237,7 +244,7 @@ module pucch_slice #(
 
   despreader u_despreader (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .start_pass         (despread_start),
     .start_estimate     (estimate_start),
     .symbols            (symbols),
@@ -282,7 +289,7 @@ module pucch_slice #(
 
   slice_statistics u_statistics (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .in_valid      (stat_in_valid),
     .in_first      (stat_in_first),
     .in_last       (stat_in_last),
@@ -310,7 +317,7 @@ module pucch_slice #(
     .LANES (REGEN_LANES)
   ) u_regenerator (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .start             (regenerate_start),
     .symbols           (symbols),
     .format            (format),

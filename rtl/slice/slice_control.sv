@@ -51,6 +51,9 @@ module slice_control (
 
   logic [1:0]  state [2];
   logic [66:0] record [2];
+  logic [66:0] job_q;
+  logic        command_taken;
+  logic [51:0] command_q;
   logic        older;
   logic        accept;
   logic        target;
@@ -63,8 +66,21 @@ module slice_control (
   phase_t      phase;
   logic [4:0]  sequence_index;
 
-  // job port: the record of the free buffer takes the descriptor on the accepting edge
-  assign accept = job_valid && job_ready;
+  // job port registers; the descriptor reaches its record a cycle after the handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+    end else begin
+      accept <= job_valid && job_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      job_q <= job_data;
+    end
+  end
+
   assign target = (state[0] == FREE) ? 1'b0 : 1'b1;
 
   always_comb begin
@@ -73,7 +89,7 @@ module slice_control (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      record[target] <= job_data;
+      record[target] <= job_q;
     end
   end
 
@@ -131,29 +147,46 @@ module slice_control (
       if (release_now) begin
         state[process_buffer] <= FREE;
       end
-      // ready is registered, so it assumes the descriptor it offers now is taken
-      job_ready <= (free_count + 2'(release_now) + 2'(fill_done && record[fill_buffer][66])) > 2'(job_ready);
+      // ready is registered, so it counts the descriptor still in the port register and
+      // assumes that the one it offers now is taken
+      job_ready <= (3'(free_count) + 3'(release_now) + 3'(fill_done && record[fill_buffer][66]))
+                   > (3'(job_ready) + 3'(accept));
     end
   end
 
-  // command port, taken only while a command is awaited
+  // command port registers, then the command is taken only while one is awaited
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      command_taken <= 1'b0;
       command_valid <= 1'b0;
     end else begin
-      command_valid <= cmd_valid && phase == WAIT_COMMAND;
+      command_taken <= cmd_valid;
+      command_valid <= command_taken && phase == WAIT_COMMAND;
     end
   end
 
-  // candidates are split into shift and cover as they are taken
   always_ff @(posedge clk) begin
-    if (cmd_valid && phase == WAIT_COMMAND) begin
-      done_command <= cmd_data[0];
-      users        <= cmd_data[3:1];
+    if (cmd_valid) begin
+      command_q <= cmd_data;
+    end
+  end
+
+  // candidates are split into shift and cover as they are taken; c / 7 is (37 c) >> 8
+  // for every candidate index below 90, and the top sends none above 83
+  always_ff @(posedge clk) begin
+    if (command_taken && phase == WAIT_COMMAND) begin
+      done_command <= command_q[0];
+      users        <= command_q[3:1];
       for (int user = 0; user < 4; user++) begin
-        user_shift[4 * user +: 4] <= 4'(cmd_data[12 * user + 4 +: 7] / 7'd7);
-        user_cover[3 * user +: 3] <= 3'(cmd_data[12 * user + 4 +: 7] % 7'd7);
-        user_phase[5 * user +: 5] <= cmd_data[12 * user + 11 +: 5];
+        logic [6:0]  index;
+        logic [12:0] scaled;
+        logic [3:0]  shift;
+        index  = command_q[12 * user + 4 +: 7];
+        scaled = 13'(index) * 13'd37;
+        shift  = scaled[11:8];
+        user_shift[4 * user +: 4] <= shift;
+        user_cover[3 * user +: 3] <= 3'(index - 7'(shift) * 7'd7);
+        user_phase[5 * user +: 5] <= command_q[12 * user + 11 +: 5];
       end
     end
   end
