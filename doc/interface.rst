@@ -102,10 +102,10 @@ Top ports
      - in
      -
      - test mode: clamps off, ``pwr_ag_req`` high, every clock gate open
-   * - ``scan_in[175:0]``, ``scan_out[175:0]``
+   * - ``scan_in[183:0]``, ``scan_out[183:0]``
      - in, out
      - ``clk``
-     - scan chains: 20 for each slice (slice k on chains 20k to 20k+19) and 16 for the top (chains 160 to 175); ``scan_out`` is tied low in the RTL
+     - scan chains: 20 for each slice (slice k on chains 20k to 20k+19) and 24 for the top (chains 160 to 183); ``scan_out`` is tied low in the RTL
 
 Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer: a beat moves on a rising edge where both are high. A valid, once raised, is held with its data until the transfer. Every handshake output (``re_ready``, ``desc_ready``, ``res_valid`` and the AXI ready and valid outputs) is low while its domain's synchronized reset is asserted, from the moment the reset input falls, so no transfer completes while the logic behind a port is in reset.
 
@@ -304,7 +304,7 @@ The register file sits in the ``axi_aclk`` domain at 12-bit byte addresses. Read
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``enable``: descriptors are accepted only while set; bit 8 ``mute`` and bit 9 ``unmute``: writing 1 issues the command once, and they read as 0
+     - bit 0 ``enable``: descriptors are accepted only while set (``desc_ready`` falls one ``clk`` cycle before a write that clears the bit takes effect, and rises one ``clk`` cycle after a write that sets it); bit 8 ``mute`` and bit 9 ``unmute``: writing 1 issues the command once, and they read as 0
    * - 0x008
      - ``STATUS``
      - RO, W1C

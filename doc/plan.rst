@@ -71,7 +71,7 @@ Top
 
 The combiner changes between four and eight inputs only at job boundaries, and it never aligns the slices by fixed delays. A slice takes its command only while it waits for one, and its next pass starts when the command arrives, so a command that reaches the north row a cycle later than the south row only delays that row's statistics, and the alignment by candidate index absorbs it. After a loss of ``VDD_AG`` the combiner stops waiting on the north inputs for the jobs already in the slices.
 
-The eight-way sum sits near the period. Each slice output is registered in the slice and again in the top next to the slice pins, and the adder tree is split into two stages.
+The eight-way sum sits near the period. Each slice output is registered in the slice and enters a two-entry FIFO in the top next to the slice pins, whose ``stat_ready`` is a registered room flag. The pop of every FIFO is a register computed from registered fill flags, and the sum has three register stages: neighbouring pairs, each row, and both rows.
 
 The threshold of job J, T = t A n nu_J (Job processing and number formats, Combining, noise and threshold), is formed once per job, before the ranker tests J's first candidate. The division that gives nu_job runs serially, one quotient bit a cycle, after J's pass 1 and is not in the command loop. If a short job reaches its first test before the previous job's update is done, the ranker waits for the update, so every job uses every earlier job's update.
 
@@ -403,7 +403,7 @@ A loss of ``VDD_AG`` is a fall of the synchronized ``pwr_ag_good`` while the seq
 Scan
 ----
 
-Every flip-flop except those of the synchronizers and reset synchronizers is a scan flip-flop. A slice has 20 chains and the top 16, 176 in all, each with its own top port. A chain holds at most 350 flip-flops, and chains are planned at 315 or fewer, which holds up to 6,300 flip-flops a slice and 5,040 in the top. The chain counts are fixed from the first synthesis. A chain that passes from ``core_clk`` flip-flops to ``axi_clk`` flip-flops does so through a lockup latch.
+Every flip-flop except those of the synchronizers and reset synchronizers is a scan flip-flop. A slice has 20 chains and the top 24, 184 in all, each with its own top port. A chain holds at most 350 flip-flops, and chains are planned at 315 or fewer, which holds up to 6,300 flip-flops a slice and 7,560 in the top. The chain counts are fixed from the first synthesis; the top's grew from the planned 16 when the statistics FIFOs of its combiner took it past 6,600 flip-flops. Each chain stays in one clock domain, so no chain needs a lockup latch, and the top's chains are shared between ``core_clk`` and ``axi_clk`` by their flip-flop counts. The chains are stitched after global placement, in strips from west to east, each walked north and back south, so that both ends lie near the pins.
 
 Shift runs at 100 MHz with both clocks in phase. ``test_mode`` turns the clamps off, holds ``pwr_ag_req`` high and opens every clock gate, and capture runs at speed. The scan ports stand in the RTL with ``scan_out`` tied low until insertion.
 

@@ -37,6 +37,7 @@ module axi_regs (
 
   // register contents for the core
   output logic        enable,
+  output logic        enable_next,
   output logic        mute_toggle,
   output logic        unmute_toggle,
   output logic [7:0]  threshold,
@@ -218,6 +219,10 @@ module axi_regs (
       end
     end
   end
+
+  // CONTROL.enable as the next axi_aclk edge leaves it, for the descriptor
+  // port's ready register
+  assign enable_next = commit && aw_word == WORD_CONTROL && w_strb[0] ? w_data[0] : enable;
 
   // power_lost is sticky here, set by a core pulse held over one axi_aclk edge
   always_ff @(posedge axi_aclk) begin

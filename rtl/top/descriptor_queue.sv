@@ -13,6 +13,7 @@ module descriptor_queue (
   // register file, axi_aclk domain
   input  logic         axi_rst_n,
   input  logic         enable,
+  input  logic         enable_next,
   input  logic [7:0]   threshold,
   input  logic [31:0]  noise_floor,
   output logic [4:0]   lookup_slot,
@@ -53,17 +54,28 @@ module descriptor_queue (
 
   // accept at the port
   logic         ready_q;
+  logic         ready_next;
+  logic [3:0]   sample;
   logic         accept;
   logic         staged;
   logic [1:0]   staged_pointer;
   logic         staged_toggle;
+  logic [4:0]   staged_slot;
+  logic [1:0]   write_pointer_next;
+
+  // offset row, looked up in the cycle after the accept and written one later
+  logic [3:0]   row_write;
+  logic [55:0]  fetched_row;
+  logic         fetched_undo;
+  logic         fetched_high;
+  logic [31:0]  fetched_old;
+  logic [55:0]  staged_row;
 
   // queue
   logic [83:0]  entry_mask      [DEPTH];
   logic         entry_format    [DEPTH];
   logic [3:0]   entry_first     [DEPTH];
   logic [3:0]   entry_symbols   [DEPTH];
-  logic [4:0]   entry_slot      [DEPTH];
   logic [4:0]   entry_sequence  [DEPTH];
   logic [7:0]   entry_tag       [DEPTH];
   logic         entry_full      [DEPTH];
@@ -108,17 +120,16 @@ module descriptor_queue (
   logic [3:0]   staged_first;
   logic [3:0]   staged_symbols;
   logic [4:0]   staged_sequence;
-  logic [4:0]   staged_slot;
   logic         staged_error;
   logic         staged_symbols_bad;
   logic [4:0]   staged_end;
-  logic [55:0]  staged_row;
-  logic         undo_write;
 
   // port handshake
-  // CONTROL.enable clears only at the first axi_aclk edge of an AXI reset,
-  // so the synchronized AXI reset closes the port from the moment it asserts
-  assign desc_ready = ready_q && rst_n && axi_rst_n && enable;
+  // ready_q takes CONTROL.enable both as it stands and as the next axi_aclk
+  // edge leaves it, so the port closes a cycle before a clearing write lands
+  // and opens a cycle after a setting one. The synchronized resets still
+  // close the port from the moment they assert.
+  assign desc_ready = ready_q && rst_n && axi_rst_n;
   assign accept = desc_valid && desc_ready;
 
   always_ff @(posedge clk) begin
@@ -136,21 +147,27 @@ module descriptor_queue (
     if (ready_q) begin
       staged_pointer <= write_pointer;
       staged_toggle <= table_toggle;
-      entry_mask[write_pointer] <= desc_data[83:0];
-      entry_format[write_pointer] <= desc_data[84];
-      entry_first[write_pointer] <= desc_data[88:85];
-      entry_symbols[write_pointer] <= desc_data[92:89];
-      entry_sequence[write_pointer] <= desc_data[97:93];
-      entry_slot[write_pointer] <= desc_data[102:98];
-      entry_tag[write_pointer] <= desc_data[110:103];
-      entry_full[write_pointer] <= desc_data[111];
-      entry_harq_two[write_pointer] <= desc_data[112];
-      entry_threshold[write_pointer] <= threshold;
-      entry_floor[write_pointer] <= noise_floor;
+      staged_slot <= desc_data[102:98];
     end
-    if (staged) begin
-      entry_error[staged_pointer] <= staged_error;
-      entry_row[staged_pointer] <= staged_row;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (sample[i]) begin
+        entry_mask[i] <= desc_data[83:0];
+        entry_format[i] <= desc_data[84];
+        entry_first[i] <= desc_data[88:85];
+        entry_symbols[i] <= desc_data[92:89];
+        entry_sequence[i] <= desc_data[97:93];
+        entry_tag[i] <= desc_data[110:103];
+        entry_full[i] <= desc_data[111];
+        entry_harq_two[i] <= desc_data[112];
+        entry_threshold[i] <= threshold;
+        entry_floor[i] <= noise_floor;
+      end
+      if (staged && staged_pointer == 2'(i)) begin
+        entry_error[i] <= staged_error;
+      end
+      if (row_write[i]) begin
+        entry_row[i] <= staged_row;
+      end
     end
   end
 
@@ -159,7 +176,6 @@ module descriptor_queue (
   assign staged_first = entry_first[staged_pointer];
   assign staged_symbols = entry_symbols[staged_pointer];
   assign staged_sequence = entry_sequence[staged_pointer];
-  assign staged_slot = entry_slot[staged_pointer];
   assign staged_end = {1'b0, staged_first} + {1'b0, staged_symbols};
 
   always_comb begin
@@ -173,23 +189,48 @@ module descriptor_queue (
   assign staged_error = staged_symbols_bad || staged_end > 5'd14 || staged_sequence >= 5'd30 || staged_slot >= 5'd20;
 
   // offset row as it stood at the accepting edge
-  // A table write that landed on that edge or the next one is already in the
-  // table, so its half row is put back from the value it replaced.
+  // The table is read in the cycle after that edge, so a table write that
+  // landed on it is already in the table, and its half row is put back from
+  // the value it replaced. The row and the terms of that correction are
+  // registered, and the entry takes the corrected row a cycle later.
   assign lookup_slot = staged_slot;
-  assign undo_write = table_toggle != staged_toggle && last_write_slot == staged_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write <= 4'h0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        row_write[i] <= staged && staged_pointer == 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staged) begin
+      fetched_row <= lookup_row;
+      fetched_undo <= table_toggle != staged_toggle && last_write_slot == staged_slot;
+      fetched_high <= last_write_high;
+      fetched_old <= last_write_data;
+    end
+  end
 
   always_comb begin
-    staged_row = lookup_row;
-    if (undo_write && last_write_high) begin
-      staged_row[55:32] = last_write_data[23:0];
-    end else if (undo_write) begin
-      staged_row[31:0] = last_write_data;
+    staged_row = fetched_row;
+    if (fetched_undo && fetched_high) begin
+      staged_row[55:32] = fetched_old[23:0];
+    end else if (fetched_undo) begin
+      staged_row[31:0] = fetched_old;
     end
   end
 
   // occupancy includes the staged descriptor, stored counts complete entries
   assign occupancy_next = occupancy + {2'd0, accept} - {2'd0, dispatch};
 
+  assign write_pointer_next = accept ? write_pointer + 2'd1 : write_pointer;
+  assign ready_next = occupancy_next < 3'(DEPTH) && enable && enable_next;
+
+  // an entry counts as stored once its row is in place, so it never
+  // dispatches ahead of its row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
@@ -197,16 +238,18 @@ module descriptor_queue (
       stored <= 3'd0;
       occupancy <= 3'd0;
       ready_q <= 1'b0;
+      sample <= 4'h0;
     end else begin
-      if (accept) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
+      write_pointer <= write_pointer_next;
       if (dispatch) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      stored <= stored + {2'd0, staged} - {2'd0, dispatch};
+      stored <= stored + {2'd0, row_write != 4'h0} - {2'd0, dispatch};
       occupancy <= occupancy_next;
-      ready_q <= occupancy_next < 3'(DEPTH);
+      ready_q <= ready_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        sample[i] <= ready_next && write_pointer_next == 2'(i);
+      end
     end
   end
 

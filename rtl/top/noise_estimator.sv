@@ -42,7 +42,9 @@ module noise_estimator (
   logic [SUM_WIDTH-1:0] quotient;
   logic [5:0]           divide_count;
   logic                 dividing;
+  logic                 settling;
   logic [32:0]          step;
+  logic [32:0]          step_q;
 
   // job start
   always_ff @(posedge clk) begin
@@ -100,14 +102,17 @@ module noise_estimator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dividing <= 1'b0;
+      settling <= 1'b0;
       divide_count <= 6'd0;
     end else if (pass_one_done && estimate_valid) begin
       dividing <= 1'b1;
       divide_count <= 6'(SUM_WIDTH - 1);
-    end else if (dividing) begin
-      if (divide_count == 6'd0) begin
+      settling <= 1'b0;
+    end else begin
+      settling <= dividing && divide_count == 6'd0;
+      if (dividing && divide_count == 6'd0) begin
         dividing <= 1'b0;
-      end else begin
+      end else if (dividing) begin
         divide_count <= divide_count - 6'd1;
       end
     end
@@ -131,16 +136,24 @@ module noise_estimator (
     end
   end
 
-  assign busy = dividing || pass_one_done;
+  assign busy = dividing || settling || pass_one_done;
 
   // running estimate update, the quotient being below 2^31
+  // The difference is registered in the cycle after the last quotient bit,
+  // and busy covers that cycle, so the update takes one adder.
   assign step = 33'($signed({1'b0, quotient[31:0]}) - $signed({1'b0, job_noise}));
+
+  always_ff @(posedge clk) begin
+    if (settling) begin
+      step_q <= step;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       noise <= 32'd0;
     end else if (update) begin
-      noise <= job_noise + 32'($signed(step) >>> 3);
+      noise <= job_noise + 32'($signed(step_q) >>> 3);
     end
   end
 

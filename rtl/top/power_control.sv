@@ -19,7 +19,7 @@ module power_control (
   output logic       power_loss,
 
   // north row
-  output logic       clamp_n,
+  output logic [3:0] clamp_n,
   output logic [3:0] north_clk,
   output logic       north_rst_n,
   output logic [7:0] slice_rst_n,
@@ -50,7 +50,9 @@ module power_control (
   logic       unmute_command;
   logic       good_seen_low;
   logic [4:0] count;
-  logic       clamp_q;
+  logic [3:0] clamp_q;
+  logic       clamp_set;
+  logic       clamp_clear;
   logic       clock_on;
   logic       north_reset;
   logic       request;
@@ -83,7 +85,6 @@ module power_control (
     if (!rst_n) begin
       state <= MUTED;
       count <= 5'd0;
-      clamp_q <= 1'b1;
       clock_on <= 1'b0;
       north_reset <= 1'b1;
       request <= 1'b0;
@@ -94,7 +95,6 @@ module power_control (
         good_seen_low <= 1'b1;
       end
       if (power_loss) begin
-        clamp_q <= 1'b1;
         clock_on <= 1'b0;
         north_reset <= 1'b1;
         request <= 1'b0;
@@ -126,7 +126,6 @@ module power_control (
           end
           SETTLE: begin
             if (count == 5'd0) begin
-              clamp_q <= 1'b0;
               state <= UNMUTED;
             end else begin
               count <= count - 5'd1;
@@ -139,7 +138,6 @@ module power_control (
           end
           DRAIN: begin
             if (!full_in_flight) begin
-              clamp_q <= 1'b1;
               clock_on <= 1'b0;
               north_reset <= 1'b1;
               request <= 1'b0;
@@ -174,6 +172,23 @@ module power_control (
     end
   end
 
+  // clamp enable, one register for each north slice beside its clamps
+  // The copies are identical, so keep stops synthesis from merging them back
+  // into one register that drives the whole row.
+  assign clamp_set = power_loss || (state == DRAIN && !full_in_flight);
+  assign clamp_clear = state == SETTLE && count == 5'd0 && !mute_command;
+
+  for (genvar k = 0; k < 4; k++) begin : g_clamp
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || clamp_set) begin
+        clamp_q[k] <= 1'b1;
+      end else if (clamp_clear) begin
+        clamp_q[k] <= 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     case (state)
       MUTED: power_state = 2'd0;
@@ -189,7 +204,7 @@ module power_control (
   assign north_open = state == UNMUTED || state == DRAIN;
 
   // outputs to the north row
-  assign clamp_n = !clamp_q || test_mode;
+  assign clamp_n = ~clamp_q | {4{test_mode}};
   assign pwr_ag_req = request || test_mode;
 
   for (genvar k = 0; k < 4; k++) begin : g_gate

@@ -52,9 +52,9 @@ module pucch_top (
   input  logic         scan_en,
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [175:0] scan_in,
+  input  logic [183:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [175:0] scan_out
+  output logic [183:0] scan_out
 );
 
   // resets
@@ -64,6 +64,7 @@ module pucch_top (
 
   // register file
   logic         enable;
+  logic         enable_next;
   logic         mute_toggle;
   logic         unmute_toggle;
   logic [7:0]   threshold;
@@ -79,7 +80,7 @@ module pucch_top (
   logic         full_dispatch_ok;
   logic         north_open;
   logic         power_loss;
-  logic         clamp_n;
+  logic [3:0]   clamp_n;
   logic [3:0]   north_clk;
   logic         north_rst_n;
   logic [7:0]   slice_rst_n;
@@ -124,6 +125,7 @@ module pucch_top (
   logic [48:0]  job_threshold;
   logic [31:0]  job_noise;
   logic         accumulate;
+  logic [34:0]  accumulate_energy;
   logic         pass_one_done;
   logic         estimate_valid;
   logic         noise_busy;
@@ -211,6 +213,7 @@ module pucch_top (
     .noise            (noise),
     .power_lost_event (power_lost_event),
     .enable           (enable),
+    .enable_next      (enable_next),
     .mute_toggle      (mute_toggle),
     .unmute_toggle    (unmute_toggle),
     .threshold        (threshold),
@@ -258,6 +261,7 @@ module pucch_top (
     .desc_ready        (desc_ready),
     .axi_rst_n         (axi_rst_n),
     .enable            (enable),
+    .enable_next       (enable_next),
     .threshold         (threshold),
     .noise_floor       (noise_floor),
     .lookup_slot       (lookup_slot),
@@ -346,7 +350,7 @@ module pucch_top (
     .job_threshold   (job_threshold),
     .job_noise       (job_noise),
     .accumulate      (accumulate),
-    .energy          (cand_energy),
+    .energy          (accumulate_energy),
     .pass_one_done   (pass_one_done),
     .estimate_valid  (estimate_valid),
     .busy            (noise_busy),
@@ -379,6 +383,7 @@ module pucch_top (
     .job_threshold     (job_threshold),
     .job_noise         (job_noise),
     .accumulate        (accumulate),
+    .accumulate_energy (accumulate_energy),
     .pass_one_done     (pass_one_done),
     .estimate_valid    (estimate_valid),
     .noise_busy        (noise_busy),
@@ -434,26 +439,26 @@ module pucch_top (
   for (genvar k = 4; k < 8; k++) begin : g_north
     iso_clamp u_clamp_re_ready (
       .data_in  (raw_re_ready[k]),
-      .clamp_n  (clamp_n),
+      .clamp_n  (clamp_n[k - 4]),
       .data_out (slice_re_ready[k])
     );
 
     iso_clamp u_clamp_job_ready (
       .data_in  (raw_job_ready[k]),
-      .clamp_n  (clamp_n),
+      .clamp_n  (clamp_n[k - 4]),
       .data_out (slice_job_ready[k])
     );
 
     iso_clamp u_clamp_stat_valid (
       .data_in  (raw_stat_valid[k]),
-      .clamp_n  (clamp_n),
+      .clamp_n  (clamp_n[k - 4]),
       .data_out (slice_stat_valid[k])
     );
 
     for (genvar b = 0; b < 104; b++) begin : g_stat_data
       iso_clamp u_clamp (
         .data_in  (raw_stat_data[k][b]),
-        .clamp_n  (clamp_n),
+        .clamp_n  (clamp_n[k - 4]),
         .data_out (slice_stat_data[k][b])
       );
     end
@@ -461,7 +466,7 @@ module pucch_top (
     for (genvar b = 0; b < 20; b++) begin : g_scan_out
       iso_clamp u_clamp (
         .data_in  (raw_scan_out[k][b]),
-        .clamp_n  (clamp_n),
+        .clamp_n  (clamp_n[k - 4]),
         .data_out (slice_scan_out[k][b])
       );
     end
@@ -472,7 +477,7 @@ module pucch_top (
     assign scan_out[20*k +: 20] = slice_scan_out[k];
   end
 
-  assign scan_out[175:160] = 16'd0;
+  assign scan_out[183:160] = 24'd0;
 
   // slices, south row 0 to 3 and north row 4 to 7
   pucch_slice u_slice_0 (

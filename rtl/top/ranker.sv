@@ -29,6 +29,7 @@ module ranker (
   input  logic [48:0] job_threshold,
   input  logic [31:0] job_noise,
   output logic        accumulate,
+  output logic [34:0] accumulate_energy,
   output logic        pass_one_done,
   input  logic        estimate_valid,
   input  logic        noise_busy,
@@ -108,15 +109,19 @@ module ranker (
   assign eligible = named && !detected[cand_index] && {10'd0, cand_energy, 4'd0} > job_threshold;
   assign metric_sum = 36'($signed(cand_metric_i)) + 36'($signed(cand_metric_q));
   assign metric_negative = $signed(metric_sum) < 36'sd0;
-  assign accumulate = cand_valid && pass == 2'd1 && !named;
 
+  // the unnamed sum adds r1_energy, so the wide mask select ends in a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
+      accumulate <= 1'b0;
     end else begin
       r1_valid <= cand_valid;
+      accumulate <= cand_valid && pass == 2'd1 && !named;
     end
   end
+
+  assign accumulate_energy = r1_energy;
 
   always_ff @(posedge clk) begin
     if (cand_valid) begin
