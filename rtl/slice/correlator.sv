@@ -37,369 +37,499 @@ module correlator (
   output logic [1791:0] store
 );
 
-  // V'' entry (antenna a, group k1 = k mod 3, b2) sits at 576 k1 + 36 (4 a + b2), I then Q, 18 bits each
+  // Accumulator (antenna a, column c, part p) of group g sits at 608 g + 19 (8 a + 2 c + p), and the
+  // last 32 bits of group 2 lie past the store in spill. A negated term is added as its inversion,
+  // and the dump adds the inversion counts back.
 
-  logic        dumping;
-  logic [11:0] accumulated;
+  logic [31:0]   spill;
+  logic [13:0]   slot_load;
+  logic [1791:0] store_next;
+  logic [607:0]  group_value [3];
+  logic [607:0]  group_now;
+  logic [607:0]  group_next;
+
+  logic        collecting;
+  logic [3:0]  accepted;
   logic [2:0]  started;
-  logic [11:0] wanted;
+  logic [11:0] pending;
   logic [11:0] missed;
+  logic [7:0]  symbol_base;
+  logic [6:0]  reference_base;
+  logic [7:0]  data_base;
+  logic        symbol_reference;
+  logic        last_symbol;
+
+  logic        feed_request;
+  logic [3:0]  feed_index;
+  logic [7:0]  feed_word;
   logic [2:0]  feed_valid_pipe;
   logic [3:0]  feed_index_pipe [3];
-  logic [11:0] in_flight;
-  logic [11:0] requestable;
-  logic        feed_pick_valid;
-  logic [3:0]  feed_pick;
 
-  logic         corrected_valid_q;
-  logic [3:0]   corrected_symbol_q;
-  logic [3:0]   corrected_index_q;
-  logic         word_valid;
-  logic [3:0]   word_index;
-  logic [127:0] word_value;
-  logic         word_accept;
-  logic         word_miss;
-  logic [1:0]   word_group;
-  logic [1:0]   word_k2;
-  logic [1:0]   word_code;
-  logic [575:0] group_next;
-  logic [575:0] group_now;
+  logic        corrected_valid_q;
+  logic [3:0]  corrected_symbol_q;
+  logic [3:0]  corrected_index_q;
+  logic [3:0]  land_index;
+  logic        land_accept;
+  logic        land_miss;
+  logic        land_last;
+  logic [1:0]  land_group;
+  logic signed [16:0] turned_i [4];
+  logic signed [16:0] turned_q [4];
 
-  logic [3:0]  dump_bin;
-  logic        dump_issue;
-  logic        stage_valid;
-  logic [3:0]  stage_bin;
-  logic        stage_stall;
-  logic        stage_done;
-  logic signed [21:0] stage_e1 [4][2];
-  logic signed [20:0] stage_c  [4][2];
-  logic [3:0]  reference_index;
-  logic [3:0]  data_index;
-  logic        symbol_is_reference;
+  logic [2:0]  accumulate;
+  logic [2:0]  read_select;
+  logic [3:0]  swap;
+  logic [3:0]  invert_i;
+  logic [3:0]  invert_q;
+  logic        dump_start;
+  logic        dump_end;
+  logic        refused;
 
-  function automatic logic [1:0] code_at(input logic [23:0] codes, input int k);
-    code_at = codes[2 * k +: 2];
+  logic        issuing;
+  logic [3:0]  issue_bin;
+  logic [3:0]  column_select;
+  logic        class_zero;
+  logic        class_negative;
+  logic signed [5:0] offset_e [2];
+  logic signed [3:0] offset_c [2];
+  logic [2:0]  inversions [3][4][2];
+
+  logic        combine_valid;
+  logic [3:0]  combine_bin;
+  logic signed [21:0] combine_e [4][2];
+  logic signed [20:0] combine_c [4][2];
+
+  logic        out_estimate;
+  logic        out_residual;
+  logic [3:0]  out_bin;
+  logic [7:0]  out_address;
+
+  function automatic logic [1:0] subcarrier_group(input logic [3:0] k);
+    case (k)
+      4'd1, 4'd4, 4'd7, 4'd10: subcarrier_group = 2'd1;
+      4'd2, 4'd5, 4'd8, 4'd11: subcarrier_group = 2'd2;
+      default:                 subcarrier_group = 2'd0;
+    endcase
   endfunction
 
-  // feed requests
-  always_comb begin
-    in_flight = '0;
-    for (int stage = 0; stage < 3; stage++) begin
-      if (feed_valid_pipe[stage]) begin
-        in_flight[feed_index_pipe[stage]] = 1'b1;
+  function automatic logic [1:0] rotation(input logic [23:0] codes, input logic [3:0] k, input logic [1:0] column);
+    logic [1:0] step;
+    step     = 2'(3 * k);
+    rotation = codes[2 * k +: 2] - column * step;
+  endfunction
+
+  assign group_value[0] = store[607:0];
+  assign group_value[1] = store[1215:608];
+  assign group_value[2] = {spill, store[1791:1216]};
+
+  assign symbol_reference = !format || !symbol[0];
+  assign last_symbol      = symbol == symbols - 4'd1;
+
+  // inversion counts per group, column and part, fixed for the job
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 3; group++) begin
+      for (int column = 0; column < 4; column++) begin
+        logic [2:0] count_i;
+        logic [2:0] count_q;
+        count_i = '0;
+        count_q = '0;
+        for (int t = 0; t < 4; t++) begin
+          logic [1:0] rho;
+          rho     = rotation(phase_code, 4'(group + 3 * t), 2'(column));
+          count_i = count_i + 3'(rho == 2'd1 || rho == 2'd2);
+          count_q = count_q + 3'(rho == 2'd2 || rho == 2'd3);
+        end
+        inversions[group][column][0] <= count_i;
+        inversions[group][column][1] <= count_q;
       end
     end
   end
 
-  assign requestable = wanted & ~accumulated & ~in_flight;
-
-  always_comb begin
-    feed_pick_valid = 1'b0;
-    feed_pick       = '0;
-    for (int k = 11; k >= 0; k--) begin
-      if (requestable[k]) begin
-        feed_pick_valid = 1'b1;
-        feed_pick       = 4'(k);
-      end
-    end
-  end
-
-  // a feed word must not land together with a corrected word
-  assign feed_read    = busy && !dumping && feed_pick_valid && !write_reserved;
-  assign feed_address = 8'(symbol) * 8'd12 + 8'(feed_pick);
+  // feed requests; a feed word must not land together with a corrected word
+  assign feed_read    = feed_request && !write_reserved;
+  assign feed_address = feed_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      feed_valid_pipe <= '0;
-    end else begin
-      feed_valid_pipe <= {feed_valid_pipe[1:0], feed_read & feed_grant};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    feed_index_pipe[0] <= feed_pick;
-    feed_index_pipe[1] <= feed_index_pipe[0];
-    feed_index_pipe[2] <= feed_index_pipe[1];
-  end
-
-  // incoming words
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      feed_valid_pipe   <= '0;
       corrected_valid_q <= 1'b0;
     end else begin
+      feed_valid_pipe   <= {feed_valid_pipe[1:0], feed_read & feed_grant};
       corrected_valid_q <= corrected_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    feed_index_pipe[0] <= feed_index;
+    feed_index_pipe[1] <= feed_index_pipe[0];
+    feed_index_pipe[2] <= feed_index_pipe[1];
     corrected_symbol_q <= corrected_symbol;
     corrected_index_q  <= corrected_index;
   end
 
+  // landing, with the word turned by (1 + j)
   always_comb begin
-    word_valid = 1'b0;
-    word_index = feed_index_pipe[2];
-    word_value = read_word_q;
-    word_miss  = 1'b0;
-    if (feed_valid_pipe[2]) begin
-      word_valid = 1'b1;
-    end else if (corrected_valid_q) begin
-      word_index = corrected_index_q;
-      word_value = write_word_q;
-      if (!dumping && corrected_symbol_q == symbol) begin
-        word_valid = 1'b1;
-      end else begin
-        word_miss = 1'b1;
-      end
-    end
+    land_index  = feed_valid_pipe[2] ? feed_index_pipe[2] : corrected_index_q;
+    land_accept = busy && (feed_valid_pipe[2] || (corrected_valid_q && collecting && corrected_symbol_q == symbol));
+    land_miss   = busy && !feed_valid_pipe[2] && corrected_valid_q && !land_accept;
+    land_last   = land_accept && accepted == 4'd11;
+    land_group  = subcarrier_group(land_index);
   end
 
-  assign word_accept = busy && !dumping && word_valid;
-  assign word_code   = phase_code[2 * word_index +: 2];
-
-  always_comb begin
-    word_group = 2'd0;
-    word_k2    = 2'd0;
-    case (word_index)
-      4'd0:  {word_group, word_k2} = {2'd0, 2'd0};
-      4'd1:  {word_group, word_k2} = {2'd1, 2'd3};
-      4'd2:  {word_group, word_k2} = {2'd2, 2'd2};
-      4'd3:  {word_group, word_k2} = {2'd0, 2'd1};
-      4'd4:  {word_group, word_k2} = {2'd1, 2'd0};
-      4'd5:  {word_group, word_k2} = {2'd2, 2'd3};
-      4'd6:  {word_group, word_k2} = {2'd0, 2'd2};
-      4'd7:  {word_group, word_k2} = {2'd1, 2'd1};
-      4'd8:  {word_group, word_k2} = {2'd2, 2'd0};
-      4'd9:  {word_group, word_k2} = {2'd0, 2'd3};
-      4'd10: {word_group, word_k2} = {2'd1, 2'd2};
-      4'd11: {word_group, word_k2} = {2'd2, 2'd1};
-      default: {word_group, word_k2} = {2'd0, 2'd0};
-    endcase
-  end
-
-  always_comb begin
-    case (word_group)
-      2'd1:    group_now = store[1151:576];
-      2'd2:    group_now = store[1727:1152];
-      default: group_now = store[575:0];
-    endcase
-  end
-
-  // rotate by j^rho, negating by inversion; the dump adds the missing ones back
-  always_comb begin
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      for (int b2 = 0; b2 < 4; b2++) begin
-        logic [1:0]         rho;
-        logic signed [15:0] y_i;
-        logic signed [15:0] y_q;
-        logic signed [15:0] term_i;
-        logic signed [15:0] term_q;
-        logic signed [17:0] old_i;
-        logic signed [17:0] old_q;
-        rho    = word_code - 2'(b2 * word_k2);
-        y_i    = word_value[32 * antenna +: 16];
-        y_q    = word_value[32 * antenna + 16 +: 16];
-        case (rho)
-          2'd0:    {term_i, term_q} = {y_i, y_q};
-          2'd1:    {term_i, term_q} = {~y_q, y_i};
-          2'd2:    {term_i, term_q} = {~y_i, ~y_q};
-          default: {term_i, term_q} = {y_q, ~y_i};
-        endcase
-        old_i = group_now[36 * (4 * antenna + b2) +: 18];
-        old_q = group_now[36 * (4 * antenna + b2) + 18 +: 18];
-        if (started[word_group]) begin
-          group_next[36 * (4 * antenna + b2) +: 18]      = old_i + 18'(term_i);
-          group_next[36 * (4 * antenna + b2) + 18 +: 18] = old_q + 18'(term_q);
-        end else begin
-          group_next[36 * (4 * antenna + b2) +: 18]      = 18'(term_i);
-          group_next[36 * (4 * antenna + b2) + 18 +: 18] = 18'(term_q);
-        end
-      end
-    end
-  end
-
-  // shared store: bin sums while correlating, column words while despreading
   always_ff @(posedge clk) begin
-    if (word_accept) begin
-      case (word_group)
-        2'd1:    store[1151:576]  <= group_next;
-        2'd2:    store[1727:1152] <= group_next;
-        default: store[575:0]     <= group_next;
-      endcase
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      logic [31:0]        word;
+      logic signed [15:0] y_i;
+      logic signed [15:0] y_q;
+      word = ({32{feed_valid_pipe[2]}} & read_word_q[32 * antenna +: 32])
+           | ({32{corrected_valid_q}} & write_word_q[32 * antenna +: 32]);
+      y_i  = word[15:0];
+      y_q  = word[31:16];
+      turned_i[antenna] <= 17'(y_i) - 17'(y_q);
+      turned_q[antenna] <= 17'(y_i) + 17'(y_q);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate  <= '0;
+      read_select <= '0;
+      dump_start  <= 1'b0;
+    end else begin
+      dump_start <= land_last;
+      for (int group = 0; group < 3; group++) begin
+        logic started_next;
+        started_next       = !dump_start && (started[group] || accumulate[group]);
+        accumulate[group]  <= land_accept && land_group == 2'(group);
+        read_select[group] <= land_group == 2'(group) && started_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 4; column++) begin
+      logic [1:0] rho;
+      rho              = rotation(phase_code, land_index, 2'(column));
+      swap[column]     <= rho[0];
+      invert_i[column] <= rho[0] ^ rho[1];
+      invert_q[column] <= rho[1];
+    end
+  end
+
+  // accumulate
+  always_comb begin
+    group_now = ({608{read_select[0]}} & group_value[0])
+              | ({608{read_select[1]}} & group_value[1])
+              | ({608{read_select[2]}} & group_value[2]);
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      for (int column = 0; column < 4; column++) begin
+        logic [18:0] term_i;
+        logic [18:0] term_q;
+        term_i = 19'(swap[column] ? turned_q[antenna] : turned_i[antenna]) ^ {19{invert_i[column]}};
+        term_q = 19'(swap[column] ? turned_i[antenna] : turned_q[antenna]) ^ {19{invert_q[column]}};
+        group_next[19 * (8 * antenna + 2 * column) +: 19]     = group_now[19 * (8 * antenna + 2 * column) +: 19] + term_i;
+        group_next[19 * (8 * antenna + 2 * column + 1) +: 19] = group_now[19 * (8 * antenna + 2 * column + 1) +: 19] + term_q;
+      end
+    end
+  end
+
+  // shared store: accumulators while correlating, column words while despreading; a load wins
+  always_comb begin
     for (int position = 0; position < 7; position++) begin
-      if (ref_load && ref_load_position == 3'(position)) begin
-        store[128 * position +: 128] <= load_word_estimate;
-      end
-      if (data_load && data_load_position == 3'(position)) begin
-        store[128 * (7 + position) +: 128] <= load_word_residual;
-      end
+      slot_load[position]     = ref_load && ref_load_position == 3'(position);
+      slot_load[7 + position] = data_load && data_load_position == 3'(position);
+    end
+    for (int b = 0; b < 1792; b++) begin
+      logic take_load;
+      logic take_sum;
+      logic load_bit;
+      take_load     = slot_load[b / 128];
+      take_sum      = accumulate[b / 608] && !take_load;
+      load_bit      = (b < 896) ? load_word_estimate[b % 128] : load_word_residual[b % 128];
+      store_next[b] = (take_sum && group_next[b % 608]) || (take_load && load_bit) || (!take_sum && !take_load && store[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store <= store_next;
+    if (accumulate[2]) begin
+      spill <= group_next[607:576];
     end
   end
 
   // pass sequencing
+  assign refused  = out_residual && !dump_residual_grant;
+  assign dump_end = (out_estimate || out_residual) && !refused && out_bin == 4'd11;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy        <= 1'b0;
-      dumping     <= 1'b0;
-      symbol      <= '0;
-      accumulated <= '0;
-      started     <= '0;
-      wanted      <= '0;
-      missed      <= '0;
-      dump_bin    <= '0;
-    end else begin
-      if (start) begin
-        busy        <= 1'b1;
-        dumping     <= 1'b0;
-        symbol      <= '0;
-        accumulated <= '0;
-        started     <= '0;
-        wanted      <= cancel_mode ? 12'h000 : 12'hfff;
-        missed      <= '0;
-      end else if (busy) begin
-        if (word_accept) begin
-          accumulated[word_index] <= 1'b1;
-          started[word_group]     <= 1'b1;
-          if ((accumulated | (12'd1 << word_index)) == 12'hfff) begin
-            dumping  <= 1'b1;
-            dump_bin <= '0;
-          end
+      busy           <= 1'b0;
+      collecting     <= 1'b0;
+      symbol         <= '0;
+      accepted       <= '0;
+      started        <= '0;
+      pending        <= '0;
+      missed         <= '0;
+      feed_request   <= 1'b0;
+      feed_index     <= '0;
+      feed_word      <= '0;
+      symbol_base    <= '0;
+      reference_base <= '0;
+      data_base      <= '0;
+    end else if (start) begin
+      busy           <= 1'b1;
+      collecting     <= 1'b1;
+      symbol         <= '0;
+      accepted       <= '0;
+      started        <= '0;
+      pending        <= '0;
+      missed         <= '0;
+      feed_request   <= !cancel_mode;
+      feed_index     <= '0;
+      feed_word      <= '0;
+      symbol_base    <= '0;
+      reference_base <= '0;
+      data_base      <= 8'd168;
+    end else if (busy) begin
+      logic [11:0] pending_next;
+      logic [11:0] missed_next;
+      pending_next = pending;
+      missed_next  = missed;
+      for (int k = 0; k < 12; k++) begin
+        if (land_miss && land_index == 4'(k)) begin
+          missed_next[k] = 1'b1;
         end
-        if (word_miss) begin
-          missed[word_index] <= 1'b1;
+        if (feed_read && feed_grant && feed_index == 4'(k)) begin
+          pending_next[k] = 1'b0;
         end
-        if (dump_issue) begin
-          dump_bin <= dump_bin + 4'd1;
-        end
-        if (stage_done) begin
-          dumping     <= 1'b0;
-          accumulated <= '0;
-          started     <= '0;
-          if (symbol == symbols - 4'd1) begin
-            busy <= 1'b0;
+      end
+
+      if (land_accept) begin
+        accepted <= accepted + 4'd1;
+      end
+      if (land_last) begin
+        accepted   <= '0;
+        collecting <= 1'b0;
+      end
+      started <= dump_start ? 3'b000 : started | accumulate;
+
+      // pass 1 reads the words in order; a later pass reads again only the words it missed
+      if (!cancel_mode) begin
+        if (feed_read && feed_grant) begin
+          feed_word <= feed_word + 8'd1;
+          if (feed_index == 4'd11) begin
+            feed_request <= 1'b0;
+            feed_index   <= '0;
           end else begin
-            symbol <= symbol + 4'd1;
-            // words of the next symbol that came during the dump are read again
-            wanted <= cancel_mode ? (missed | (word_miss ? (12'd1 << word_index) : 12'd0)) : 12'hfff;
-            missed <= '0;
+            feed_index <= feed_index + 4'd1;
           end
+        end
+        // A reference dump leaves the residual port free, so the next words are read early enough
+        // to land just after its last column read.
+        if (issuing && issue_bin == 4'd6 && symbol_reference && !last_symbol) begin
+          feed_request <= 1'b1;
+        end
+        if (dump_end && !symbol_reference && !last_symbol) begin
+          feed_request <= 1'b1;
+        end
+      end else begin
+        logic [7:0] base_next;
+        logic [3:0] pick;
+        base_next = symbol_base;
+        if (dump_end) begin
+          pending_next = missed_next;
+          missed_next  = '0;
+          base_next    = symbol_base + 8'd12;
+        end
+        pick = '0;
+        for (int k = 11; k >= 0; k--) begin
+          if (pending_next[k]) begin
+            pick = 4'(k);
+          end
+        end
+        feed_request <= pending_next != '0;
+        feed_index   <= pick;
+        feed_word    <= base_next + 8'(pick);
+        symbol_base  <= base_next;
+      end
+      pending <= pending_next;
+      missed  <= missed_next;
+
+      if (dump_end) begin
+        collecting <= 1'b1;
+        symbol     <= symbol + 4'd1;
+        if (symbol_reference) begin
+          reference_base <= reference_base + 7'd12;
+        end else begin
+          data_base <= data_base + 8'd12;
+        end
+      end
+
+      // Busy falls as the last bin is issued, two cycles ahead of its write. This needs the last
+      // bins never to be refused, which holds because the regenerator has made its last access
+      // before the last symbol completes, and needs the despreader to read no earlier than the
+      // cycle after its start, which comes two cycles after busy falls.
+      if (issuing && !refused && issue_bin == 4'd11 && last_symbol) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // dump issue, one bin a cycle; the whole dump stalls while a residual write is refused
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issuing   <= 1'b0;
+      issue_bin <= '0;
+    end else if (!refused) begin
+      if (dump_start) begin
+        issuing   <= 1'b1;
+        issue_bin <= '0;
+      end else if (issuing) begin
+        if (issue_bin == 4'd11) begin
+          issuing <= 1'b0;
+        end else begin
+          issue_bin <= issue_bin + 4'd1;
         end
       end
     end
   end
 
-  // dump, stage 1: linear combinations of the group sums per antenna, inversion counts added back
-  assign dump_issue = dumping && dump_bin < 4'd12 && !stage_stall;
-
+  // column select, bin class and inversion offsets of the bin issued next
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-    end else if (!stage_stall) begin
-      stage_valid <= dump_issue;
+    logic       issue_next;
+    logic [3:0] bin_next;
+    logic [1:0] column;
+    logic [1:0] class_index;
+    issue_next = 1'b1;
+    bin_next   = issue_bin + 4'd1;
+    if (refused) begin
+      bin_next   = issue_bin;
+      issue_next = issuing;
+    end else if (dump_start) begin
+      bin_next = '0;
+    end else if (!issuing || issue_bin == 4'd11) begin
+      issue_next = 1'b0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (dump_issue) begin
-      logic [1:0] b1;
-      logic [1:0] b2;
-      logic [2:0] count_i [3];
-      logic [2:0] count_q [3];
-      b2 = dump_bin[1:0];
-      b1 = 2'(dump_bin % 4'd3);
-      stage_bin <= dump_bin;
-      // inversion counts of the group sums, shared by the antennas
+    column      = bin_next[1:0];
+    class_index = 2'(bin_next % 4'd3);
+    for (int c = 0; c < 4; c++) begin
+      column_select[c] <= issue_next && column == 2'(c);
+    end
+    class_zero     <= class_index == 2'd0;
+    class_negative <= class_index == 2'd2;
+    for (int part = 0; part < 2; part++) begin
+      logic [2:0] count [3];
+      logic [2:0] count_other [3];
       for (int group = 0; group < 3; group++) begin
-        count_i[group] = '0;
-        count_q[group] = '0;
-        for (int t = 0; t < 4; t++) begin
-          int         k;
-          logic [1:0] k2;
-          logic [1:0] rho;
-          k   = group + 3 * t;
-          k2  = 2'((3 * k) % 4);
-          rho = code_at(phase_code, k) - 2'(b2 * k2);
-          count_i[group] = count_i[group] + 3'(rho == 2'd1 || rho == 2'd2);
-          count_q[group] = count_q[group] + 3'(rho == 2'd2 || rho == 2'd3);
+        count[group]       = inversions[group][column][part];
+        count_other[group] = inversions[group][column][1 - part];
+      end
+      if (!issue_next) begin
+        offset_e[part] <= '0;
+        offset_c[part] <= '0;
+      end else if (class_index == 2'd0) begin
+        offset_e[part] <= {2'b00, count[0], 1'b0} + {2'b00, count[1], 1'b0} + {2'b00, count[2], 1'b0};
+        offset_c[part] <= '0;
+      end else begin
+        offset_e[part] <= 6'd2 + {2'b00, count[0], 1'b0} - {3'b000, count[1]} - {3'b000, count[2]};
+        // part 0 takes the Q sums with the class sign, part 1 the I sums with the opposite sign
+        if ((class_index == 2'd1) == (part == 0)) begin
+          offset_c[part] <= 4'd1 + {1'b0, count_other[1]} - {1'b0, count_other[2]};
+        end else begin
+          offset_c[part] <= 4'd1 - {1'b0, count_other[1]} + {1'b0, count_other[2]};
         end
       end
+    end
+  end
+
+  // dump, stage 1: 3-point combination of the column, E = 2 T0 + 2 (T1 + T2) or 2 T0 - (T1 + T2),
+  // C = 0 or the signed (-j)(T1 - T2), with T the true group sums
+  always_ff @(posedge clk) begin
+    if (!refused) begin
       for (int antenna = 0; antenna < 4; antenna++) begin
-        logic signed [17:0] u_i [3];
-        logic signed [17:0] u_q [3];
-        logic signed [20:0] a_i;
-        logic signed [20:0] a_q;
-        logic signed [20:0] x_i;
-        logic signed [20:0] x_q;
-        logic signed [20:0] y_i;
-        logic signed [20:0] y_q;
+        logic [18:0] value [3][2];
         for (int group = 0; group < 3; group++) begin
-          u_i[group] = store[576 * group + 36 * (4 * antenna + 32'(b2)) +: 18];
-          u_q[group] = store[576 * group + 36 * (4 * antenna + 32'(b2)) + 18 +: 18];
+          for (int part = 0; part < 2; part++) begin
+            value[group][part] = '0;
+            for (int c = 0; c < 4; c++) begin
+              value[group][part] = value[group][part]
+                                 | ({19{column_select[c]}} & group_value[group][19 * (8 * antenna + 2 * c + part) +: 19]);
+            end
+          end
         end
-        a_i = 21'(u_i[0]) - 21'(u_q[0]) + 21'(count_i[0]) - 21'(count_q[0]);
-        a_q = 21'(u_i[0]) + 21'(u_q[0]) + 21'(count_i[0]) + 21'(count_q[0]);
-        x_i = 21'(u_i[1]) + 21'(u_i[2]) - 21'(u_q[1]) - 21'(u_q[2])
-              + 21'(count_i[1]) + 21'(count_i[2]) - 21'(count_q[1]) - 21'(count_q[2]);
-        x_q = 21'(u_i[1]) + 21'(u_i[2]) + 21'(u_q[1]) + 21'(u_q[2])
-              + 21'(count_i[1]) + 21'(count_i[2]) + 21'(count_q[1]) + 21'(count_q[2]);
-        y_i = 21'(u_q[1]) - 21'(u_q[2]) + 21'(u_i[1]) - 21'(u_i[2])
-              + 21'(count_q[1]) - 21'(count_q[2]) + 21'(count_i[1]) - 21'(count_i[2]);
-        y_q = 21'(u_q[1]) - 21'(u_q[2]) - 21'(u_i[1]) + 21'(u_i[2])
-              + 21'(count_q[1]) - 21'(count_q[2]) - 21'(count_i[1]) + 21'(count_i[2]);
-        if (b1 == 2'd0) begin
-          stage_e1[antenna][0] <= 22'(a_i) * 22'sd2 + 22'(x_i) * 22'sd2;
-          stage_e1[antenna][1] <= 22'(a_q) * 22'sd2 + 22'(x_q) * 22'sd2;
-          stage_c[antenna][0]  <= '0;
-          stage_c[antenna][1]  <= '0;
-        end else begin
-          stage_e1[antenna][0] <= 22'(a_i) * 22'sd2 - 22'(x_i);
-          stage_e1[antenna][1] <= 22'(a_q) * 22'sd2 - 22'(x_q);
-          if (b1 == 2'd1) begin
-            stage_c[antenna][0] <= y_i;
-            stage_c[antenna][1] <= y_q;
+        for (int part = 0; part < 2; part++) begin
+          logic signed [21:0] twice_zero;
+          logic signed [21:0] operand_1;
+          logic signed [21:0] operand_2;
+          logic [20:0]        first;
+          logic [20:0]        second;
+          logic               negate;
+          twice_zero = 22'(signed'(value[0][part])) <<< 1;
+          if (class_zero) begin
+            operand_1 = 22'(signed'(value[1][part])) <<< 1;
+            operand_2 = 22'(signed'(value[2][part])) <<< 1;
           end else begin
-            stage_c[antenna][0] <= -y_i;
-            stage_c[antenna][1] <= -y_q;
+            operand_1 = ~22'(signed'(value[1][part]));
+            operand_2 = ~22'(signed'(value[2][part]));
+          end
+          combine_e[antenna][part] <= twice_zero + operand_1 + operand_2 + 22'(offset_e[part]);
+          negate = (part == 0) ? class_negative : !class_negative;
+          first  = 21'(signed'(value[1][1 - part])) ^ {21{negate}};
+          second = ~21'(signed'(value[2][1 - part])) ^ {21{negate}};
+          if (class_zero) begin
+            combine_c[antenna][part] <= '0;
+          end else begin
+            combine_c[antenna][part] <= first + second + 21'(offset_c[part]);
           end
         end
       end
     end
   end
 
-  // dump, stage 2: X = 1024 E1 + 1774 C, then Z = sat16(round_15(X))
-  always_comb begin
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      for (int part = 0; part < 2; part++) begin
-        logic signed [33:0] e1_wide;
-        logic signed [33:0] c_wide;
-        logic signed [33:0] total;
-        logic signed [18:0] rounded;
-        e1_wide = 34'(stage_e1[antenna][part]);
-        c_wide  = 34'(stage_c[antenna][part]);
-        total   = (e1_wide <<< 10) + (c_wide <<< 11) - (c_wide <<< 8) - (c_wide <<< 4) - (c_wide <<< 1) + 34'sd16384;
-        rounded = 19'(total >>> 15);
-        if (rounded > 19'sd32767) begin
-          dump_data[32 * antenna + 16 * part +: 16] = 16'h7fff;
-        end else if (rounded < -19'sd32768) begin
-          dump_data[32 * antenna + 16 * part +: 16] = 16'h8000;
-        end else begin
-          dump_data[32 * antenna + 16 * part +: 16] = rounded[15:0];
+  // dump, stage 2: Z = sat16(round_15(1024 E + 1774 C)), registered ahead of the SRAM
+  always_ff @(posedge clk) begin
+    if (!refused) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        for (int part = 0; part < 2; part++) begin
+          logic signed [33:0] e_wide;
+          logic signed [33:0] c_wide;
+          logic signed [33:0] total;
+          e_wide = 34'(combine_e[antenna][part]);
+          c_wide = 34'(combine_c[antenna][part]);
+          total  = (e_wide <<< 10) + (c_wide <<< 11) - (c_wide <<< 8) - (c_wide <<< 4) - (c_wide <<< 1) + 34'sd16384;
+          if (total[33:30] != {4{total[33]}}) begin
+            dump_data[32 * antenna + 16 * part +: 16] <= total[33] ? 16'h8000 : 16'h7fff;
+          end else begin
+            dump_data[32 * antenna + 16 * part +: 16] <= total[30:15];
+          end
         end
       end
     end
   end
 
-  assign symbol_is_reference = !format || !symbol[0];
-  assign reference_index     = format ? {1'b0, symbol[3:1]} : symbol;
-  assign data_index          = {1'b0, symbol[3:1]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      combine_valid <= 1'b0;
+      out_estimate  <= 1'b0;
+      out_residual  <= 1'b0;
+    end else if (!refused) begin
+      combine_valid <= issuing;
+      out_estimate  <= combine_valid && symbol_reference;
+      out_residual  <= combine_valid && !symbol_reference;
+    end
+  end
 
-  assign dump_estimate_write   = stage_valid && symbol_is_reference;
-  assign dump_estimate_address = 7'(reference_index) * 7'd12 + 7'(stage_bin);
-  assign dump_residual_write   = stage_valid && !symbol_is_reference;
-  assign dump_residual_address = 8'd168 + 8'(data_index) * 8'd12 + 8'(stage_bin);
+  always_ff @(posedge clk) begin
+    if (!refused) begin
+      combine_bin <= issue_bin;
+      out_bin     <= combine_bin;
+      out_address <= (symbol_reference ? {1'b0, reference_base} : data_base) + 8'(combine_bin);
+    end
+  end
 
-  assign stage_stall = stage_valid && !symbol_is_reference && !dump_residual_grant;
-  assign stage_done  = stage_valid && !stage_stall && stage_bin == 4'd11;
+  assign dump_estimate_write   = out_estimate;
+  assign dump_estimate_address = out_address[6:0];
+  assign dump_residual_write   = out_residual;
+  assign dump_residual_address = out_address;
 
 endmodule

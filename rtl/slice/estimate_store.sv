@@ -13,7 +13,7 @@ module estimate_store (
   logic [6:0] address;
 
   assign enable  = dump_write | read;
-  assign address = dump_write ? dump_address : read_address;
+  assign address = ({7{dump_write}} & dump_address) | ({7{read && !dump_write}} & read_address);
 
   // antennas 0 and 1
   estimate_ram u_low (

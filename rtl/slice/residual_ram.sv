@@ -23,11 +23,10 @@ module residual_ram (
     end
   end
 
+  // address and data load every cycle, since the SRAM looks at them only while enabled
   always_ff @(posedge clk) begin
-    if (enable) begin
-      address_q    <= address;
-      write_data_q <= write_data;
-    end
+    address_q    <= address;
+    write_data_q <= write_data;
   end
 
   fakeram_256x128 u_sram (

@@ -31,6 +31,10 @@ module residual_store (
   output logic [127:0] write_word_q
 );
 
+  logic         pick_regen;
+  logic         pick_dump;
+  logic         pick_feed;
+  logic         pick_despread;
   logic         process_enable;
   logic         process_write;
   logic [7:0]   process_address;
@@ -46,44 +50,36 @@ module residual_store (
   logic [1:0]   read_pipe;
   logic [1:0]   select_pipe;
 
-  // processing port, fixed priority
-  always_comb begin
-    dump_grant      = 1'b0;
-    feed_grant      = 1'b0;
-    process_enable  = 1'b1;
-    process_write   = 1'b0;
-    process_address = despread_address;
-    process_data    = regen_data;
-    if (regen_read || regen_write) begin
-      process_write   = regen_write;
-      process_address = regen_address;
-    end else if (dump_write) begin
-      dump_grant      = 1'b1;
-      process_write   = 1'b1;
-      process_address = dump_address;
-      process_data    = dump_data;
-    end else if (feed_read) begin
-      feed_grant      = 1'b1;
-      process_address = feed_address;
-    end else if (!despread_read) begin
-      process_enable  = 1'b0;
-    end
-  end
+  // processing port, fixed priority: regenerator, dump, feed, despreader
+  assign pick_regen    = regen_read || regen_write;
+  assign pick_dump     = dump_write && !pick_regen;
+  assign pick_feed     = feed_read && !pick_regen && !dump_write;
+  assign pick_despread = despread_read && !pick_regen && !dump_write && !feed_read;
+
+  assign dump_grant     = pick_dump;
+  assign feed_grant     = pick_feed;
+  assign process_enable = pick_regen || dump_write || feed_read || despread_read;
+  assign process_write  = regen_write || pick_dump;
+
+  // one-hot selects keep the path into the wrapper registers shallow, and give zero when idle
+  assign process_address = ({8{pick_regen}} & regen_address)
+                         | ({8{pick_dump}} & dump_address)
+                         | ({8{pick_feed}} & feed_address)
+                         | ({8{pick_despread}} & despread_address);
+  assign process_data    = ({128{regen_write}} & regen_data)
+                         | ({128{pick_dump}} & dump_data);
 
   for (genvar index = 0; index < 2; index++) begin : g_ram
-    always_comb begin
-      if (fill_write && fill_select == index[0]) begin
-        ram_enable[index]  = 1'b1;
-        ram_write[index]   = 1'b1;
-        ram_address[index] = fill_address;
-        ram_data[index]    = fill_data;
-      end else begin
-        ram_enable[index]  = process_enable && process_select == index[0];
-        ram_write[index]   = process_write;
-        ram_address[index] = process_address;
-        ram_data[index]    = process_data;
-      end
-    end
+    logic fill_hit;
+    logic process_hit;
+
+    assign fill_hit    = fill_write && fill_select == index[0];
+    assign process_hit = !fill_hit && process_select == index[0];
+
+    assign ram_enable[index]  = fill_hit || (process_hit && process_enable);
+    assign ram_write[index]   = fill_hit || process_write;
+    assign ram_address[index] = ({8{fill_hit}} & fill_address) | ({8{process_hit}} & process_address);
+    assign ram_data[index]    = ({128{fill_hit}} & fill_data) | ({128{process_hit}} & process_data);
 
     residual_ram u_ram (
       .clk          (clk),
