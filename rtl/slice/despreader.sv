@@ -28,19 +28,14 @@ module despreader (
   output logic          stat_valid,
   output logic          stat_first,
   output logic          stat_last,
-  output logic [19:0]   stat_sr1_i,
-  output logic [19:0]   stat_sr1_q,
-  output logic [19:0]   stat_sd1_i,
-  output logic [19:0]   stat_sd1_q,
-  output logic [19:0]   stat_sr2_i,
-  output logic [19:0]   stat_sr2_q,
-  output logic [19:0]   stat_sd2_i,
-  output logic [19:0]   stat_sd2_q,
   output logic          stat_has_second,
-  output logic [6:0]    stat_candidate1,
-  output logic [6:0]    stat_candidate2,
   output logic          stat_last_slot,
   output logic          stat_pass_end,
+  output logic [6:0]    stat_candidate1,
+  output logic [6:0]    stat_candidate2,
+  output logic [1:0][31:0] stat_sum,
+  output logic [1:0][31:0] stat_difference,
+  output logic [1:0][31:0] stat_rotated,
 
   output logic          estimate_valid,
   output logic [1:0]    estimate_user,
@@ -51,17 +46,22 @@ module despreader (
   // a stream word of symbol r sits at position r while r < N/2, the middle symbol of an even N at 3,
   // and symbol N - r at 3 + r, so pairs (r, N - r) meet at fixed positions r and 3 + r
 
+  // job constants, taken at the start
   logic        estimate_mode;
   logic [2:0]  reference_count;
   logic [2:0]  data_count;
-  logic [2:0]  cover_count;
   logic        pair_mode;
   logic [3:0]  unit_count;
   logic [2:0]  slot_count;
+  logic [6:0]  ref_needed;
+  logic [6:0]  data_needed;
+  logic [6:0]  stream_mask [2];
+  logic [2:0]  stream_length [2];
+  logic [23:0] scale_digits;
 
+  // fill
   logic        fill_pending;
   logic [3:0]  fill_unit;
-  logic [3:0]  fill_column;
   logic [6:0]  ref_landed;
   logic [6:0]  data_landed;
   logic [1:0]  ref_pipe_valid;
@@ -70,20 +70,23 @@ module despreader (
   logic [2:0]  data_pipe_symbol [2];
   logic [6:0]  ref_in_flight;
   logic [6:0]  data_in_flight;
-  logic [6:0]  ref_needed;
-  logic [6:0]  data_needed;
   logic        ref_pick_valid;
   logic [2:0]  ref_pick;
   logic        data_pick_valid;
   logic [2:0]  data_pick;
+  logic [6:0]  ref_address_table  [7];
+  logic [7:0]  data_address_table [7];
   logic        fill_complete;
   logic        may_request;
   logic        released;
   logic        released_now;
+  logic        unit_start;
 
+  // compute
   logic        compute_running;
   logic [3:0]  compute_unit;
   logic [3:0]  compute_column;
+  logic [2:0]  unit_cover;
   logic [2:0]  slot;
   logic [1:0]  antenna;
   logic        reading;
@@ -95,7 +98,7 @@ module despreader (
   logic        draining;
   logic        emitted;
 
-  // stage 1 and 2 registers, per stream (0 reference, 1 data)
+  // stage 1: folded pairs and the cover digits
   logic        s1_valid;
   logic        s1_estimate;
   logic [1:0]  s1_antenna;
@@ -105,34 +108,268 @@ module despreader (
   logic [6:0]  s1_candidate2;
   logic        s1_last_slot;
   logic        s1_pass_end;
-  logic        s1_negate_q [2];
-  logic signed [24:0] s1_ta_i_low  [2];
-  logic signed [25:0] s1_ta_i_high [2];
-  logic signed [24:0] s1_ta_q_low  [2];
-  logic signed [25:0] s1_ta_q_high [2];
-  logic signed [24:0] s1_b1_low    [2];
-  logic signed [25:0] s1_b1_high   [2];
-  logic signed [24:0] s1_b2_low    [2];
-  logic signed [25:0] s1_b2_high   [2];
-  logic signed [16:0] s1_base_i    [2];
-  logic signed [16:0] s1_base_q    [2];
+  logic [16:0] s1_base_i   [2];
+  logic [16:0] s1_base_q   [2];
+  logic [16:0] s1_fold_i   [2][3];
+  logic [16:0] s1_fold_q   [2][3];
+  logic [16:0] s1_cross_i  [2][3];
+  logic [16:0] s1_cross_q  [2][3];
+  logic [17:0] s1_alpha    [2][3];
+  logic [11:0] s1_beta     [2][3];
+  logic [5:0]  s1_beta_negate_i [2][3];
+  logic [5:0]  s1_beta_negate_q [2][3];
 
+  // stage 2: product sums
   logic        s2_valid;
   logic        s2_estimate;
   logic [1:0]  s2_antenna;
   logic [1:0]  s2_user;
-  logic signed [19:0] s2_out1_i [2];
-  logic signed [19:0] s2_out1_q [2];
-  logic signed [19:0] s2_out2_i [2];
-  logic signed [19:0] s2_out2_q [2];
+  logic        s2_first;
+  logic        s2_last;
+  logic        s2_has_second;
+  logic [6:0]  s2_candidate1;
+  logic [6:0]  s2_candidate2;
+  logic        s2_last_slot;
+  logic        s2_pass_end;
+  logic [1:0][3:0][63:0] s2_rows;
 
+  // stage 3: SRt and SDt, and SR for an estimate
+  logic        s3_valid;
+  logic        s3_estimate;
+  logic [1:0]  s3_antenna;
+  logic [1:0]  s3_user;
+  logic        s3_first;
+  logic        s3_last;
+  logic        s3_has_second;
+  logic [6:0]  s3_candidate1;
+  logic [6:0]  s3_candidate2;
+  logic        s3_last_slot;
+  logic        s3_pass_end;
+  logic [14:0] s3_truncated [2][2][2];
+  logic [19:0] s3_reference_i;
+  logic [19:0] s3_reference_q;
+  logic        s4_valid;
+
+  // estimate
   logic        h_valid;
   logic [1:0]  h_user;
   logic [1:0]  h_antenna;
-  logic signed [26:0] h_i_low;
-  logic signed [26:0] h_i_high;
-  logic signed [26:0] h_q_low;
-  logic signed [26:0] h_q_high;
+  logic [71:0] h_product [2];
+
+  // per pair r = 1 to 3: alpha = cos and beta = sin of the cover phase, and whether beta
+  // couples I and Q (true except for the real length-4 covers 2 and 3)
+  function automatic logic [79:0] cover_constants(input logic [2:0] length, input logic [2:0] cover_index);
+    logic signed [12:0] alpha [3];
+    logic signed [12:0] beta  [3];
+    logic               imaginary;
+    logic               middle_negative;
+    alpha           = '{13'sd0, 13'sd0, 13'sd0};
+    beta            = '{13'sd0, 13'sd0, 13'sd0};
+    imaginary       = 1'b1;
+    middle_negative = 1'b0;
+    case ({length, cover_index})
+      6'o21: middle_negative = 1'b1;
+      6'o30: alpha = '{13'sd2048, 13'sd0, 13'sd0};
+      6'o31: begin
+        alpha = '{-13'sd1024, 13'sd0, 13'sd0};
+        beta  = '{13'sd1774, 13'sd0, 13'sd0};
+      end
+      6'o32: begin
+        alpha = '{-13'sd1024, 13'sd0, 13'sd0};
+        beta  = '{-13'sd1774, 13'sd0, 13'sd0};
+      end
+      6'o40: alpha = '{13'sd2048, 13'sd0, 13'sd0};
+      6'o41: alpha = '{-13'sd2048, 13'sd0, 13'sd0};
+      6'o42: begin
+        beta            = '{13'sd2048, 13'sd0, 13'sd0};
+        imaginary       = 1'b0;
+        middle_negative = 1'b1;
+      end
+      6'o43: begin
+        beta            = '{-13'sd2048, 13'sd0, 13'sd0};
+        imaginary       = 1'b0;
+        middle_negative = 1'b1;
+      end
+      6'o50: alpha = '{13'sd2048, 13'sd2048, 13'sd0};
+      6'o51: begin
+        alpha = '{13'sd633, -13'sd1657, 13'sd0};
+        beta  = '{13'sd1948, 13'sd1204, 13'sd0};
+      end
+      6'o52: begin
+        alpha = '{-13'sd1657, 13'sd633, 13'sd0};
+        beta  = '{13'sd1204, -13'sd1948, 13'sd0};
+      end
+      6'o53: begin
+        alpha = '{-13'sd1657, 13'sd633, 13'sd0};
+        beta  = '{-13'sd1204, 13'sd1948, 13'sd0};
+      end
+      6'o54: begin
+        alpha = '{13'sd633, -13'sd1657, 13'sd0};
+        beta  = '{-13'sd1948, -13'sd1204, 13'sd0};
+      end
+      6'o60: alpha = '{13'sd2048, 13'sd2048, 13'sd0};
+      6'o61: begin
+        alpha           = '{13'sd1024, -13'sd1024, 13'sd0};
+        beta            = '{13'sd1774, 13'sd1774, 13'sd0};
+        middle_negative = 1'b1;
+      end
+      6'o62: begin
+        alpha = '{-13'sd1024, -13'sd1024, 13'sd0};
+        beta  = '{13'sd1774, -13'sd1774, 13'sd0};
+      end
+      6'o63: begin
+        alpha           = '{-13'sd2048, 13'sd2048, 13'sd0};
+        middle_negative = 1'b1;
+      end
+      6'o64: begin
+        alpha = '{-13'sd1024, -13'sd1024, 13'sd0};
+        beta  = '{-13'sd1774, 13'sd1774, 13'sd0};
+      end
+      6'o65: begin
+        alpha           = '{13'sd1024, -13'sd1024, 13'sd0};
+        beta            = '{-13'sd1774, -13'sd1774, 13'sd0};
+        middle_negative = 1'b1;
+      end
+      6'o70: alpha = '{13'sd2048, 13'sd2048, 13'sd2048};
+      6'o71: begin
+        alpha = '{13'sd1277, -13'sd456, -13'sd1845};
+        beta  = '{13'sd1601, 13'sd1997, 13'sd889};
+      end
+      6'o72: begin
+        alpha = '{-13'sd456, -13'sd1845, 13'sd1277};
+        beta  = '{13'sd1997, -13'sd889, -13'sd1601};
+      end
+      6'o73: begin
+        alpha = '{-13'sd1845, 13'sd1277, -13'sd456};
+        beta  = '{13'sd889, -13'sd1601, 13'sd1997};
+      end
+      6'o74: begin
+        alpha = '{-13'sd1845, 13'sd1277, -13'sd456};
+        beta  = '{-13'sd889, 13'sd1601, -13'sd1997};
+      end
+      6'o75: begin
+        alpha = '{-13'sd456, -13'sd1845, 13'sd1277};
+        beta  = '{-13'sd1997, 13'sd889, 13'sd1601};
+      end
+      6'o76: begin
+        alpha = '{13'sd1277, -13'sd456, -13'sd1845};
+        beta  = '{-13'sd1601, -13'sd1997, -13'sd889};
+      end
+      default: ;
+    endcase
+    cover_constants = {imaginary, middle_negative, alpha[0], alpha[1], alpha[2], beta[0], beta[1], beta[2]};
+  endfunction
+
+  // six radix-4 digits {one, two, negate} of a constant from -2048 to 2048
+  function automatic logic [17:0] booth_digits(input logic [12:0] value);
+    logic [12:0] bits;
+    booth_digits = '0;
+    bits         = {value[11:0], 1'b0};
+    if (value == 13'd2048) begin
+      booth_digits[16] = 1'b1;
+    end else begin
+      for (int k = 0; k < 6; k++) begin
+        logic high;
+        logic middle;
+        logic low;
+        high   = bits[2 * k + 2];
+        middle = bits[2 * k + 1];
+        low    = bits[2 * k];
+        booth_digits[3 * k]     = middle ^ low;
+        booth_digits[3 * k + 1] = (high && !middle && !low) || (!high && middle && low);
+        booth_digits[3 * k + 2] = high && !(middle && low);
+      end
+    end
+  endfunction
+
+  // the six rows of digits times a 17-bit operand, each with its sign bit inverted (taken back by the
+  // tree constants below), and a seventh row with the increments of the negated rows
+  function automatic logic [223:0] booth_rows(input logic [17:0] digits, input logic [16:0] operand);
+    logic [17:0] single;
+    logic [17:0] double;
+    single     = {operand[16], operand};
+    double     = {operand, 1'b0};
+    booth_rows = '0;
+    for (int k = 0; k < 6; k++) begin
+      logic [17:0] row;
+      row                             = (({18{digits[3 * k]}} & single) | ({18{digits[3 * k + 1]}} & double)) ^ {18{digits[3 * k + 2]}};
+      booth_rows[32 * k +: 32]        = 32'({~row[17], row[16:0]}) << (2 * k);
+      booth_rows[32 * 6 + 2 * k]      = digits[3 * k + 2];
+    end
+  endfunction
+
+  localparam logic [31:0] ODD_CONSTANT  = 32'(-(64'sd3 * (64'sd1365 <<< 17)));
+  localparam logic [31:0] EVEN_CONSTANT = 32'(64'sd1024 - (64'sd1 <<< 27) - 64'sd3 * (64'sd1365 <<< 17));
+
+  // 3:2 reduction of up to 24 rows to a sum and a carry row
+  function automatic logic [63:0] compress(input logic [767:0] rows, input int count);
+    logic [31:0] level [24];
+    int          height;
+    for (int m = 0; m < 24; m++) begin
+      level[m] = rows[32 * m +: 32];
+    end
+    height = count;
+    for (int step = 0; step < 8; step++) begin
+      int out;
+      out = 0;
+      for (int g = 0; g + 2 < height; g += 3) begin
+        logic [31:0] x;
+        logic [31:0] y;
+        logic [31:0] z;
+        x              = level[g];
+        y              = level[g + 1];
+        z              = level[g + 2];
+        level[out]     = x ^ y ^ z;
+        level[out + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        out += 2;
+      end
+      for (int g = (height / 3) * 3; g < height; g++) begin
+        level[out] = level[g];
+        out++;
+      end
+      if (height > 2) begin
+        height = out;
+      end
+    end
+    compress = {level[1], level[0]};
+  endfunction
+
+  // the same reduction for the 36-bit estimate product, on 64-bit rows
+  function automatic logic [127:0] wide_compress(input logic [1151:0] rows, input int count);
+    logic [63:0] level [18];
+    int          height;
+    for (int m = 0; m < 18; m++) begin
+      level[m] = rows[64 * m +: 64];
+    end
+    height = count;
+    for (int step = 0; step < 6; step++) begin
+      int out;
+      out = 0;
+      for (int g = 0; g + 2 < height; g += 3) begin
+        logic [63:0] x;
+        logic [63:0] y;
+        logic [63:0] z;
+        x              = level[g];
+        y              = level[g + 1];
+        z              = level[g + 2];
+        level[out]     = x ^ y ^ z;
+        level[out + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        out += 2;
+      end
+      for (int g = (height / 3) * 3; g < height; g++) begin
+        level[out] = level[g];
+        out++;
+      end
+      if (height > 2) begin
+        height = out;
+      end
+    end
+    wide_compress = {level[1], level[0]};
+  endfunction
+
+  function automatic logic [15:0] magnitude(input logic [15:0] value);
+    magnitude = {value[15], value[14:0] ^ {15{value[15]}}};
+  endfunction
 
   function automatic logic [1:0] pair_count(input logic [2:0] length);
     case (length)
@@ -173,77 +410,6 @@ module despreader (
     end
   endfunction
 
-  // per pair r = 1 to 3: alpha = cos and beta = sin of the cover phase (length 4: the real
-  // Walsh signs, beta acting on I); alpha also carries whether beta is imaginary and the middle
-  // symbol's sign. Two tables keep each below the synthesis memory limit.
-  function automatic logic [40:0] cover_alpha(input logic [2:0] length, input logic [2:0] cover_index);
-    case ({length, cover_index})
-      6'o10: cover_alpha = {1'b1, 1'b0, 13'h0000, 13'h0000, 13'h0000};
-      6'o20: cover_alpha = {1'b1, 1'b0, 13'h0000, 13'h0000, 13'h0000};
-      6'o21: cover_alpha = {1'b1, 1'b1, 13'h0000, 13'h0000, 13'h0000};
-      6'o30: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0000, 13'h0000};
-      6'o31: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h0000, 13'h0000};
-      6'o32: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h0000, 13'h0000};
-      6'o40: cover_alpha = {1'b0, 1'b0, 13'h0800, 13'h0000, 13'h0000};
-      6'o41: cover_alpha = {1'b0, 1'b0, 13'h1800, 13'h0000, 13'h0000};
-      6'o42: cover_alpha = {1'b0, 1'b1, 13'h0000, 13'h0000, 13'h0000};
-      6'o43: cover_alpha = {1'b0, 1'b1, 13'h0000, 13'h0000, 13'h0000};
-      6'o50: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0000};
-      6'o51: cover_alpha = {1'b1, 1'b0, 13'h0279, 13'h1987, 13'h0000};
-      6'o52: cover_alpha = {1'b1, 1'b0, 13'h1987, 13'h0279, 13'h0000};
-      6'o53: cover_alpha = {1'b1, 1'b0, 13'h1987, 13'h0279, 13'h0000};
-      6'o54: cover_alpha = {1'b1, 1'b0, 13'h0279, 13'h1987, 13'h0000};
-      6'o60: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0000};
-      6'o61: cover_alpha = {1'b1, 1'b1, 13'h0400, 13'h1c00, 13'h0000};
-      6'o62: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h1c00, 13'h0000};
-      6'o63: cover_alpha = {1'b1, 1'b1, 13'h1800, 13'h0800, 13'h0000};
-      6'o64: cover_alpha = {1'b1, 1'b0, 13'h1c00, 13'h1c00, 13'h0000};
-      6'o65: cover_alpha = {1'b1, 1'b1, 13'h0400, 13'h1c00, 13'h0000};
-      6'o70: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0800, 13'h0800};
-      6'o71: cover_alpha = {1'b1, 1'b0, 13'h04fd, 13'h1e38, 13'h18cb};
-      6'o72: cover_alpha = {1'b1, 1'b0, 13'h1e38, 13'h18cb, 13'h04fd};
-      6'o73: cover_alpha = {1'b1, 1'b0, 13'h18cb, 13'h04fd, 13'h1e38};
-      6'o74: cover_alpha = {1'b1, 1'b0, 13'h18cb, 13'h04fd, 13'h1e38};
-      6'o75: cover_alpha = {1'b1, 1'b0, 13'h1e38, 13'h18cb, 13'h04fd};
-      6'o76: cover_alpha = {1'b1, 1'b0, 13'h04fd, 13'h1e38, 13'h18cb};
-      default: cover_alpha = {1'b1, 1'b0, 13'h0800, 13'h0000, 13'h0000};
-    endcase
-  endfunction
-
-  function automatic logic [38:0] cover_beta(input logic [2:0] length, input logic [2:0] cover_index);
-    case ({length, cover_index})
-      6'o10: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o20: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o21: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o30: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o31: cover_beta = {13'h06ee, 13'h0000, 13'h0000};
-      6'o32: cover_beta = {13'h1912, 13'h0000, 13'h0000};
-      6'o40: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o41: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o42: cover_beta = {13'h0800, 13'h0000, 13'h0000};
-      6'o43: cover_beta = {13'h1800, 13'h0000, 13'h0000};
-      6'o50: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o51: cover_beta = {13'h079c, 13'h04b4, 13'h0000};
-      6'o52: cover_beta = {13'h04b4, 13'h1864, 13'h0000};
-      6'o53: cover_beta = {13'h1b4c, 13'h079c, 13'h0000};
-      6'o54: cover_beta = {13'h1864, 13'h1b4c, 13'h0000};
-      6'o60: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o61: cover_beta = {13'h06ee, 13'h06ee, 13'h0000};
-      6'o62: cover_beta = {13'h06ee, 13'h1912, 13'h0000};
-      6'o63: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o64: cover_beta = {13'h1912, 13'h06ee, 13'h0000};
-      6'o65: cover_beta = {13'h1912, 13'h1912, 13'h0000};
-      6'o70: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-      6'o71: cover_beta = {13'h0641, 13'h07cd, 13'h0379};
-      6'o72: cover_beta = {13'h07cd, 13'h1c87, 13'h19bf};
-      6'o73: cover_beta = {13'h0379, 13'h19bf, 13'h07cd};
-      6'o74: cover_beta = {13'h1c87, 13'h0641, 13'h1833};
-      6'o75: cover_beta = {13'h1833, 13'h0379, 13'h0641};
-      6'o76: cover_beta = {13'h19bf, 13'h1833, 13'h1c87};
-      default: cover_beta = {13'h0000, 13'h0000, 13'h0000};
-    endcase
-  endfunction
-
   function automatic logic [13:0] estimate_scale(input logic [2:0] length);
     case (length)
       3'd1:    estimate_scale = 14'd15447;
@@ -256,24 +422,7 @@ module despreader (
     endcase
   endfunction
 
-  // job and unit constants
-  always_comb begin
-    reference_count = format ? 3'((symbols + 4'd1) >> 1) : 3'(symbols);
-    data_count      = format ? 3'(symbols >> 1) : 3'd0;
-    cover_count     = format ? data_count : 3'd1;
-    pair_mode       = format && reference_count == data_count && !estimate_mode;
-    unit_count      = estimate_mode ? 4'(users) : 4'd12;
-    if (estimate_mode) begin
-      slot_count = 3'd1;
-    end else if (pair_mode) begin
-      slot_count = 3'(reference_count >> 1) + 3'd1;
-    end else begin
-      slot_count = cover_count;
-    end
-  end
-
-  assign fill_column    = estimate_mode ? user_shift[4 * fill_unit[1:0] +: 4] : fill_unit;
-  assign compute_column = estimate_mode ? user_shift[4 * compute_unit[1:0] +: 4] : compute_unit;
+  assign unit_count = estimate_mode ? 4'(users) : 4'd12;
 
   // fill: reference words from the estimate store, data words from the residual store
   always_comb begin
@@ -287,8 +436,6 @@ module despreader (
         data_in_flight[data_pipe_symbol[stage]] = 1'b1;
       end
     end
-    ref_needed  = 7'((8'd1 << reference_count) - 8'd1);
-    data_needed = (estimate_mode || !format) ? 7'd0 : 7'((8'd1 << data_count) - 8'd1);
   end
 
   always_comb begin
@@ -318,24 +465,10 @@ module despreader (
   assign last_read    = reading && reads_left == 5'd1;
   assign released_now = released || last_read;
 
-  always_comb begin
-    logic [3:0] reference_symbol;
-    logic [3:0] data_symbol;
-    logic [4:0] reference_sum;
-    logic [4:0] data_sum;
-    logic [3:0] reference_bin;
-    logic [3:0] data_bin;
-    reference_symbol = format ? {ref_pick, 1'b0} : {1'b0, ref_pick};
-    data_symbol      = {data_pick, 1'b1};
-    reference_sum    = {1'b0, fill_column} + {1'b0, offsets[4 * reference_symbol +: 4]};
-    data_sum         = {1'b0, fill_column} + {1'b0, offsets[4 * data_symbol +: 4]};
-    reference_bin    = 4'((reference_sum >= 5'd12) ? reference_sum - 5'd12 : reference_sum);
-    data_bin         = 4'((data_sum >= 5'd12) ? data_sum - 5'd12 : data_sum);
-    estimate_read    = may_request && ref_pick_valid;
-    estimate_address = 7'(ref_pick) * 7'd12 + {3'd0, reference_bin};
-    residual_read    = may_request && data_pick_valid;
-    residual_address = 8'd168 + 8'(data_pick) * 8'd12 + {4'd0, data_bin};
-  end
+  assign estimate_read    = may_request && ref_pick_valid;
+  assign estimate_address = ref_address_table[ref_pick];
+  assign residual_read    = may_request && data_pick_valid;
+  assign residual_address = data_address_table[data_pick];
 
   always_comb begin
     logic [6:0] ref_now;
@@ -374,10 +507,10 @@ module despreader (
     data_pipe_symbol[1] <= data_pipe_symbol[0];
   end
 
-  // unit sequencing
+  // covers of the current slot
   always_comb begin
     if (estimate_mode) begin
-      cover1     = user_cover[3 * compute_unit[1:0] +: 3];
+      cover1     = unit_cover;
       cover2     = '0;
       has_second = 1'b0;
     end else if (pair_mode && reference_count == 3'd4) begin
@@ -395,8 +528,10 @@ module despreader (
     end
   end
 
-  assign draining = s1_valid || s2_valid || h_valid;
+  assign draining   = s1_valid || s2_valid || s3_valid || s4_valid || h_valid || estimate_valid;
+  assign unit_start = fill_pending && fill_complete && released_now && (!compute_running || last_read);
 
+  // sequencing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy            <= 1'b0;
@@ -441,7 +576,7 @@ module despreader (
           released        <= 1'b1;
         end
       end
-      if (fill_pending && fill_complete && released_now && (!compute_running || last_read)) begin
+      if (unit_start) begin
         compute_running <= 1'b1;
         compute_unit    <= fill_unit;
         slot            <= '0;
@@ -461,7 +596,81 @@ module despreader (
     end
   end
 
-  // stage 1: fold the pairs and form the split products
+  // job constants and the address table of the column being filled
+  always_ff @(posedge clk) begin
+    logic [3:0]  next_column;
+    logic        table_load;
+    next_column = '0;
+    table_load  = 1'b0;
+    if (start_pass || start_estimate) begin
+      logic [2:0] references;
+      logic [2:0] data_symbols;
+      references       = format ? 3'((symbols + 4'd1) >> 1) : 3'(symbols);
+      data_symbols     = format ? 3'(symbols >> 1) : 3'd0;
+      reference_count  <= references;
+      data_count       <= data_symbols;
+      pair_mode        <= format && references == data_symbols && !start_estimate;
+      slot_count       <= start_estimate ? 3'd1
+                        : (format && references == data_symbols) ? 3'(references >> 1) + 3'd1
+                        : format ? data_symbols : 3'd1;
+      ref_needed       <= 7'((8'd1 << references) - 8'd1);
+      data_needed      <= (start_estimate || !format) ? 7'd0 : 7'((8'd1 << data_symbols) - 8'd1);
+      stream_length[0] <= references;
+      stream_length[1] <= (start_estimate || !format) ? 3'd0 : data_symbols;
+      stream_mask[0]   <= position_mask(references);
+      stream_mask[1]   <= position_mask((start_estimate || !format) ? 3'd0 : data_symbols);
+      begin
+        logic [13:0] scale;
+        logic [16:0] bits;
+        scale = estimate_scale(references);
+        bits  = {2'b00, scale, 1'b0};
+        for (int k = 0; k < 8; k++) begin
+          logic high;
+          logic middle;
+          logic low;
+          high   = bits[2 * k + 2];
+          middle = bits[2 * k + 1];
+          low    = bits[2 * k];
+          scale_digits[3 * k]     <= middle ^ low;
+          scale_digits[3 * k + 1] <= (high && !middle && !low) || (!high && middle && low);
+          scale_digits[3 * k + 2] <= high && !(middle && low);
+        end
+      end
+      next_column = start_estimate ? user_shift[3:0] : 4'd0;
+      table_load  = 1'b1;
+    end else if (busy && unit_start) begin
+      for (int user = 0; user < 4; user++) begin
+        if (fill_unit[1:0] == 2'(user)) begin
+          unit_cover <= user_cover[3 * user +: 3];
+        end
+        if (fill_unit[1:0] + 2'd1 == 2'(user)) begin
+          next_column = estimate_mode ? user_shift[4 * user +: 4] : fill_unit + 4'd1;
+        end
+      end
+      compute_column <= estimate_mode ? user_shift[4 * fill_unit[1:0] +: 4] : fill_unit;
+      table_load      = 1'b1;
+    end
+    if (table_load) begin
+      for (int r = 0; r < 7; r++) begin
+        logic [3:0] reference_offset;
+        logic [3:0] data_offset;
+        logic [4:0] reference_sum;
+        logic [4:0] data_sum;
+        logic [3:0] reference_bin;
+        logic [3:0] data_bin;
+        reference_offset = format ? offsets[8 * r +: 4] : offsets[4 * r +: 4];
+        data_offset      = offsets[8 * r + 4 +: 4];
+        reference_sum    = {1'b0, next_column} + {1'b0, reference_offset};
+        data_sum         = {1'b0, next_column} + {1'b0, data_offset};
+        reference_bin    = 4'((reference_sum >= 5'd12) ? reference_sum - 5'd12 : reference_sum);
+        data_bin         = 4'((data_sum >= 5'd12) ? data_sum - 5'd12 : data_sum);
+        ref_address_table[r]  <= 7'(12 * r) + {3'd0, reference_bin};
+        data_address_table[r] <= 8'(168 + 12 * r) + {4'd0, data_bin};
+      end
+    end
+  end
+
+  // stage 1: pick the antenna, fold the pairs, look up the cover digits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -481,108 +690,64 @@ module despreader (
       s1_last_slot  <= slot == slot_count - 3'd1;
       s1_pass_end   <= slot == slot_count - 3'd1 && compute_unit == 4'd11;
       for (int stream = 0; stream < 2; stream++) begin
-        logic [2:0]         length;
-        logic [6:0]         mask;
-        logic [40:0]        alpha_constants;
-        logic [38:0]        beta_constants;
-        logic               imaginary;
-        logic               middle_negative;
-        logic signed [12:0] alpha [3];
-        logic signed [12:0] beta  [3];
-        logic signed [15:0] x_i   [7];
-        logic signed [15:0] x_q   [7];
-        logic signed [16:0] p_i   [3];
-        logic signed [16:0] p_q   [3];
-        logic signed [16:0] q_i   [3];
-        logic signed [16:0] q_q   [3];
-        logic signed [24:0] ta_i_low;
-        logic signed [25:0] ta_i_high;
-        logic signed [24:0] ta_q_low;
-        logic signed [25:0] ta_q_high;
-        logic signed [24:0] b1_low;
-        logic signed [25:0] b1_high;
-        logic signed [24:0] b2_low;
-        logic signed [25:0] b2_high;
-        if (stream == 0) begin
-          length = reference_count;
-        end else begin
-          length = (estimate_mode || !format) ? 3'd0 : data_count;
-        end
-        mask            = position_mask(length);
-        alpha_constants = cover_alpha(length, cover1);
-        beta_constants  = cover_beta(length, cover1);
-        imaginary       = alpha_constants[40];
-        middle_negative = alpha_constants[39];
-        alpha[0]        = alpha_constants[38:26];
-        alpha[1]        = alpha_constants[25:13];
-        alpha[2]        = alpha_constants[12:0];
-        beta[0]         = beta_constants[38:26];
-        beta[1]         = beta_constants[25:13];
-        beta[2]         = beta_constants[12:0];
+        logic [79:0]  constants;
+        logic         imaginary;
+        logic         middle_negative;
+        logic [12:0]  alpha [3];
+        logic [12:0]  beta  [3];
+        logic [15:0]  x_i   [7];
+        logic [15:0]  x_q   [7];
+        constants       = cover_constants(stream_length[stream], cover1);
+        imaginary       = constants[79];
+        middle_negative = constants[78];
+        alpha[0]        = constants[77:65];
+        alpha[1]        = constants[64:52];
+        alpha[2]        = constants[51:39];
+        beta[0]         = constants[38:26];
+        beta[1]         = constants[25:13];
+        beta[2]         = constants[12:0];
         for (int position = 0; position < 7; position++) begin
           logic [31:0] field;
-          field          = store[128 * (7 * stream + position) + 32 * antenna +: 32];
-          x_i[position]  = mask[position] ? field[15:0] : 16'sd0;
-          x_q[position]  = mask[position] ? field[31:16] : 16'sd0;
+          field         = store[128 * (7 * stream + position) + 32 * antenna +: 32];
+          x_i[position] = stream_mask[stream][position] ? field[15:0] : 16'd0;
+          x_q[position] = stream_mask[stream][position] ? field[31:16] : 16'd0;
         end
-        ta_i_low  = '0;
-        ta_i_high = '0;
-        ta_q_low  = '0;
-        ta_q_high = '0;
-        b1_low    = '0;
-        b1_high   = '0;
-        b2_low    = '0;
-        b2_high   = '0;
         for (int r = 0; r < 3; r++) begin
-          logic signed [6:0]  alpha_high;
-          logic signed [7:0]  alpha_low;
-          logic signed [6:0]  beta_high;
-          logic signed [7:0]  beta_low;
-          logic signed [16:0] b1_operand;
-          logic signed [16:0] b2_operand;
-          p_i[r]     = 17'(x_i[r + 1]) + 17'(x_i[r + 4]);
-          p_q[r]     = 17'(x_q[r + 1]) + 17'(x_q[r + 4]);
-          q_i[r]     = 17'(x_i[r + 1]) - 17'(x_i[r + 4]);
-          q_q[r]     = 17'(x_q[r + 1]) - 17'(x_q[r + 4]);
-          alpha_high = alpha[r][12:6];
-          alpha_low  = {2'b00, alpha[r][5:0]};
-          beta_high  = beta[r][12:6];
-          beta_low   = {2'b00, beta[r][5:0]};
-          b1_operand = imaginary ? q_q[r] : q_i[r];
-          b2_operand = imaginary ? q_i[r] : q_q[r];
-          ta_i_low   = ta_i_low + 25'(p_i[r] * alpha_low);
-          ta_q_low   = ta_q_low + 25'(p_q[r] * alpha_low);
-          ta_i_high  = ta_i_high + 26'(p_i[r] * alpha_high);
-          ta_q_high  = ta_q_high + 26'(p_q[r] * alpha_high);
-          b1_low     = b1_low + 25'(b1_operand * beta_low);
-          b1_high    = b1_high + 26'(b1_operand * beta_high);
-          b2_low     = b2_low + 25'(b2_operand * beta_low);
-          b2_high    = b2_high + 26'(b2_operand * beta_high);
+          logic [17:0] alpha_digits;
+          logic [17:0] beta_digits;
+          logic [16:0] difference_i;
+          logic [16:0] difference_q;
+          alpha_digits  = booth_digits(alpha[r]);
+          beta_digits   = booth_digits(beta[r]);
+          difference_i  = {x_i[r + 1][15], x_i[r + 1]} - {x_i[r + 4][15], x_i[r + 4]};
+          difference_q  = {x_q[r + 1][15], x_q[r + 1]} - {x_q[r + 4][15], x_q[r + 4]};
+          s1_fold_i[stream][r]  <= {x_i[r + 1][15], x_i[r + 1]} + {x_i[r + 4][15], x_i[r + 4]};
+          s1_fold_q[stream][r]  <= {x_q[r + 1][15], x_q[r + 1]} + {x_q[r + 4][15], x_q[r + 4]};
+          s1_cross_i[stream][r] <= imaginary ? difference_q : difference_i;
+          s1_cross_q[stream][r] <= imaginary ? difference_i : difference_q;
+          s1_alpha[stream][r]   <= alpha_digits;
+          for (int k = 0; k < 6; k++) begin
+            s1_beta[stream][r][2 * k]         <= beta_digits[3 * k];
+            s1_beta[stream][r][2 * k + 1]     <= beta_digits[3 * k + 1];
+            s1_beta_negate_i[stream][r][k]    <= beta_digits[3 * k + 2];
+            s1_beta_negate_q[stream][r][k]    <= (beta_digits[3 * k] || beta_digits[3 * k + 1]) && (beta_digits[3 * k + 2] ^ imaginary);
+          end
         end
-        s1_ta_i_low[stream]  <= ta_i_low;
-        s1_ta_i_high[stream] <= ta_i_high;
-        s1_ta_q_low[stream]  <= ta_q_low;
-        s1_ta_q_high[stream] <= ta_q_high;
-        s1_b1_low[stream]    <= b1_low;
-        s1_b1_high[stream]   <= b1_high;
-        s1_b2_low[stream]    <= b2_low;
-        s1_b2_high[stream]   <= b2_high;
-        s1_negate_q[stream]  <= imaginary;
-        if (length[0] || length == 3'd0) begin
-          s1_base_i[stream] <= 17'(x_i[0]);
-          s1_base_q[stream] <= 17'(x_q[0]);
+        if (stream_length[stream][0] || stream_length[stream] == 3'd0) begin
+          s1_base_i[stream] <= {x_i[0][15], x_i[0]};
+          s1_base_q[stream] <= {x_q[0][15], x_q[0]};
         end else if (middle_negative) begin
-          s1_base_i[stream] <= 17'(x_i[0]) - 17'(x_i[3]);
-          s1_base_q[stream] <= 17'(x_q[0]) - 17'(x_q[3]);
+          s1_base_i[stream] <= {x_i[0][15], x_i[0]} - {x_i[3][15], x_i[3]};
+          s1_base_q[stream] <= {x_q[0][15], x_q[0]} - {x_q[3][15], x_q[3]};
         end else begin
-          s1_base_i[stream] <= 17'(x_i[0]) + 17'(x_i[3]);
-          s1_base_q[stream] <= 17'(x_q[0]) + 17'(x_q[3]);
+          s1_base_i[stream] <= {x_i[0][15], x_i[0]} + {x_i[3][15], x_i[3]};
+          s1_base_q[stream] <= {x_q[0][15], x_q[0]} + {x_q[3][15], x_q[3]};
         end
       end
     end
   end
 
-  // stage 2: SR = round_11(base + T_alpha +- T_beta)
+  // stage 2: even part 2048 base + 1024 + sum alpha fold, odd part sum beta cross, each reduced to two rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -593,104 +758,181 @@ module despreader (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s2_estimate     <= s1_estimate;
-      s2_antenna      <= s1_antenna;
-      s2_user         <= s1_user;
-      stat_first      <= s1_antenna == 2'd0;
-      stat_last       <= s1_antenna == 2'd3;
-      stat_has_second <= s1_has_second;
-      stat_candidate1 <= s1_candidate1;
-      stat_candidate2 <= s1_candidate2;
-      stat_last_slot  <= s1_last_slot;
-      stat_pass_end   <= s1_pass_end;
-      // each output is one multi-operand sum; a subtracted term is inverted and the two carries added back
+      s2_estimate   <= s1_estimate;
+      s2_antenna    <= s1_antenna;
+      s2_user       <= s1_user;
+      s2_first      <= s1_antenna == 2'd0;
+      s2_last       <= s1_antenna == 2'd3;
+      s2_has_second <= s1_has_second;
+      s2_candidate1 <= s1_candidate1;
+      s2_candidate2 <= s1_candidate2;
+      s2_last_slot  <= s1_last_slot;
+      s2_pass_end   <= s1_pass_end;
       for (int stream = 0; stream < 2; stream++) begin
-        logic signed [32:0] common_q;
-        logic signed [32:0] b1_high;
-        logic signed [32:0] b1_low;
-        logic signed [32:0] b2_high;
-        logic signed [32:0] b2_low;
-        logic               negate;
-        negate  = s1_negate_q[stream];
-        b1_high = 33'(s1_b1_high[stream]) <<< 6;
-        b1_low  = 33'(s1_b1_low[stream]);
-        b2_high = 33'(s1_b2_high[stream]) <<< 6;
-        b2_low  = 33'(s1_b2_low[stream]);
-        common_q = (33'(s1_base_q[stream]) <<< 11) + (33'(s1_ta_q_high[stream]) <<< 6) + 33'(s1_ta_q_low[stream]) + 33'sd1024;
-        s2_out1_i[stream] <= 20'(((33'(s1_base_i[stream]) <<< 11) + (33'(s1_ta_i_high[stream]) <<< 6) + 33'(s1_ta_i_low[stream])
-                                 + b1_high + b1_low + 33'sd1024) >>> 11);
-        s2_out2_i[stream] <= 20'(((33'(s1_base_i[stream]) <<< 11) + (33'(s1_ta_i_high[stream]) <<< 6) + 33'(s1_ta_i_low[stream])
-                                 + ~b1_high + ~b1_low + 33'sd1026) >>> 11);
-        if (negate) begin
-          s2_out1_q[stream] <= 20'((common_q + ~b2_high + ~b2_low + 33'sd2) >>> 11);
-          s2_out2_q[stream] <= 20'((common_q + b2_high + b2_low) >>> 11);
-        end else begin
-          s2_out1_q[stream] <= 20'((common_q + b2_high + b2_low) >>> 11);
-          s2_out2_q[stream] <= 20'((common_q + ~b2_high + ~b2_low + 33'sd2) >>> 11);
+        for (int part = 0; part < 2; part++) begin
+          logic [767:0] even_rows;
+          logic [767:0] odd_rows;
+          logic [16:0]  base;
+          base      = part == 0 ? s1_base_i[stream] : s1_base_q[stream];
+          even_rows = '0;
+          odd_rows  = '0;
+          for (int r = 0; r < 3; r++) begin
+            logic [17:0] beta_digits;
+            for (int k = 0; k < 6; k++) begin
+              beta_digits[3 * k +: 2] = s1_beta[stream][r][2 * k +: 2];
+              beta_digits[3 * k + 2]  = part == 0 ? s1_beta_negate_i[stream][r][k] : s1_beta_negate_q[stream][r][k];
+            end
+            even_rows[224 * r +: 224] = booth_rows(s1_alpha[stream][r], part == 0 ? s1_fold_i[stream][r] : s1_fold_q[stream][r]);
+            odd_rows[224 * r +: 224]  = booth_rows(beta_digits, part == 0 ? s1_cross_i[stream][r] : s1_cross_q[stream][r]);
+          end
+          // the base row also carries the sign inversion of the base, taken back by EVEN_CONSTANT
+          even_rows[32 * 21 +: 32] = 32'({~base[16], base[15:0]}) << 11;
+          even_rows[32 * 22 +: 32] = EVEN_CONSTANT;
+          odd_rows[32 * 21 +: 32]  = ODD_CONSTANT;
+          s2_rows[stream][2 * part]     <= compress(even_rows, 23);
+          s2_rows[stream][2 * part + 1] <= compress(odd_rows, 22);
         end
       end
     end
   end
 
-  assign stat_valid = s2_valid && !s2_estimate;
-  assign stat_sr1_i = s2_out1_i[0];
-  assign stat_sr1_q = s2_out1_q[0];
-  assign stat_sd1_i = s2_out1_i[1];
-  assign stat_sd1_q = s2_out1_q[1];
-  assign stat_sr2_i = s2_out2_i[0];
-  assign stat_sr2_q = s2_out2_q[0];
-  assign stat_sd2_i = s2_out2_i[1];
-  assign stat_sd2_q = s2_out2_q[1];
-
-  // estimates: H = sat16(round_14(SR K[n_R]))
+  // stage 3: SR, SD = round_11(even +- odd), kept as SRt = SR >>> 5 except for the estimate's SR
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      h_valid <= 1'b0;
-    end else begin
-      h_valid <= s2_valid && s2_estimate;
+      s3_valid <= 1'b0;
+    end else if (advance) begin
+      s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [13:0]        scale;
-    logic signed [7:0]  scale_high;
-    logic signed [7:0]  scale_low;
-    scale      = estimate_scale(reference_count);
-    scale_high = {1'b0, scale[13:7]};
-    scale_low  = {1'b0, scale[6:0]};
-    h_user    <= s2_user;
-    h_antenna <= s2_antenna;
-    h_i_low   <= 27'(s2_out1_i[0] * scale_low);
-    h_i_high  <= 27'(s2_out1_i[0] * scale_high);
-    h_q_low   <= 27'(s2_out1_q[0] * scale_low);
-    h_q_high  <= 27'(s2_out1_q[0] * scale_high);
+    if (advance) begin
+      s3_estimate     <= s2_estimate;
+      s3_antenna      <= s2_antenna;
+      s3_user         <= s2_user;
+      s3_first        <= s2_first;
+      s3_last         <= s2_last;
+      s3_has_second   <= s2_has_second;
+      s3_candidate1   <= s2_candidate1;
+      s3_candidate2   <= s2_candidate2;
+      s3_last_slot    <= s2_last_slot;
+      s3_pass_end     <= s2_pass_end;
+      for (int stream = 0; stream < 2; stream++) begin
+        for (int part = 0; part < 2; part++) begin
+          logic [63:0] even;
+          logic [63:0] odd;
+          logic [63:0] rows;
+          logic [31:0] first;
+          logic [31:0] second;
+          even   = s2_rows[stream][2 * part];
+          odd    = s2_rows[stream][2 * part + 1];
+          rows   = compress({odd, even}, 4);
+          first  = rows[31:0] + rows[63:32];
+          rows   = compress({32'd2, ~odd[63:32], ~odd[31:0], even}, 5);
+          second = rows[31:0] + rows[63:32];
+          s3_truncated[stream][part][0] <= first[30:16];
+          s3_truncated[stream][part][1] <= second[30:16];
+          if (stream == 0 && part == 0) begin
+            s3_reference_i <= first[30:11];
+          end
+          if (stream == 0 && part == 1) begin
+            s3_reference_q <= first[30:11];
+          end
+        end
+      end
+    end
   end
 
-  always_comb begin
-    logic signed [35:0] product_i;
-    logic signed [35:0] product_q;
-    logic signed [21:0] rounded_i;
-    logic signed [21:0] rounded_q;
-    product_i = (36'(h_i_high) <<< 7) + 36'(h_i_low) + 36'sd8192;
-    product_q = (36'(h_q_high) <<< 7) + 36'(h_q_low) + 36'sd8192;
-    rounded_i = 22'(product_i >>> 14);
-    rounded_q = 22'(product_q >>> 14);
-    estimate_valid   = h_valid;
-    estimate_user    = h_user;
-    estimate_antenna = h_antenna;
-    if (rounded_i > 22'sd32767) begin
-      estimate_value[15:0] = 16'h7fff;
-    end else if (rounded_i < -22'sd32768) begin
-      estimate_value[15:0] = 16'h8000;
-    end else begin
-      estimate_value[15:0] = rounded_i[15:0];
+  // stage 4: per candidate SRt + SDt, SRt - SDt and SRt - j SDt, each as its sign over the
+  // magnitude in one's complement (bits 14:0 inverted when negative)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else if (advance) begin
+      s4_valid <= s3_valid && !s3_estimate;
     end
-    if (rounded_q > 22'sd32767) begin
-      estimate_value[31:16] = 16'h7fff;
-    end else if (rounded_q < -22'sd32768) begin
-      estimate_value[31:16] = 16'h8000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stat_first      <= s3_first;
+      stat_last       <= s3_last;
+      stat_has_second <= s3_has_second;
+      stat_candidate1 <= s3_candidate1;
+      stat_candidate2 <= s3_candidate2;
+      stat_last_slot  <= s3_last_slot;
+      stat_pass_end   <= s3_pass_end;
+      for (int candidate = 0; candidate < 2; candidate++) begin
+        logic [15:0] reference_i;
+        logic [15:0] reference_q;
+        logic [15:0] data_i;
+        logic [15:0] data_q;
+        reference_i = 16'(signed'(s3_truncated[0][0][candidate]));
+        reference_q = 16'(signed'(s3_truncated[0][1][candidate]));
+        data_i      = 16'(signed'(s3_truncated[1][0][candidate]));
+        data_q      = 16'(signed'(s3_truncated[1][1][candidate]));
+        stat_sum[candidate]        <= {magnitude(reference_q + data_q), magnitude(reference_i + data_i)};
+        stat_difference[candidate] <= {magnitude(reference_q - data_q), magnitude(reference_i - data_i)};
+        stat_rotated[candidate]    <= {magnitude(reference_q - data_i), magnitude(reference_i + data_q)};
+      end
+    end
+  end
+
+  assign stat_valid = s4_valid;
+
+
+  // estimates: H = sat16(round_14(SR K[n_R])), the product rows reduced in one cycle and added in the next
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h_valid        <= 1'b0;
+      estimate_valid <= 1'b0;
     end else begin
-      estimate_value[31:16] = rounded_q[15:0];
+      h_valid        <= advance && s3_valid && s3_estimate;
+      estimate_valid <= h_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [19:0] reference [2];
+    reference[0] = s3_reference_i;
+    reference[1] = s3_reference_q;
+    h_user    <= s3_user;
+    h_antenna <= s3_antenna;
+    for (int part = 0; part < 2; part++) begin
+      logic [20:0]   single;
+      logic [20:0]   double;
+      logic [1151:0] rows;
+      logic [127:0]  reduced;
+      single = {reference[part][19], reference[part]};
+      double = {reference[part], 1'b0};
+      rows   = '0;
+      for (int k = 0; k < 8; k++) begin
+        logic [20:0] row;
+        row                   = (({21{scale_digits[3 * k]}} & single) | ({21{scale_digits[3 * k + 1]}} & double)) ^ {21{scale_digits[3 * k + 2]}};
+        rows[64 * k +: 64]    = 64'({~row[20], row[19:0]}) << (2 * k);
+        rows[64 * 8 + 2 * k]  = scale_digits[3 * k + 2];
+      end
+      rows[64 * 9 +: 64] = 64'(64'd8192 - (64'd21845 << 20));
+      reduced            = wide_compress(rows, 10);
+      h_product[part]    <= {reduced[99:64], reduced[35:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    estimate_user    <= h_user;
+    estimate_antenna <= h_antenna;
+    for (int part = 0; part < 2; part++) begin
+      logic [35:0] product;
+      logic [21:0] rounded;
+      product = h_product[part][35:0] + h_product[part][71:36];
+      rounded = product[35:14];
+      if (!rounded[21] && rounded[20:15] != 6'd0) begin
+        estimate_value[16 * part +: 16] <= 16'h7fff;
+      end else if (rounded[21] && rounded[20:15] != 6'h3f) begin
+        estimate_value[16 * part +: 16] <= 16'h8000;
+      end else begin
+        estimate_value[16 * part +: 16] <= rounded[15:0];
+      end
     end
   end
 

@@ -93,19 +93,14 @@ module pucch_slice #(
   logic          stat_in_valid;
   logic          stat_in_first;
   logic          stat_in_last;
-  logic [19:0]   stat_sr1_i;
-  logic [19:0]   stat_sr1_q;
-  logic [19:0]   stat_sd1_i;
-  logic [19:0]   stat_sd1_q;
-  logic [19:0]   stat_sr2_i;
-  logic [19:0]   stat_sr2_q;
-  logic [19:0]   stat_sd2_i;
-  logic [19:0]   stat_sd2_q;
   logic          stat_has_second;
-  logic [6:0]    stat_candidate1;
-  logic [6:0]    stat_candidate2;
   logic          stat_last_slot;
   logic          stat_pass_end;
+  logic [6:0]    stat_candidate1;
+  logic [6:0]    stat_candidate2;
+  logic [1:0][31:0] stat_sum;
+  logic [1:0][31:0] stat_difference;
+  logic [1:0][31:0] stat_rotated;
 
   logic          estimate_valid;
   logic [1:0]    estimate_user;
@@ -268,19 +263,14 @@ module pucch_slice #(
     .stat_valid         (stat_in_valid),
     .stat_first         (stat_in_first),
     .stat_last          (stat_in_last),
-    .stat_sr1_i         (stat_sr1_i),
-    .stat_sr1_q         (stat_sr1_q),
-    .stat_sd1_i         (stat_sd1_i),
-    .stat_sd1_q         (stat_sd1_q),
-    .stat_sr2_i         (stat_sr2_i),
-    .stat_sr2_q         (stat_sr2_q),
-    .stat_sd2_i         (stat_sd2_i),
-    .stat_sd2_q         (stat_sd2_q),
     .stat_has_second    (stat_has_second),
-    .stat_candidate1    (stat_candidate1),
-    .stat_candidate2    (stat_candidate2),
     .stat_last_slot     (stat_last_slot),
     .stat_pass_end      (stat_pass_end),
+    .stat_candidate1    (stat_candidate1),
+    .stat_candidate2    (stat_candidate2),
+    .stat_sum           (stat_sum),
+    .stat_difference    (stat_difference),
+    .stat_rotated       (stat_rotated),
     .estimate_valid     (estimate_valid),
     .estimate_user      (estimate_user),
     .estimate_antenna   (estimate_antenna),
@@ -293,19 +283,14 @@ module pucch_slice #(
     .in_valid      (stat_in_valid),
     .in_first      (stat_in_first),
     .in_last       (stat_in_last),
-    .in_sr1_i      (stat_sr1_i),
-    .in_sr1_q      (stat_sr1_q),
-    .in_sd1_i      (stat_sd1_i),
-    .in_sd1_q      (stat_sd1_q),
-    .in_sr2_i      (stat_sr2_i),
-    .in_sr2_q      (stat_sr2_q),
-    .in_sd2_i      (stat_sd2_i),
-    .in_sd2_q      (stat_sd2_q),
     .in_has_second (stat_has_second),
-    .in_candidate1 (stat_candidate1),
-    .in_candidate2 (stat_candidate2),
     .in_last_slot  (stat_last_slot),
     .in_pass_end   (stat_pass_end),
+    .in_candidate1 (stat_candidate1),
+    .in_candidate2 (stat_candidate2),
+    .in_sum        (stat_sum),
+    .in_difference (stat_difference),
+    .in_rotated    (stat_rotated),
     .advance       (advance),
     .stat_data     (stat_data),
     .stat_valid    (stat_valid),
