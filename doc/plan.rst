@@ -33,7 +33,7 @@ Slice
 
 A slice processes the job in its processing buffer in passes. Pass 1 reads the 12 words of each symbol, one a cycle, into the correlator and then dumps the 12 bins. Bins of reference symbols go to the estimate store and bins of data symbols to spare words of the residual buffer. The despreader then works through the 12 cyclic shifts, one column at a time. For column m it reads the reference and the data bins of that shift in parallel into registers and sends one statistic per cover, working on two covers at a time when the reference and data lengths are equal. After the last statistic of the pass the slice waits for its command. A command with ``done`` ends the job and swaps the buffers. Any other command starts a later pass with an estimate step, in which the despreader reads the reference bins of each of the U commanded users again and writes their estimates into the regenerator's registers. The step must come first, because the pass's own correlation overwrites the reference bins. Every residual word is then read, corrected by the regenerator and written back, and the corrected word also feeds the correlator, so the cancellation and the correlation of the pass are one sweep. Despreading follows as in pass 1.
 
-Each regenerator lane forms one (user, antenna) product a cycle, so a word needs ceil(4U / ``REGEN_LANES``) cycles. The word also needs one read and one write of the single SRAM port, so it never takes fewer than 2 cycles. The floor only acts with 4 lanes and one user. ``REGEN_LANES`` is planned at 2 and accepted from 1 to 4, and it moves the slice's size more than any other choice.
+Each regenerator lane forms one (user, antenna) product a cycle. The lanes sweep all 16 pairs of a word, with the pairs of absent users contributing nothing, so a word takes w = ceil(16 / ``REGEN_LANES``) cycles whatever the user count. The gain G of each user, antenna and symbol is formed once, by one shared multiplier, into a ring that turns in step with the lanes while they work on the previous symbol, and the lanes multiply it by the phase constant with shifts and adds. The residual word is read on the cycle after the word is decided and written w + 3 cycles after the read. ``REGEN_LANES`` is planned at 2 and accepted from 1 to 4, and it moves the slice's size more than any other choice. With 3 lanes the shared multiplier is slower than the lanes, and each symbol after the first waits a few cycles for its gains.
 
 The residual read, subtract and write sits near the period. The SRAM output is registered before the subtraction, and the write data is registered before the SRAM. Every slice port is registered. Every output comes from a flip-flop with a synchronous reset or is qualified by a valid that is reset, and no SRAM output reaches a port without its read-valid, because the kit's SRAM model drives ``rd_out`` unknown on idle cycles.
 
@@ -287,9 +287,9 @@ Each SRAM has one port, used for one read or one write a cycle. The schedule is:
      - n_R reads for each commanded user
      - about 50 for U = 4
    * - later pass, each symbol
-     - for each word a read and, w cycles on, the write of the corrected word, then for a data symbol 12 dump writes
+     - for each word a read and, w + 3 cycles on, the write of the corrected word, then for a data symbol 12 dump writes
      - for a reference symbol, 12 dump writes
-     - 12w + 12, with w = max(2, ceil(4U / ``REGEN_LANES``))
+     - 12w + 12, with w = ceil(16 / ``REGEN_LANES``)
 
 Here o_d and o_r are the cyclic-shift offsets of the job symbols that carry data symbol d and reference symbol r. The filling buffer takes one ingest write every four beats and has no other user. The correlator needs the 12 dump cycles because its 48 accumulators serve one symbol at a time.
 
