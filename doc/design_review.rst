@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading it against the requirements before design work (rows DR), and again after those fixes (rows R2). Rows SP are faults found while the specification was written, and rows OP are weaknesses suspected in the first review that cannot be settled on paper. The other suspected weaknesses are settled in the Design specification.
+The plan was reviewed by reading it against the requirements before design work (rows DR), and again after those fixes (rows R2). Rows SP are faults found while the specification was written, rows OP are weaknesses suspected in the first review that cannot be settled on paper, and rows R3 are faults and weaknesses found while the trial netlist was reworked for size and timing. The other suspected weaknesses are settled in the Design specification.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +147,55 @@ The plan was reviewed by reading it against the requirements before design work 
      - medium
      - Open. The cancellation arithmetic is checked word for word against the model, but no case shows a detection that only cancellation makes.
      - a case with a timing offset large enough that a weak neighbour is found only after cancellation, once the estimate models the offset
+   * - R3-1
+     - The first synthesis of the slice gave 149,711 cells (140,099 without buffers) against the size check's 84,000, and placed setup at -801 ps. The arithmetic of every sample was built in full where the schedule allows sharing: the gain G in every regenerator lane and RE, constants selected into general products, and four products per statistic.
+     - high
+     - Correlator, despreader, statistics and regenerator reworked for size and pipelined (runs/slice_rework.rst): G once per user, antenna and symbol, statistics from six squares, cover constants as registered Booth digits, counter-stepped SRAM addresses. Open until the size check passes.
+     - size check at synthesis, placed timing of the slice
+   * - R3-2
+     - The slice used ``stat_ready`` before any register, and the top formed each slice's ready from the heads of all eight slices, so the ready crossed the die and the slice's emission logic in one cycle (-665 ps placed).
+     - high
+     - The slice sends from an output and a skid register that ``stat_ready`` only enables, and the top takes each slice's statistics into a two-entry FIFO beside its pins whose ready is a register.
+     - every top and slice bench run with statistic back-pressure, placed timing of both levels
+   * - R3-3
+     - The reworked slice holds about 10,000 flip-flops and the top about 7,300, against 20 chains a slice and 16 in the top at 350 a chain.
+     - high
+     - 34 chains a slice and 24 in the top (``scan_in[295:0]``), planned at 315 flip-flops or fewer.
+     - floorplan check of chains, scan shift simulation
+   * - R3-4
+     - The requirements ask each slice to write per-candidate channel estimates to its two 128x64 SRAMs. The estimate store holds the reference bins, and the estimates of the commanded users are formed from them in the estimate step, so no estimate is written to an SRAM.
+     - medium
+     - Open. The results are the same, because an estimate is used only for the users commanded. A fix that keeps the memory plan: write the estimates of column m's candidates into the words of column m's reference bins once the despreader has read them (a column frees n_R words and needs n_cov, which is never more).
+     - the bench, once the estimates are stored
+   * - R3-5
+     - A mute command in the last cycle of the unmute's settling wait left the clamps released while the sequencer turned to muting.
+     - high
+     - The clamp release now excludes that case. Found by reading the RTL; no bench run reaches that cycle.
+     - open: a bench run that issues the mute in each cycle of the settling wait
+   * - R3-6
+     - In the functional mode the scan ports were timed at the core period, so the first and last links of each top chain crossed up to 1 mm in one cycle (-1,358 ps placed).
+     - medium
+     - ``func`` and ``muted`` leave out the setup of paths from ``scan_in`` and to ``scan_out``, with the reason written in the SDC; ``shift`` times them at 100 MHz and every mode keeps their hold.
+     - sign-off timing of every mode
+   * - R3-7
+     - Once the top stopped reading bits 103 to 96 of the north slices' statistics (the candidate index comes from slice 0), 32 north clamps drive nothing.
+     - low
+     - Kept, because every output of a north slice is clamped; the clamp check accepts a clamp with no load.
+     - clamp check on the final netlists
+   * - R3-8
+     - The regenerator takes the estimates in user-then-antenna order, and the correlator lowers ``busy`` two cycles before its last bin is written, relying on the regenerator making no port access after its last word and the despreader never reading in its start cycle. Neither rule is written at a port.
+     - low
+     - Listed as internal rules of the slice; any change to those units must keep them.
+     - every slice and top bench run
+   * - R3-9
+     - Flat synthesis merged the four copies of the clamp-enable register and removed clamps whose outputs nothing read.
+     - medium
+     - The copies and the clamps carry a keep attribute; four registers and all 508 clamps remain after synthesis.
+     - floorplan and clamp checks on the top's netlist
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open
-     - Chain counts are fixed from the first synthesis, and the scan ports of Interface widen if a level needs more chains.
+     - Measured: about 10,000 a slice and 7,300 in the top after the rework, so the scan ports widened (R3-3).
      - first synthesis of both levels, the CI check of chains, scan shift simulation
    * - OP-2
      - About five hold buffers on each of a slice's 422 SRAM inputs would add about 2,100 cells, 7.5% of the slice.

@@ -196,4 +196,4 @@ Software mutes by writing ``CONTROL.mute`` and waits for ``STATUS`` to show the 
 Test
 ----
 
-The 184 scan chains have their own ports on the west edge above the keep-out. Shift runs at 100 MHz. ``test_mode`` must be high, and ``pwr_ag_good`` seen high, before the first shift, since ``test_mode`` opens the clamps and every clock gate at once. ``test_mode`` may fall only while ``rst_n`` is low, because the sequencer's registers hold scan data until the core reset returns them to muted, and a falling ``test_mode`` would otherwise hand the clamps and ``pwr_ag_req`` to that data.
+The 296 scan chains have their own ports on the west edge above the keep-out. Shift runs at 100 MHz. ``test_mode`` must be high, and ``pwr_ag_good`` seen high, before the first shift, since ``test_mode`` opens the clamps and every clock gate at once. ``test_mode`` may fall only while ``rst_n`` is low, because the sequencer's registers hold scan data until the core reset returns them to muted, and a falling ``test_mode`` would otherwise hand the clamps and ``pwr_ag_req`` to that data.

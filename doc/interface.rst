@@ -102,10 +102,10 @@ Top ports
      - in
      -
      - test mode: clamps off, ``pwr_ag_req`` high, every clock gate open
-   * - ``scan_in[183:0]``, ``scan_out[183:0]``
+   * - ``scan_in[295:0]``, ``scan_out[295:0]``
      - in, out
      - ``clk``
-     - scan chains: 20 for each slice (slice k on chains 20k to 20k+19) and 24 for the top (chains 160 to 183); ``scan_out`` is tied low in the RTL
+     - scan chains: 34 for each slice (slice k on chains 34k to 34k+33) and 24 for the top (chains 272 to 295); ``scan_out`` is tied low in the RTL
 
 Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer: a beat moves on a rising edge where both are high. A valid, once raised, is held with its data until the transfer. Every handshake output (``re_ready``, ``desc_ready``, ``res_valid`` and the AXI ready and valid outputs) is low while its domain's synchronized reset is asserted, from the moment the reset input falls, so no transfer completes while the logic behind a port is in reset.
 
@@ -440,7 +440,7 @@ Slice ports
    * - ``cmd_data[51:0]``, ``cmd_valid``
      - in, in
      - cancellation command; the slice takes it only while it waits for one, and the top sends one command a pass to each slice of the job after every slice's last statistic, so the port needs no ready
-   * - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_en``, ``scan_in[33:0]``, ``scan_out[33:0]``
      - in, in, out
      - scan; ``scan_out`` is tied low in the RTL
 

@@ -403,7 +403,7 @@ A loss of ``VDD_AG`` is a fall of the synchronized ``pwr_ag_good`` while the seq
 Scan
 ----
 
-Every flip-flop except those of the synchronizers and reset synchronizers is a scan flip-flop. A slice has 20 chains and the top 24, 184 in all, each with its own top port. A chain holds at most 350 flip-flops, and chains are planned at 315 or fewer, which holds up to 6,300 flip-flops a slice and 7,560 in the top. The chain counts are fixed from the first synthesis; the top's grew from the planned 16 when the statistics FIFOs of its combiner took it past 6,600 flip-flops. Each chain stays in one clock domain, so no chain needs a lockup latch, and the top's chains are shared between ``core_clk`` and ``axi_clk`` by their flip-flop counts. The chains are stitched after global placement, in strips from west to east, each walked north and back south, so that both ends lie near the pins.
+Every flip-flop except those of the synchronizers and reset synchronizers is a scan flip-flop. A slice has 34 chains and the top 24, 296 in all, each with its own top port. A chain holds at most 350 flip-flops, and chains are planned at 315 or fewer, which holds up to 10,710 flip-flops a slice and 7,560 in the top. The chain counts are fixed from synthesis; they grew from the planned 20 and 16 when the reworked slice came to about 10,000 flip-flops and the statistics FIFOs took the top past 6,600. Each chain stays in one clock domain, so no chain needs a lockup latch, and the top's chains are shared between ``core_clk`` and ``axi_clk`` by their flip-flop counts. The chains are stitched after global placement, in strips from west to east, each walked north and back south, so that both ends lie near the pins.
 
 Shift runs at 100 MHz with both clocks in phase. ``test_mode`` turns the clamps off, holds ``pwr_ag_req`` high and opens every clock gate, and capture runs at speed. The scan ports stand in the RTL with ``scan_out`` tied low until insertion.
 

@@ -22,8 +22,8 @@ module pucch_slice_tb;
   logic [51:0] cmd_data = '0;
   logic cmd_valid = 1'b0;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [33:0] scan_in = '0;
+  logic [33:0] scan_out;
 
   pucch_slice dut (
     .clk(clk),

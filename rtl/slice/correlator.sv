@@ -87,7 +87,9 @@ module correlator (
 
   logic        issuing;
   logic [3:0]  issue_bin;
-  logic [3:0]  column_select;
+  logic [3:0]  column_select [4][3];
+  logic        issue_next;
+  logic [3:0]  bin_next;
   logic        class_zero;
   logic        class_negative;
   logic signed [5:0] offset_e [2];
@@ -394,12 +396,8 @@ module correlator (
     end
   end
 
-  // column select, bin class and inversion offsets of the bin issued next
-  always_ff @(posedge clk) begin
-    logic       issue_next;
-    logic [3:0] bin_next;
-    logic [1:0] column;
-    logic [1:0] class_index;
+  // the bin issued next
+  always_comb begin
     issue_next = 1'b1;
     bin_next   = issue_bin + 4'd1;
     if (refused) begin
@@ -410,11 +408,27 @@ module correlator (
     end else if (!issuing || issue_bin == 4'd11) begin
       issue_next = 1'b0;
     end
+  end
+
+  // column select, one copy for each antenna and group so that no register drives the
+  // whole selection; keep stops synthesis from merging the copies
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_select_antenna
+    for (genvar group = 0; group < 3; group++) begin : g_select_group
+      (* keep *)
+      always_ff @(posedge clk) begin
+        for (int c = 0; c < 4; c++) begin
+          column_select[antenna][group][c] <= issue_next && bin_next[1:0] == 2'(c);
+        end
+      end
+    end
+  end
+
+  // bin class and inversion offsets of the bin issued next
+  always_ff @(posedge clk) begin
+    logic [1:0] column;
+    logic [1:0] class_index;
     column      = bin_next[1:0];
     class_index = 2'(bin_next % 4'd3);
-    for (int c = 0; c < 4; c++) begin
-      column_select[c] <= issue_next && column == 2'(c);
-    end
     class_zero     <= class_index == 2'd0;
     class_negative <= class_index == 2'd2;
     for (int part = 0; part < 2; part++) begin
@@ -453,7 +467,7 @@ module correlator (
             value[group][part] = '0;
             for (int c = 0; c < 4; c++) begin
               value[group][part] = value[group][part]
-                                 | ({19{column_select[c]}} & group_value[group][19 * (8 * antenna + 2 * c + part) +: 19]);
+                                 | ({19{column_select[antenna][group][c]}} & group_value[group][19 * (8 * antenna + 2 * c + part) +: 19]);
             end
           end
         end

@@ -89,6 +89,7 @@ module despreader (
   logic [2:0]  unit_cover;
   logic [2:0]  slot;
   logic [1:0]  antenna;
+  logic [1:0]  antenna_copy [2][7];
   logic        reading;
   logic        last_read;
   logic [4:0]  reads_left;
@@ -670,6 +671,21 @@ module despreader (
     end
   end
 
+  // antenna count, one copy for each stream and store position so that no register
+  // drives the whole 448-bit selection; keep stops synthesis from merging the copies
+  for (genvar stream = 0; stream < 2; stream++) begin : g_antenna_stream
+    for (genvar position = 0; position < 7; position++) begin : g_antenna_position
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n || start_pass || start_estimate || (busy && unit_start)) begin
+          antenna_copy[stream][position] <= '0;
+        end else if (busy && reading) begin
+          antenna_copy[stream][position] <= antenna_copy[stream][position] + 2'd1;
+        end
+      end
+    end
+  end
+
   // stage 1: pick the antenna, fold the pairs, look up the cover digits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -708,7 +724,7 @@ module despreader (
         beta[2]         = constants[12:0];
         for (int position = 0; position < 7; position++) begin
           logic [31:0] field;
-          field         = store[128 * (7 * stream + position) + 32 * antenna +: 32];
+          field         = store[128 * (7 * stream + position) + 32 * antenna_copy[stream][position] +: 32];
           x_i[position] = stream_mask[stream][position] ? field[15:0] : 16'd0;
           x_q[position] = stream_mask[stream][position] ? field[31:16] : 16'd0;
         end
