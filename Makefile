@@ -27,6 +27,7 @@ KIT_TCL = flow/common/kit.tcl
 GRID_TCL = $(KIT_TCL) flow/common/supply.tcl
 PLACE_TCL = $(KIT_TCL) flow/common/constrained.tcl
 REPORT_TCL = $(KIT_TCL) flow/common/timing_classes.tcl
+SCAN_TCL = flow/common/scan.tcl
 SLICE_SDC = $(sort $(wildcard constraints/pucch_slice_*.sdc))
 TOP_SDC = $(sort $(wildcard constraints/pucch_top_*.sdc))
 # a stage's script is its database's name less the number (4_global_place: global_place.tcl)
@@ -34,6 +35,7 @@ STEP = $(shell echo $* | cut -d_ -f2-)
 SLICE_VIEWS = $(SLICE)/pucch_slice.lef $(foreach corner,slow typical fast,$(SLICE)/pucch_slice_$(corner).lib)
 
 .PHONY: all synth-slice synth-slice-sweep floorplan-slice place-slice abstract-slice ci-slice \
+        cts-slice route-slice final-slice scan-flush-slice \
         synth-top floorplan-top place-top check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -83,16 +85,57 @@ ci-slice: $(SLICE)/4_global_place.odb
 	$(PIN) signoff run signoff/pucch_slice.toml --early $< -j $(NUM_CORES) --out $(BUILD)/signoff-early-slice
 
 $(SLICE)/2_floorplan.stamp: $(SLICE)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/slice/floorplan.tcl $(KIT_TCL) $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/floorplan.tcl $(KIT_TCL) $(SCAN_TCL) $(SLICE_SDC)
 
 $(SLICE)/3_pdn.stamp: $(SLICE)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/slice/pdn.tcl $(GRID_TCL)
 
 $(SLICE)/4_global_place.stamp: $(SLICE)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/slice/global_place.tcl $(PLACE_TCL) $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/global_place.tcl $(PLACE_TCL) $(SCAN_TCL) $(SLICE_SDC)
 
 $(SLICE)/5_place.stamp: $(SLICE)/4_global_place.odb FORCE
 	@$(STAMP) $@ $< flow/slice/place.tcl $(REPORT_TCL) $(SLICE_SDC)
+
+$(SLICE)/6_cts.stamp: $(SLICE)/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/slice/cts.tcl $(REPORT_TCL) $(SLICE_SDC)
+
+$(SLICE)/7_route.stamp: $(SLICE)/6_cts.odb FORCE
+	@$(STAMP) $@ $< flow/slice/route.tcl $(KIT_TCL) $(SLICE_SDC)
+
+$(SLICE)/8_final.stamp: $(SLICE)/7_route.odb FORCE
+	@$(STAMP) $@ $< flow/slice/final.tcl $(KIT_TCL) $(SLICE_SDC)
+
+# GDS streamed by KLayout from the final DEF with the kit's cell layouts; the kit's
+# SRAMs have an abstract and no layout, so they stay empty cells
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_GDS = $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LEF = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+          $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+          $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+
+$(SLICE)/8_final.gds: $(SLICE)/8_final.odb
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	    --output $(SLICE)/klayout.lyt --lef-files $(KIT_LEF) --reference-dir $(CURDIR)/$(SLICE)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pucch_slice -rd in_def=$(SLICE)/8_final.def -rd in_files="$(KIT_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(SLICE)/logs/8_gds.log 2>&1
+
+cts-slice: $(SLICE)/6_cts.odb
+route-slice: $(SLICE)/7_route.odb
+final-slice: $(SLICE)/8_final.gds
+
+# scan flush through every chain of a stage's netlist, the final one by default
+SCAN_STAGE ?= 8_final
+
+$(SLICE)/8_final.v: $(SLICE)/8_final.odb
+
+$(SLICE)/5_place.v: $(SLICE)/5_place.odb
+	ODB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(SLICE)/logs/5_place_netlist.log 2>&1
+
+scan-flush-slice: $(SLICE)/$(SCAN_STAGE).v
+	$(PIN) python3 scripts/scan_flush.py --level slice --netlist $< \
+	    --chains $(SLICE)/reports/chains.txt --out $(BUILD)/scan-flush-slice-$(SCAN_STAGE) --threads $(NUM_CORES)
 
 $(SLICE)/abstract.stamp: $(SLICE)/5_place.odb FORCE
 	@$(STAMP) $@ $< flow/slice/abstract.tcl $(KIT_TCL) $(SLICE_SDC)
@@ -128,13 +171,13 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/5_place.odb
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(SLICE_VIEWS) flow/top/floorplan.tcl flow/pucch_top.upf $(KIT_TCL) $(TOP_SDC)
+	@$(STAMP) $@ $< $(SLICE_VIEWS) flow/top/floorplan.tcl flow/pucch_top.upf $(KIT_TCL) $(SCAN_TCL) $(TOP_SDC)
 
 $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/top/pdn.tcl flow/pucch_top.upf $(GRID_TCL)
 
 $(TOP)/4_global_place.stamp: $(TOP)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/top/global_place.tcl $(PLACE_TCL) $(TOP_SDC)
+	@$(STAMP) $@ $< flow/top/global_place.tcl $(PLACE_TCL) $(SCAN_TCL) $(TOP_SDC)
 
 $(TOP)/5_place.stamp: $(TOP)/4_global_place.odb FORCE
 	@$(STAMP) $@ $< flow/top/place.tcl $(REPORT_TCL) $(TOP_SDC)

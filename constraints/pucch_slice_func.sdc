@@ -10,3 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] pucch_slice_ports.sdc]
+
+# scan ports
+# They carry data only while scan_en is high, at the shift rate that the shift mode
+# times, so this mode leaves out their setup; their hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

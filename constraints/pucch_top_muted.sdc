@@ -25,3 +25,9 @@ set_case_analysis 0 [get_pins {g_north*u_and/B}]
 set_case_analysis 0 [get_pins {u_power_control.g_gate*u_icg/ENA}]
 
 source [file join [file dirname [info script]] pucch_top_ports.sdc]
+
+# scan ports
+# They carry data only while scan_en is high, at the shift rate that the shift mode
+# times, so this mode leaves out their setup; their hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

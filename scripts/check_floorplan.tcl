@@ -301,6 +301,91 @@ if {$level eq "slice"} {
     verdict [expr {[lsort $on_ag] eq [lsort $elements]}] "VDD_AG feeds PD_AG ($on_ag)"
 }
 
+# scan chains: each scan_out traced back through its flops' scan inputs to the scan_in of
+# the same index; every scan flop on one chain, at most 350 a chain, none on a synchronizer
+proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list inst [$iterm getInst]]
+        }
+    }
+    return ""
+}
+
+proc check_chains {block} {
+    set scan_flops 0
+    set plain_flops {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr scan_flops
+        } elseif {[string match DFF* $master]} {
+            lappend plain_flops [$inst getName]
+        }
+    }
+    set synchronizer {*_sync.*}
+    set stray [lmap name $plain_flops {expr {[string match $synchronizer $name] ? [continue] : $name}}]
+    verdict [expr {[llength $stray] == 0}] "every flop but the synchronizers is a scan flop ([llength $stray] not: [lrange $stray 0 3])"
+
+    set seen 0
+    set longest 0
+    set broken {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        incr count
+        set length 0
+        set driver [net_driver [$bterm getNet]]
+        while {1} {
+            if {$driver eq ""} {
+                lappend broken "scan_out\[$index\] (open)"
+                break
+            }
+            lassign $driver kind object
+            if {$kind eq "port"} {
+                if {$object ne "scan_in\[$index\]"} {
+                    lappend broken "scan_out\[$index\] (from $object)"
+                }
+                break
+            }
+            set master [[$object getMaster] getName]
+            if {[string match SDFH* $master]} {
+                if {[string match $synchronizer [$object getName]]} {
+                    lappend broken "scan_out\[$index\] (synchronizer [$object getName])"
+                    break
+                }
+                incr length
+                set driver [net_driver [[$object findITerm SI] getNet]]
+            } elseif {[string match BUF* $master] || [string match HB* $master] || [string match AND2* $master]} {
+                # buffers, and at the top the clamps of the north slices' scan outputs
+                set driver [net_driver [[$object findITerm A] getNet]]
+            } elseif {[$object getMaster] ne "" && [[$object getMaster] isBlock]} {
+                break
+            } else {
+                lappend broken "scan_out\[$index\] (through $master)"
+                break
+            }
+        }
+        set seen [expr {$seen + $length}]
+        set longest [expr {max($longest, $length)}]
+    }
+    verdict [expr {[llength $broken] == 0}] "$count chains run from scan_in to scan_out of one index ([llength $broken] not: [lrange $broken 0 3])"
+    verdict [expr {$seen == $scan_flops}] "chains hold every scan flop ($seen of $scan_flops)"
+    verdict [expr {$longest <= 350}] "longest chain $longest flops (at most 350; planned 315)"
+}
+
+check_chains $block
+
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1

@@ -11,7 +11,7 @@ proc check_constrained {} {
                 && [llength [find_timing_paths -from [get_ports $name] -path_delay max]]} {
                 continue
             }
-            if {[string match "*unconstrained endpoints*" $heading]} {
+            if {[string match "*unconstrained endpoint*" $heading]} {
                 if {[string match scan_out* $name]} {
                     continue
                 }

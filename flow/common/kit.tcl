@@ -64,3 +64,23 @@ proc um {dbu} {
 proc dbu {microns} {
     return [ord::microns_to_dbu $microns]
 }
+
+# slow and fast in one session, for repair after the clock tree; timing views are still
+# written one corner a session
+proc read_kit_liberty_corners {} {
+    global platform flavours srams
+    define_corners slow fast
+    set libs $platform/lib/NLDM
+    foreach corner {slow fast} stem {SS FF} {
+        foreach flavour $flavours {
+            set vt ${flavour}VT
+            foreach group {AO INVBUF OA SIMPLE} {
+                read_liberty -corner $corner [lindex [glob $libs/asap7sc7p5t_${group}_${vt}_${stem}_nldm_2*.lib*] 0]
+            }
+            read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${stem}_nldm_220123.lib
+        }
+        foreach sram $srams {
+            read_liberty -corner $corner $libs/$sram.lib
+        }
+    }
+}

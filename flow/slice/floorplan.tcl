@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 set build $::env(BUILD_DIR)
 
 read_kit_lefs
@@ -7,6 +8,11 @@ read_verilog $build/1_synth.v
 link_design pucch_slice
 read_constraints constraints/pucch_slice_func.sdc
 set block [ord::get_db_block]
+
+# scan flops in place of every flop, so that the core is sized and placed with them;
+# the chains are stitched by placement
+set scan_flops [scan_swap $block [$block findNet scan_en] {}]
+puts "scan flops [llength $scan_flops]"
 
 # area to place
 set cell_area 0.0

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common constrained.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 set build $::env(BUILD_DIR)
 
 suppress_message STA 1212
@@ -13,6 +14,12 @@ set_kit_parasitics
 check_constrained
 
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# scan chains by placement, one for each scan_in port
+set block [ord::get_db_block]
+set chains [scan_order [scan_flops $block {}] [llength [get_ports scan_in*]]]
+scan_stitch $block $chains 0
+scan_write_chains $chains 0 $build/reports/chains.txt
 
 # a legal start for repair, which also proves the SRAMs and taps legal
 detailed_placement

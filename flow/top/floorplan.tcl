@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 set build $::env(BUILD_DIR)
 set slice_dir $::env(SLICE_DIR)
 
@@ -11,6 +12,10 @@ read_verilog $build/1_synth.v
 link_design pucch_top
 read_constraints constraints/pucch_top_func.sdc
 set block [ord::get_db_block]
+
+# scan flops in place of every flop but the synchronizers'; chains are stitched by placement
+set scan_flops [scan_swap $block [$block findNet scan_en] {*_sync.*}]
+puts "scan flops [llength $scan_flops]"
 
 # slices by name, u_slice_0 to u_slice_7
 set slices {}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common constrained.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 set build $::env(BUILD_DIR)
 set slice_dir $::env(SLICE_DIR)
 
@@ -16,6 +17,30 @@ set_kit_parasitics
 check_constrained
 
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# The top's own chains follow the slices' on the scan ports. Each chain stays in one
+# clock domain, so no chain needs a lockup latch; the chains are shared between the
+# domains by their flop counts.
+set block [ord::get_db_block]
+set per_slice [llength [lsearch -all [lmap iterm [[$block findInst u_slice_0] getITerms] {[$iterm getMTerm] getName}] scan_in*]]
+set slice_chains [expr {8 * $per_slice}]
+set own_chains [expr {[llength [get_ports scan_in*]] - $slice_chains}]
+set core_flops {}
+set axi_flops {}
+foreach flop [scan_flops $block {*_sync.*}] {
+    switch [scan_clock_port $flop] {
+        clk { lappend core_flops $flop }
+        axi_aclk { lappend axi_flops $flop }
+        default { error "[$flop getName] has no clock port behind it" }
+    }
+}
+set total [expr {[llength $core_flops] + [llength $axi_flops]}]
+set axi_chains [expr {max(1, round(double($own_chains) * [llength $axi_flops] / $total))}]
+set core_chains [expr {$own_chains - $axi_chains}]
+set chains [concat [scan_order $core_flops $core_chains] [scan_order $axi_flops $axi_chains]]
+scan_stitch $block $chains $slice_chains
+scan_write_chains $chains $slice_chains $build/reports/chains.txt
+puts "top chains: $core_chains of [llength $core_flops] core_clk flops, $axi_chains of [llength $axi_flops] axi_clk flops"
 
 # a legal start for repair, which also proves the slices and taps legal
 detailed_placement

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Scan flush at 100 MHz through every chain of a netlist.
+
+A chain of n scan flops returns its input n cycles later, inverted for odd n, since the
+kit's scan flop has only QN. The clock gates get a model here because their Liberty has
+only a state table.
+"""
+
+import argparse
+import glob
+import gzip
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+SLICES = 8
+
+
+def read_chains(path):
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields:
+                lengths[int(fields[0])] = len(fields) - 1
+    if not lengths:
+        sys.exit(f"FAIL: no chains in {path}")
+    return lengths
+
+
+def cell_models(out):
+    kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    libs = []
+    for path in sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*_SS_nldm_2*.lib*"))):
+        if "SRAM" in path:
+            continue
+        target = os.path.join(out, os.path.basename(path).replace(".gz", ""))
+        if path.endswith(".gz"):
+            with gzip.open(path, "rb") as source, open(target, "wb") as copy:
+                shutil.copyfileobj(source, copy)
+        else:
+            shutil.copyfile(path, target)
+        libs.append(target)
+    if not libs:
+        sys.exit(f"FAIL: no Liberty files in {kit}")
+    models = os.path.join(out, "cells.v")
+    script = os.path.join(out, "cells.ys")
+    with open(script, "w") as handle:
+        handle.write("read_liberty -ignore_miss_func " + " ".join(libs) + "\n")
+        handle.write(f"write_verilog -noattr {models}\n")
+    subprocess.run(["yosys", "-q", script], check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    with open(models, "a") as handle:
+        for flavour in ("R", "L", "SL"):
+            for drive in ("1", "2", "2p67DC", "3", "4DC", "4", "5", "5p33DC", "6p67DC", "8DC"):
+                handle.write(
+                    f"module ICGx{drive}_ASAP7_75t_{flavour}(output GCLK, input ENA, input SE, input CLK);\n"
+                    "  reg enable_latched;\n"
+                    "  always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA | SE;\n"
+                    "  assign GCLK = CLK & enable_latched;\n"
+                    "endmodule\n")
+    return models
+
+
+def bench(level, lengths, path):
+    width = max(lengths) + 1
+    missing = [k for k in range(width) if k not in lengths]
+    if missing:
+        sys.exit(f"FAIL: no chain on scan ports {missing[:8]}")
+    longest = max(lengths.values())
+    cycles = longest + 256
+    seed = 1
+    rng = random.Random(seed)
+    pattern = [rng.getrandbits(width) for _ in range(cycles)]
+    table = ",\n    ".join(f"{width}'h{word:x}" for word in pattern)
+    length_list = ", ".join(str(lengths[k]) for k in range(width))
+    if level == "top":
+        ports = f"""
+    .clk(clk), .axi_aclk(clk), .rst_n(1'b1), .axi_aresetn(1'b1),
+    .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .pwr_ag_req(pwr_ag_req), .pwr_ag_good(1'b1)"""
+        power = """
+      if (pwr_ag_req !== 1'b1) begin
+        $display("FAIL: pwr_ag_req is %b in test_mode at cycle %0d", pwr_ag_req, cycle);
+        errors++;
+      end"""
+        top = "pucch_top"
+    else:
+        ports = """
+    .clk(clk), .rst_n(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)"""
+        power = ""
+        top = "pucch_slice"
+    text = f"""`timescale 1ns/1ps
+module scan_flush_tb;
+  localparam int WIDTH = {width};
+  localparam int CYCLES = {cycles};
+  localparam int LENGTH [WIDTH] = '{{{length_list}}};
+  localparam logic [WIDTH-1:0] PATTERN [CYCLES] = '{{
+    {table}}};
+
+  logic clk = 1'b0;
+  logic [WIDTH-1:0] scan_in = '0;
+  wire [WIDTH-1:0] scan_out;
+  wire pwr_ag_req;
+  int cycle = 0;
+  int errors = 0;
+
+  {top} dut ({ports});
+
+  always #5 clk = ~clk;
+
+  always @(negedge clk) begin
+    for (int k = 0; k < WIDTH; k++) begin
+      if (cycle >= LENGTH[k]) begin
+        logic expected;
+        expected = PATTERN[cycle - LENGTH[k]][k] ^ LENGTH[k][0];
+        if (scan_out[k] !== expected) begin
+          if (errors < 20) $display("FAIL: scan_out[%0d] is %b, expected %b at cycle %0d", k, scan_out[k], expected, cycle);
+          errors++;
+        end
+      end
+    end{power}
+    if (cycle == CYCLES) begin
+      if (errors == 0) $display("SCAN FLUSH PASS: %0d chains, longest %0d flops, %0d cycles", WIDTH, {longest}, CYCLES);
+      else $display("SCAN FLUSH FAIL: %0d mismatches", errors);
+      $finish;
+    end
+    scan_in <= PATTERN[cycle];
+    cycle <= cycle + 1;
+  end
+endmodule
+"""
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["slice", "top"], required=True)
+    parser.add_argument("--netlist", action="append", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--slice-chains")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", default="4")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    lengths = read_chains(args.chains)
+    if args.level == "top":
+        if not args.slice_chains:
+            sys.exit("FAIL: the top needs --slice-chains")
+        inner = read_chains(args.slice_chains)
+        per_slice = len(inner)
+        if sorted(inner) != list(range(per_slice)):
+            sys.exit(f"FAIL: the slice has chains {sorted(inner)}")
+        for slice_index in range(SLICES):
+            for chain, length in inner.items():
+                lengths[per_slice * slice_index + chain] = length
+    for netlist in args.netlist:
+        if not os.path.exists(netlist):
+            sys.exit(f"FAIL: no netlist {netlist}")
+
+    models = cell_models(args.out)
+    tb = os.path.join(args.out, "scan_flush_tb.sv")
+    bench(args.level, lengths, tb)
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    srams = sorted(glob.glob(os.path.join(root, "tb/sram/*.sv")))
+    build = subprocess.run(
+        ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+         "--top-module", "scan_flush_tb", "-j", args.threads, "-o", "flush", "--Mdir", os.path.join(args.out, "obj"),
+         tb, models, *srams, *args.netlist],
+        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(args.out, "build.log"), "w") as handle:
+        handle.write(build.stdout)
+    if build.returncode != 0:
+        print(build.stdout[-3000:])
+        sys.exit("SCAN FLUSH FAIL: the bench did not build")
+    run = subprocess.run([os.path.join(args.out, "obj", "flush")], stdout=subprocess.PIPE,
+                         stderr=subprocess.STDOUT, text=True)
+    print(run.stdout.strip())
+    if run.returncode != 0 or "SCAN FLUSH PASS" not in run.stdout:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
