@@ -54,6 +54,8 @@ def cell_models(out):
     subprocess.run(["yosys", "-q", script], check=True, env=dict(os.environ, TMPDIR="/tmp"))
     with open(models, "a") as handle:
         for flavour in ("R", "L", "SL"):
+            for cell in ("TAPCELL", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"):
+                handle.write(f"module {cell}_ASAP7_75t_{flavour}();\nendmodule\n")
             for drive in ("1", "2", "2p67DC", "3", "4DC", "4", "5", "5p33DC", "6p67DC", "8DC"):
                 handle.write(
                     f"module ICGx{drive}_ASAP7_75t_{flavour}(output GCLK, input ENA, input SE, input CLK);\n"

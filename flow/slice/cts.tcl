@@ -11,9 +11,11 @@ set_kit_parasitics
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # clock tree of BUFx12 trunks and BUFx4 to BUFx8 leaves, wires on M5
+# The builder's dummy loads stop it with CTS-0118 (no layout found for the inverter it
+# picks) when both corners are loaded, so it balances without them.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # port budgets count from the tree's mean arrival

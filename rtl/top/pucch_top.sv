@@ -52,9 +52,9 @@ module pucch_top (
   input  logic         scan_en,
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [183:0] scan_in,
+  input  logic [295:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [183:0] scan_out
+  output logic [295:0] scan_out
 );
 
   // resets
@@ -154,14 +154,14 @@ module pucch_top (
   logic [7:0]   slice_stat_ready;
   logic [51:0]  slice_cmd_data  [8];
   logic [7:0]   slice_cmd_valid;
-  logic [19:0]  slice_scan_out  [8];
+  logic [33:0]  slice_scan_out  [8];
 
   // raw outputs of the north row, ahead of the clamps
   logic [7:0]   raw_re_ready;
   logic [7:0]   raw_job_ready;
   logic [103:0] raw_stat_data   [8];
   logic [7:0]   raw_stat_valid;
-  logic [19:0]  raw_scan_out    [8];
+  logic [33:0]  raw_scan_out    [8];
 
   // reset synchronizers
   reset_sync u_core_reset_sync (
@@ -463,7 +463,7 @@ module pucch_top (
       );
     end
 
-    for (genvar b = 0; b < 20; b++) begin : g_scan_out
+    for (genvar b = 0; b < 34; b++) begin : g_scan_out
       iso_clamp u_clamp (
         .data_in  (raw_scan_out[k][b]),
         .clamp_n  (clamp_n[k - 4]),
@@ -474,10 +474,10 @@ module pucch_top (
 
   // slice scan chains, the top's own chains are stitched at insertion
   for (genvar k = 0; k < 8; k++) begin : g_scan
-    assign scan_out[20*k +: 20] = slice_scan_out[k];
+    assign scan_out[34*k +: 34] = slice_scan_out[k];
   end
 
-  assign scan_out[183:160] = 24'd0;
+  assign scan_out[295:272] = 24'd0;
 
   // slices, south row 0 to 3 and north row 4 to 7
   pucch_slice u_slice_0 (
@@ -495,7 +495,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[0]),
     .cmd_valid  (slice_cmd_valid[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[19:0]),
+    .scan_in    (scan_in[33:0]),
     .scan_out   (raw_scan_out[0])
   );
 
@@ -514,7 +514,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[1]),
     .cmd_valid  (slice_cmd_valid[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:20]),
+    .scan_in    (scan_in[67:34]),
     .scan_out   (raw_scan_out[1])
   );
 
@@ -533,7 +533,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[2]),
     .cmd_valid  (slice_cmd_valid[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[59:40]),
+    .scan_in    (scan_in[101:68]),
     .scan_out   (raw_scan_out[2])
   );
 
@@ -552,7 +552,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[3]),
     .cmd_valid  (slice_cmd_valid[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[79:60]),
+    .scan_in    (scan_in[135:102]),
     .scan_out   (raw_scan_out[3])
   );
 
@@ -571,7 +571,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[4]),
     .cmd_valid  (slice_cmd_valid[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[99:80]),
+    .scan_in    (scan_in[169:136]),
     .scan_out   (raw_scan_out[4])
   );
 
@@ -590,7 +590,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[5]),
     .cmd_valid  (slice_cmd_valid[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[119:100]),
+    .scan_in    (scan_in[203:170]),
     .scan_out   (raw_scan_out[5])
   );
 
@@ -609,7 +609,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[6]),
     .cmd_valid  (slice_cmd_valid[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[139:120]),
+    .scan_in    (scan_in[237:204]),
     .scan_out   (raw_scan_out[6])
   );
 
@@ -628,7 +628,7 @@ module pucch_top (
     .cmd_data   (slice_cmd_data[7]),
     .cmd_valid  (slice_cmd_valid[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[159:140]),
+    .scan_in    (scan_in[271:238]),
     .scan_out   (raw_scan_out[7])
   );
 
