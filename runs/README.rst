@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow in ``build/flow``, at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 25 ps of setup uncertainty, ideal clocks and placement
 parasitics. Area is that of the cells, taps and macros, the slices' outlines included at the top.
-Hold, overflow and DRC come with the clock tree and routing, which no run has reached. A record of each run that
+Hold, overflow and DRC come with the clock tree and routing, which no run has finished. The top's rows from top-place-3 on leave out the scan ports' setup in ``func``. A record of each run that
 decided something stands beside this file.
 
 .. list-table::
@@ -101,3 +101,53 @@ decided something stands beside this file.
      -
      - 333,063
      - top_place_1.rst
+   * - slice-place-2
+     - slice
+     - placement
+     - -501.2
+     -
+     -
+     -
+     -
+     -
+     - slice_place_3.rst
+   * - slice-place-3
+     - slice
+     - placement
+     - -129.2
+     - -149.6
+     -
+     -
+     -
+     -
+     - slice_place_3.rst
+   * - slice-place-4
+     - slice
+     - placement
+     - -198.3
+     - -174.5
+     -
+     -
+     -
+     - 19,371
+     - slice_place_3.rst
+   * - slice-cts-trial
+     - slice
+     - clock tree, stopped in setup repair
+     - -110.7
+     -
+     -
+     -
+     -
+     -
+     - slice_place_3.rst
+   * - top-place-3
+     - top
+     - placement
+     - -490.3
+     - -192.2
+     -
+     -
+     -
+     - 347,064
+     - top_place_3.rst

@@ -81,7 +81,7 @@ uncertainty.
      - 108,702
    * - cells without buffers (size check)
      - 140,099
-     - 101,153
+     - 101,153 (placement 4: 99,576)
    * - flip-flops
      - 6,181
      - 10,486
