@@ -151,3 +151,13 @@ decided something stands beside this file.
      -
      - 347,064
      - top_place_3.rst
+   * - top-place-4
+     - top
+     - placement
+     - -523.1
+     - -123.3
+     -
+     -
+     -
+     - 290,291
+     - top_place_3.rst

@@ -1,5 +1,5 @@
-Top placement 3
-===============
+Top placement 3 and 4
+=====================
 
 The top's floorplan, grid and placement stages on the first rework of its RTL (commit
 6cf6847: statistics FIFOs beside the slice pins, a three-stage sum, the offset-row
@@ -73,3 +73,40 @@ Checked: the stage's unconstrained-endpoint check stopped the first attempt on
 of OpenSTA's warning; the endpoint is bounded by the SDC's ``set_max_delay`` from
 ``pwr_ag_good``, and the check now reads both forms. Not checked: hold, clock trees,
 routing and flat timing.
+
+Placement 4
+-----------
+
+``make place-top`` on commit 027ebba's RTL: the same top RTL with 296 scan ports, and
+the slices by the views of slice placement 4 (34 chains, 188 x 188 um), so the die
+shrank with the slices. Timing as above, scan ports' setup left out of ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Figure
+     - Placement 4
+   * - top cells at synthesis
+     - 43,817 (3,654 buffers)
+   * - WNS / TNS
+     - -523.1 ps / -123.3 ns
+   * - die (um)
+     - 859.3 x 414.5
+   * - failing endpoints
+     - 1,037
+
+::
+
+    ports              g_ingest[4]                         87    -523.1
+    ports              g_ingest[0]                         85    -277.9
+    internal           g_ingest[4]                          1    -243.8
+    ports              res_valid                            1    -232.0
+    internal           u_combiner                         135    -227.4
+    ports              u_descriptor_queue                  15    -223.1
+    ports              re_ready                             2    -222.1
+    pucch_slice        g_ingest[5]                         33    -211.5
+
+The classes are those of placement 3, with the same causes. ``scripts/check_floorplan.tcl``
+passed every item, among them 296 chains from ``scan_in`` to ``scan_out`` of one
+index, 7,299 of 7,299 scan flops on the top's own chains and the longest 329.

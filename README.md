@@ -6,7 +6,7 @@ The design is not signed off. It has its full-size RTL, a bit-exact model and a 
 
 ![Placed slice](runs/pictures/pucch_slice_placed.png)
 
-Placed `pucch_slice` (run `slice-place-4`): cell density in grey, SRAMs in blue, 188 x 188 um. The placed top of run `top-place-2` (915 x 443 um, slices in blue, the PLL keep-out in red) is in `runs/pictures/pucch_top_placed.png`.
+Placed `pucch_slice` (run `slice-place-4`): cell density in grey, SRAMs in blue, 188 x 188 um. The placed top of run `top-place-4` (slices in blue, the PLL keep-out in red) is in `runs/pictures/pucch_top_placed.png`.
 
 ## Targets
 
@@ -19,8 +19,8 @@ Placed `pucch_slice` (run `slice-place-4`): cell density in grey, SRAMs in blue,
 | SLVT share, slice synthesis | 28% | 13.0% | `slice-place-4` | 0ff6480 |
 | Slice utilization | 52% | 51.9% at floorplan, 55% after placement repair | `slice-place-4` | 0ff6480 |
 | Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -198 ps (run 4), -129 ps (run 3), from -801 ps | `runs/slice_place_3.rst` | 0ff6480 |
-| Top own cells, synthesis (size check) | 54,000 (1.5 x 36,000) | 44,101 (40,518 without buffers) | `top-place-3` | 6cf6847 |
-| Top placed setup at SS | WNS no worse than -45 ps | -490 ps, scan ports' setup left out | `top-place-3`, `runs/top_place_3.rst` | 6cf6847 |
+| Top own cells, synthesis (size check) | 54,000 (1.5 x 36,000) | 43,817 (40,163 without buffers) | `top-place-4` | 027ebba |
+| Top placed setup at SS | WNS no worse than -45 ps | -523 ps (run 4), -490 ps (run 3), scan ports' setup left out of `func` | `runs/top_place_3.rst` | 027ebba |
 | Command loop | 14 cycles | 9 cycles to `cmd_valid` at the slice pins, 10 with the slice's input register, measured in the top bench with a probe outside the repository | top rework | 6cf6847 |
 | Scan chains | 350 flops | slice 34 chains, longest 309; top 24 chains, longest 329 | `runs/scan_insertion.rst` | f1e5ba8 |
 | Static IR drop | 0.3% slice, 2.1% top | not run | | |
