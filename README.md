@@ -40,7 +40,7 @@ Open: the slice's size (1.2 times the size check's bound) and both levels' place
 - `signoff run --early` on the slice's placed database and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl` on the placed slice, scan chains included.
 
-On a clean clone of commit 46d4c13 with an empty HOME, `.ci/run` passed in 43 minutes on 15 cores, over the 20 minutes aimed at, mostly in the slice's synthesis and global placement at 150,000 cells.
+On a clean clone of commit f1e5ba8 with an empty HOME, `.ci/run` passed in 37 minutes on 9 cores, over the 20 minutes aimed at, mostly in the top's mutants (21 minutes) beside the slice's synthesis and placement at 107,000 cells.
 
 ## Tools
 
