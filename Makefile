@@ -303,3 +303,42 @@ CLAMP_LEF = $(if $(filter 5_place,$(CLAMP_STAGE)),$(SLICE)/placed/pucch_slice.le
 clamp-check: $(TOP)/$(CLAMP_STAGE).v $(CLAMP_LEF)
 	NETLIST=$< SLICE_LEF=$(CLAMP_LEF) REPORT=$(TOP)/reports/clamps_$(CLAMP_STAGE).txt \
 	    $(OPENROAD) scripts/clamp_check.tcl
+
+# flat timing of the final netlists, every mode at both corners
+
+.PHONY: flat-timing signoff signoff-slice signoff-top own-checks
+
+FLAT_MODES := func muted shift
+FLAT_CORNERS := slow fast
+FLAT := $(BUILD)/flat-timing
+
+flat-timing: $(TOP)/8_final.odb $(SLICE)/8_final.odb
+	@mkdir -p $(FLAT)
+	status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP)/8_final.v SLICE_NETLIST=$(SLICE)/8_final.v \
+	    TOP_SPEF=$(TOP)/pucch_top.spef SLICE_SPEF=$(SLICE)/pucch_slice.spef REPORT=$(FLAT)/$$mode-$$corner.rpt \
+	    $(PIN) sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || status=1; \
+	    grep -h '^FLAT' $(FLAT)/$$mode-$$corner.log || { echo "FLAT FAIL $$mode $$corner: no verdict"; status=1; }; \
+	done; done; exit $$status
+
+# Sign-off of both levels from their final databases, then the project's own checks on
+# the final netlists. Run with make -k, so that one failure does not hide the rest.
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: $(SLICE)/8_final.gds
+	$(PIN) signoff run signoff/pucch_slice.toml -j $(NUM_CORES)
+
+signoff-top: $(TOP)/8_final.gds
+	$(PIN) signoff run signoff/pucch_top.toml -j $(NUM_CORES)
+
+own-checks: $(TOP)/8_final.gds
+	$(MAKE) -k flat-timing scan-flush-slice scan-flush-top command-loop clamp-check \
+	    reset-check-slice reset-check-top SCAN_STAGE=8_final CLAMP_STAGE=8_final RESET_STAGE=8_final
+	LEVEL=slice ODB=$(SLICE)/8_final.odb FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=top ODB=$(TOP)/8_final.odb SLICE_LEF=$(SLICE)/pucch_slice.lef $(OPENROAD) scripts/check_floorplan.tcl
+
+# signoff's feed points for the top's IR drop, from its power grid
+.PHONY: bumps
+bumps: $(TOP)/3_pdn.odb
+	ODB=$< SLICE_LEF=$(SLICE)/placed/pucch_slice.lef OUT=signoff/pucch_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl

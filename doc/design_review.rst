@@ -207,6 +207,11 @@ The plan was reviewed by reading it against the requirements before design work 
      - medium
      - Open. The reset must reach such flops through logic that does not read their own output, or the simulation must start from a random state.
      - four-state reset check on top placement 4 from an unknown start (fails)
+   * - R3-13
+     - In top placement 6 one pointer register selected the head entry's offset row and fields through four-way multiplexers, and the offset shifter and the reduction below 12 followed in the same cycle. Its 797 loads spread over 340 um of spine, and ``job_word[31]`` failed setup by 144.8 ps (35 failing endpoints in the queue).
+     - high
+     - The head entry is copied into registers on every edge through three copies of the read pointer, one for each half of the row and one for the other fields, and the job word is formed from the copy in the next cycle. Dispatch, the job word and its cycle are unchanged, at 77 more flip-flops.
+     - every top bench run, with the workload and many_users logs identical to those of the single pointer; placed timing of the top
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open

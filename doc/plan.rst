@@ -49,17 +49,17 @@ Top
    * - Unit
      - Function
    * - ``ingest_stage``
-     - two entries next to the pins of each ingest port, whose free entry samples the port on every edge, and counts of the beats granted to the port by dispatch and of the beats owed to jobs lost with ``VDD_AG``, from which ``re_ready`` is formed in registers
+     - two entries next to the pins of each ingest port, whose free entry samples the port on every edge, and counts of the beats granted to the port by dispatch and of the beats owed to jobs lost with ``VDD_AG``, from which ``re_ready`` is formed in registers. ``re_valid`` enters one register, and each beat is counted from it a cycle later
    * - ``ingest_relay``
      - for ports 4 to 7, two entries beside the slice pins in the channel, whose ready towards the spine is a registered room flag
    * - ``descriptor_queue``
-     - four entries, each holding a descriptor with its copies of the slot's offset row, ``THRESHOLD`` and ``NOISE_FLOOR``, dispatched in order to every slice of the job once each shows ``job_ready``. The port takes one descriptor every two cycles at most. The job word leaves a cycle after the dispatch decision, and the north row takes it through one more register in the channel for each pair of slices
+     - four entries, each holding a descriptor with its copies of the slot's offset row, ``THRESHOLD`` and ``NOISE_FLOOR``, dispatched in order to every slice of the job once each shows ``job_ready``. The port takes one descriptor every two cycles at most. The head entry is copied into registers on every edge, and the job word is formed from that copy and leaves a cycle after the dispatch decision. The north row takes it through one more register in the channel for each pair of slices
    * - ``combiner``
      - sum of E and M over the job's four or eight slices, aligned by handshake and candidate index, in four register stages
    * - ``noise_estimator``
      - the running estimate nu, the threshold T of each job, and the serial division that gives a job's own noise after pass 1
    * - ``ranker``
-     - threshold test, streaming selection of the four eligible candidates of largest E, and the HARQ-ACK, SR and owner decisions
+     - threshold test, streaming selection of the four eligible candidates of largest E, and the HARQ-ACK, SR and owner decisions. The format 0 owner of each of the 12 shifts is held in registers formed from the job's mask, so a detection word only selects it by shift
    * - ``command_issue``
      - the command of each pass, the same word to every slice of the job, to the south row from the spine and to the north row through two more registers
    * - ``result_queue``
@@ -73,7 +73,7 @@ Top
 
 The combiner changes between four and eight inputs only at job boundaries, and it never aligns the slices by fixed delays. A slice takes its command only while it waits for one, and its next pass starts when the command arrives, so a command that reaches the north row two cycles later than the south row only delays that row's statistics, and the alignment by candidate index absorbs it. After a loss of ``VDD_AG`` the combiner stops waiting on the north inputs for the jobs already in the slices.
 
-The eight-way sum sits near the period. Each slice output is registered in the slice and enters a two-entry FIFO in the top next to the slice pins, whose ``stat_ready`` is a registered room flag. The fill flags are registered again beside the combiner, and every FIFO has a pop register of its own computed from them. Because the flags are a cycle late, pops are at least three cycles apart, so the combiner takes one candidate every three cycles at most. The sum has four register stages: neighbouring pairs, each row, the north row's sum carried to the spine with the low 17 bits of both rows added, and the high bits with their carry.
+The eight-way sum sits near the period. Each slice output is registered in the slice and enters a two-entry FIFO in the top next to the slice pins, whose ``stat_ready`` is a registered room flag. The fill flags are registered again beside the combiner, and every FIFO has a pop register of its own computed from them. Because the flags are a cycle late, pops are at least three cycles apart, so the combiner takes one candidate every three cycles at most. The sum has four register stages: neighbouring pairs, each row, the north row's sum carried to the spine with the low 17 bits of both rows added, and the high bits with their carry, added as a carry select of two nine-bit parts.
 
 The threshold of job J, T = t A n nu_J (Job processing and number formats, Combining, noise and threshold), is formed once per job, before the ranker tests J's first candidate. The division that gives nu_job runs serially, one quotient bit a cycle, after J's pass 1 and is not in the command loop. If a short job reaches its first test before the previous job's update is done, the ranker waits for the update, so every job uses every earlier job's update.
 
@@ -347,7 +347,7 @@ Resets
    * - ``axi_aresetn``
      - A reset synchronizer on ``axi_aclk``. The register file, the AXI channels and ``CONTROL.enable`` clear on the first ``axi_aclk`` edge in reset, and ``desc_ready`` falls with ``CONTROL.enable``. The minimum length of 4 ``axi_aclk`` cycles covers this and the synchronizer's release with margin.
 
-Every handshake output of a port is gated by its own domain's synchronized reset, which asserts without a clock, so no transfer completes from the moment a reset input falls (Interface, Top ports). Each port takes that reset from a copy of the reset synchronizer placed beside its pins, which asserts with the same input and releases on the same edge as the domain's own.
+Every handshake output of a port is gated by its own domain's synchronized reset, which asserts without a clock, so no transfer completes from the moment a reset input falls (Interface, Top ports). Each port takes that reset from a copy of the reset synchronizer placed beside its pins, which asserts with the same input and releases on the same edge as the domain's own. ``res_valid`` is instead the output stage of a reset synchronizer of its own (``handshake_flag``), cleared by ``rst_n`` and loaded from the result queue's next state, so the port comes straight from a register that the placer can put at the pin.
 
 A core reset alone clears every job, the descriptor and result queues, the noise estimate, the pending unmute and the power sequencer, which returns to muted with the clamps on from the first ``clk`` edge in reset and ``pwr_ag_req`` low. The north slices' clocks stop at that edge, so they are reset again during the next unmute. The register file keeps its contents, ``STATUS.power_lost`` included, and keeps serving reads and writes, except that writes to ``CONTROL`` wait while it sees the core in reset. The core's copies of the command toggles follow the toggles during the reset, so a command issued then acts neither during nor after it. A ``CONTROL`` write accepted before the register file sees the reset, at most three ``axi_aclk`` edges after ``rst_n`` falls, may therefore act or be discarded, and the block is muted after the reset either way.
 

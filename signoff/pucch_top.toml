@@ -1,4 +1,4 @@
-include = "signoff/pucch_top.limits.toml"
+include = ["signoff/pucch_top.limits.toml", "signoff/pucch_top.bumps.toml"]
 design = "designs/pucch_top.json"
 patience = 3
 

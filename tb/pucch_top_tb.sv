@@ -281,6 +281,7 @@ module pucch_top_tb;
     int word;
     logic [127:0] descriptor;
     int symbols;
+    loaded_case++;
     lost_tags.delete();
     raced_tags.delete();
     folder = {"tests/cases/", case_name, "/"};
@@ -366,6 +367,8 @@ module pucch_top_tb;
   int res_period = 1;
   logic [7:0] port_hold = '0;
   int desc_sent = 0;
+  int loaded_case = 0;
+  int counted_case = 0;
   int beat_sent [8] = '{default: 0};
   longint source_progress = 0;
   longint result_progress = 0;
@@ -377,7 +380,10 @@ module pucch_top_tb;
     bit take;
     int next;
     restarting = restart_count != traffic_restart_seen;
-    if (restarting) traffic_restart_seen <= restart_count;
+    if (restarting) begin
+      traffic_restart_seen <= restart_count;
+      counted_case <= loaded_case;
+    end
 
     take = desc_valid && desc_ready;
     if (take) source_progress <= cycle;
@@ -408,6 +414,16 @@ module pucch_top_tb;
         end
       end
     end
+  end
+
+  // beats never ahead of their descriptors
+  // A port takes a job's beats only once the job is dispatched. The counts refer to the
+  // loaded case from the first restart after it was loaded.
+  always @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      if (checks_on && rst_n && counted_case == loaded_case && beat_sent[k] > port_start[k][desc_sent])
+        fail($sformatf("port %0d took %0d beats with %0d descriptors taken, which own %0d of them",
+                       k, beat_sent[k], desc_sent, port_start[k][desc_sent]));
   end
 
   // results

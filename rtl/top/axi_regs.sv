@@ -1,6 +1,7 @@
 module axi_regs (
   input  logic        axi_aclk,
   input  logic        axi_rst_n,
+  input  logic        port_rst_n,
 
   // AXI4-Lite slave
   // byte lanes of the address are not decoded
@@ -28,6 +29,7 @@ module axi_regs (
 
   // core domain state, read as it stands
   input  logic        core_rst_n,
+  input  logic        port_core_rst_n,
   input  logic [1:0]  power_state,
   input  logic        power_good,
   input  logic        unmute_pending,
@@ -102,12 +104,14 @@ module axi_regs (
   logic [4:0]  read_table_slot;
 
   // handshake outputs
-  // a core reset that asserts between edges closes a CONTROL write at once
-  assign s_axi_awready = aw_ready_q && axi_rst_n && !(incoming_control && core_in_reset);
-  assign s_axi_wready = w_ready_q && axi_rst_n && !held_blocked;
-  assign s_axi_bvalid = b_valid_q && axi_rst_n;
-  assign s_axi_arready = ar_ready_q && axi_rst_n;
-  assign s_axi_rvalid = r_valid_q && axi_rst_n;
+  // The gates take copies of the synchronizers that load nothing else, so that the
+  // copies can stand by the pins. A core reset that asserts between edges closes a
+  // CONTROL write at once.
+  assign s_axi_awready = aw_ready_q && port_rst_n && !(incoming_control && !port_core_rst_n);
+  assign s_axi_wready = w_ready_q && port_rst_n && !(aw_control && !port_core_rst_n);
+  assign s_axi_bvalid = b_valid_q && port_rst_n;
+  assign s_axi_arready = ar_ready_q && port_rst_n;
+  assign s_axi_rvalid = r_valid_q && port_rst_n;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 

@@ -66,6 +66,15 @@ module combiner (
   logic [16:0]  south_energy_high;
   logic [16:0]  south_metric_i_high;
   logic [16:0]  south_metric_q_high;
+  logic [9:0]   energy_low;
+  logic [8:0]   energy_high_zero;
+  logic [8:0]   energy_high_one;
+  logic [9:0]   metric_i_low;
+  logic [8:0]   metric_i_high_zero;
+  logic [8:0]   metric_i_high_one;
+  logic [9:0]   metric_q_low;
+  logic [8:0]   metric_q_high_zero;
+  logic [8:0]   metric_q_high_one;
 
   // statistics FIFO next to every slice's pins
   for (genvar k = 0; k < 8; k++) begin : g_pin
@@ -214,6 +223,20 @@ module combiner (
   end
 
   // third adder stage
+  // The high halves are added as a carry select in two nine-bit parts, which keeps the
+  // carry chain short after the long wire from the carry registers.
+  always_comb begin
+    energy_low = {1'b0, south_energy_high[8:0]} + {1'b0, carry_energy_high[8:0]} + 10'(carry_energy_low[17]);
+    energy_high_zero = 9'(south_energy_high[16:9]) + 9'(carry_energy_high[16:9]);
+    energy_high_one = 9'(south_energy_high[16:9]) + 9'(carry_energy_high[16:9]) + 9'd1;
+    metric_i_low = {1'b0, south_metric_i_high[8:0]} + {1'b0, carry_metric_i_high[8:0]} + 10'(carry_metric_i_low[17]);
+    metric_i_high_zero = 9'($signed(south_metric_i_high[16:9])) + 9'($signed(carry_metric_i_high[16:9]));
+    metric_i_high_one = 9'($signed(south_metric_i_high[16:9])) + 9'($signed(carry_metric_i_high[16:9])) + 9'd1;
+    metric_q_low = {1'b0, south_metric_q_high[8:0]} + {1'b0, carry_metric_q_high[8:0]} + 10'(carry_metric_q_low[17]);
+    metric_q_high_zero = 9'($signed(south_metric_q_high[16:9])) + 9'($signed(carry_metric_q_high[16:9]));
+    metric_q_high_one = 9'($signed(south_metric_q_high[16:9])) + 9'($signed(carry_metric_q_high[16:9])) + 9'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
@@ -226,9 +249,9 @@ module combiner (
     if (carry_valid) begin
       cand_last <= carry_last;
       cand_index <= carry_index;
-      cand_energy <= {18'(south_energy_high) + 18'(carry_energy_high) + 18'(carry_energy_low[17]), carry_energy_low[16:0]};
-      cand_metric_i <= {18'($signed(south_metric_i_high)) + 18'($signed(carry_metric_i_high)) + 18'(carry_metric_i_low[17]), carry_metric_i_low[16:0]};
-      cand_metric_q <= {18'($signed(south_metric_q_high)) + 18'($signed(carry_metric_q_high)) + 18'(carry_metric_q_low[17]), carry_metric_q_low[16:0]};
+      cand_energy <= {energy_low[9] ? energy_high_one : energy_high_zero, energy_low[8:0], carry_energy_low[16:0]};
+      cand_metric_i <= {metric_i_low[9] ? metric_i_high_one : metric_i_high_zero, metric_i_low[8:0], carry_metric_i_low[16:0]};
+      cand_metric_q <= {metric_q_low[9] ? metric_q_high_one : metric_q_high_zero, metric_q_low[8:0], carry_metric_q_low[16:0]};
     end
   end
 

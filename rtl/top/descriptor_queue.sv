@@ -114,11 +114,17 @@ module descriptor_queue (
   logic         head_valid;
   logic         dispatch;
   logic         dispatch_q;
-  logic [1:0]   dispatch_pointer;
+  logic [2:0][1:0] head_pointer;
   logic [1:0]   record_pointer;
   logic         dispatch_full;
   logic         dispatch_lost;
   logic [7:0]   targets;
+  logic [55:0]  head_row;
+  logic [3:0]   head_first;
+  logic [3:0]   head_count;
+  logic [4:0]   head_sequence;
+  logic         head_format;
+  logic         head_error;
   logic [3:0]   head_symbols;
   logic [55:0]  head_shifted;
   logic [55:0]  head_offsets;
@@ -356,7 +362,6 @@ module descriptor_queue (
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      dispatch_pointer <= read_pointer;
       dispatch_full <= entry_full[read_pointer];
       dispatch_lost <= power_loss && entry_full[read_pointer];
     end
@@ -373,9 +378,36 @@ module descriptor_queue (
 
   assign targets = dispatch_full ? 8'hff : 8'h0f;
 
+  // head entry
+  // The head entry is copied on every edge, so the copy holds the dispatched entry in the
+  // cycle of dispatch_q and the job word is formed from local registers. Selecting the
+  // row and shifting it in one cycle, from one pointer register, failed placed timing.
+  // Each copy of read_pointer selects one half of the row or the other fields, and keep
+  // stops synthesis from merging them.
+  for (genvar c = 0; c < 3; c++) begin : g_head_pointer
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_pointer[c] <= 2'd0;
+      end else if (dispatch) begin
+        head_pointer[c] <= head_pointer[c] + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_row[27:0] <= entry_row[head_pointer[0]][27:0];
+    head_row[55:28] <= entry_row[head_pointer[1]][55:28];
+    head_first <= entry_first[head_pointer[2]];
+    head_count <= entry_symbols[head_pointer[2]];
+    head_sequence <= entry_sequence[head_pointer[2]];
+    head_format <= entry_format[head_pointer[2]];
+    head_error <= entry_error[head_pointer[2]];
+  end
+
   // job word for the slices
   always_comb begin
-    head_symbols = entry_symbols[dispatch_pointer];
+    head_symbols = head_count;
     if (head_symbols == 4'd0) begin
       head_symbols = 4'd1;
     end else if (head_symbols > 4'd14) begin
@@ -383,7 +415,7 @@ module descriptor_queue (
     end
   end
 
-  assign head_shifted = entry_row[dispatch_pointer] >> {entry_first[dispatch_pointer], 2'b00};
+  assign head_shifted = head_row >> {head_first, 2'b00};
 
   always_comb begin
     for (int j = 0; j < 14; j++) begin
@@ -391,7 +423,7 @@ module descriptor_queue (
       if (head_offsets[4*j +: 4] >= 4'd12) begin
         head_offsets[4*j +: 4] = head_offsets[4*j +: 4] - 4'd12;
       end
-      if (4'(j) >= head_symbols || entry_error[dispatch_pointer]) begin
+      if (4'(j) >= head_symbols || head_error) begin
         head_offsets[4*j +: 4] = 4'd0;
       end
     end
@@ -399,7 +431,7 @@ module descriptor_queue (
 
   always_ff @(posedge clk) begin
     if (dispatch_q) begin
-      job_word <= {entry_error[dispatch_pointer], entry_sequence[dispatch_pointer], entry_format[dispatch_pointer], head_symbols, head_offsets};
+      job_word <= {head_error, head_sequence, head_format, head_symbols, head_offsets};
     end
   end
 

@@ -28,10 +28,11 @@ module ingest_stage (
   logic [9:0]  credit_beats;
 
   // beat ledger, which takes each accepted beat a cycle after the port
-  logic        accept;
-  logic        take;
-  logic        accept_q;
-  logic        take_q;
+  logic        valid_q;
+  logic        offered_q;
+  logic        offer_take_q;
+  logic        accepted;
+  logic        taken;
   logic [10:0] allowance;
   logic [10:0] allowance_now;
   logic [10:0] owed;
@@ -52,7 +53,8 @@ module ingest_stage (
   logic        read_index;
   logic [1:0]  count;
   logic [1:0]  count_next;
-  logic [1:0]  sample;
+  logic [1:0]  occupied;
+  logic        free_index;
   logic        pop;
 
   // inputs from the spine, registered at the port
@@ -74,12 +76,17 @@ module ingest_stage (
 
   // port handshake
   // re_ready comes from a register of its own, gated by a synchronizer of its own, and
-  // ready_q, which holds the same value, serves the logic behind the port. The accept
-  // needs no reset term, since every register here clears on the edge after the reset
-  // asserts, and the north FIFO an edge later with the rest of the north lane.
+  // ready_q, which holds the same value, serves the logic behind the port. re_valid meets
+  // only valid_q, and the beat is counted a cycle later, from registers. The count of
+  // taken beats needs no reset term, since every register here clears on the edge after
+  // the reset asserts, and the north FIFO an edge later with the rest of the north lane.
   assign re_ready = ready_port && port_rst_n;
-  assign accept = re_valid && ready_q;
-  assign take = accept && !dropping;
+  assign accepted = valid_q && offered_q;
+  assign taken = valid_q && offer_take_q;
+
+  always_ff @(posedge clk) begin
+    valid_q <= re_valid;
+  end
 
   // beats still owed to dispatched jobs
   // After a loss of VDD_AG the beats owed to the lost jobs are taken and dropped, so the
@@ -87,39 +94,38 @@ module ingest_stage (
   // unmute completes, so a grant that arrives after the loss is owed as well. Owed beats
   // come before granted ones.
   always_comb begin
-    allowance_now = allowance + (credit_q ? {1'b0, credit_beats} : 11'd0) - {10'd0, take_q};
-    owed_now = owed - {10'd0, accept_q && !take_q};
+    allowance_now = allowance + (credit_q ? {1'b0, credit_beats} : 11'd0) - {10'd0, taken};
+    owed_now = owed - {10'd0, accepted && !taken};
     if (drop_q) begin
       owed_now = owed_now + allowance_now;
       allowance_now = 11'd0;
     end
   end
 
-  // The late re_valid reaches only the FIFO and accept_q. The next cycle's ready is
-  // formed from registers, taking the beat offered in this cycle as accepted, and it is
-  // raised only when the next beat is sure to be room for, and sure to be owed or sure
-  // to be granted, whether or not the offer in this cycle is taken. At most a bubble
-  // follows the last beat of a job.
+  // The next cycle's ready is formed from registers, taking the beat offered in this
+  // cycle as accepted, and it is raised only when the next beat is sure to be room for,
+  // and sure to be owed or sure to be granted, whether or not the offer in this cycle is
+  // taken. At most a bubble follows the last beat of a job.
   assign offer_drop = ready_q && dropping;
   assign offer_take = ready_q && !dropping;
   assign owed_left = offer_drop ? owed_now > 11'd1 : owed_now != 11'd0;
   assign allowance_left = offer_take ? allowance_now > 11'd1 : allowance_now != 11'd0;
-  assign room_sure = count - {1'b0, pop} + {1'b0, offer_take} < 2'd2;
+  assign room_sure = occupied - {1'b0, pop} + {1'b0, offer_take} < 2'd2;
   assign ready_next = owed_left || (owed_now == 11'd0 && open_q && room_sure && allowance_left);
 
   // keep on both copies of the ready register, or synthesis folds one into the other
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_q <= 1'b0;
-      take_q <= 1'b0;
+      offered_q <= 1'b0;
+      offer_take_q <= 1'b0;
       allowance <= 11'd0;
       owed <= 11'd0;
       dropping <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      accept_q <= accept;
-      take_q <= take;
+      offered_q <= ready_q;
+      offer_take_q <= offer_take;
       allowance <= allowance_now;
       owed <= owed_now;
       dropping <= owed_left;
@@ -137,34 +143,30 @@ module ingest_stage (
   end
 
   // two entries next to the pins
-  // The free entry samples the port on every edge, and a beat taken only moves the
-  // pointer, which keeps re_valid out of the data enables.
+  // The beat of the last cycle already stands in its entry when it is counted, and it is
+  // offered to the slice in the same cycle. The free entry after it samples the port on
+  // every edge, which keeps re_valid out of the data enables.
+  assign occupied = count + {1'b0, taken};
+  assign out_valid = occupied != 2'd0;
   assign pop = out_valid && out_ready;
-  assign count_next = count + {1'b0, take} - {1'b0, pop};
+  assign count_next = occupied - {1'b0, pop};
+  assign free_index = write_index ^ taken;
 
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       write_index <= 1'b0;
       read_index <= 1'b0;
       count <= 2'd0;
-      out_valid <= 1'b0;
-      sample <= 2'b01;
     end else begin
-      write_index <= write_index ^ take;
+      write_index <= free_index;
       read_index <= read_index ^ pop;
       count <= count_next;
-      out_valid <= count_next != 2'd0;
-      if (count_next < 2'd2) begin
-        sample <= {write_index ^ take, !(write_index ^ take)};
-      end else begin
-        sample <= 2'b00;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (sample[e]) begin
+      if (occupied < 2'd2 && free_index == 1'(e)) begin
         entry[e] <= re_data;
       end
     end

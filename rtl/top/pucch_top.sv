@@ -63,7 +63,8 @@ module pucch_top (
   logic         core_rst_axi_n;
   logic         desc_rst_n;
   logic         desc_axi_rst_n;
-  logic         result_rst_n;
+  logic         axi_port_rst_n;
+  logic         core_rst_axi_port_n;
 
   // register file
   logic         enable;
@@ -188,10 +189,10 @@ module pucch_top (
     .rst_out_n (core_rst_axi_n)
   );
 
-  // Copies of the synchronizers for the handshake gates of the descriptor and result
-  // ports, each loading only its gate, so that it can stand by the pins. A copy asserts
-  // with its reset input and releases within an edge of the domain's own synchronizer,
-  // while the port's ready or valid register is still low from the reset.
+  // Copies of the synchronizers for the handshake gates of the descriptor and AXI ports,
+  // each loading only its gates, so that it can stand by the pins. A copy asserts with its
+  // reset input and releases within an edge of the domain's own synchronizer, while the
+  // port's ready or valid register is still low from the reset.
   reset_sync u_desc_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
@@ -204,16 +205,23 @@ module pucch_top (
     .rst_out_n (desc_axi_rst_n)
   );
 
-  reset_sync u_result_reset_sync (
-    .clk       (clk),
+  reset_sync u_axi_port_reset_sync (
+    .clk       (axi_aclk),
+    .rst_in_n  (axi_aresetn),
+    .rst_out_n (axi_port_rst_n)
+  );
+
+  reset_sync u_core_reset_axi_port_sync (
+    .clk       (axi_aclk),
     .rst_in_n  (rst_n),
-    .rst_out_n (result_rst_n)
+    .rst_out_n (core_rst_axi_port_n)
   );
 
   // register file
   axi_regs u_axi_regs (
     .axi_aclk         (axi_aclk),
     .axi_rst_n        (axi_rst_n),
+    .port_rst_n       (axi_port_rst_n),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
@@ -232,6 +240,7 @@ module pucch_top (
     .s_axi_rvalid     (s_axi_rvalid),
     .s_axi_rready     (s_axi_rready),
     .core_rst_n       (core_rst_axi_n),
+    .port_core_rst_n  (core_rst_axi_port_n),
     .power_state      (power_state),
     .power_good       (power_good),
     .unmute_pending   (unmute_pending),
@@ -475,15 +484,15 @@ module pucch_top (
   );
 
   result_queue u_result_queue (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .port_rst_n (result_rst_n),
-    .word_valid (word_valid),
-    .word_ready (word_ready),
-    .word_data  (word_data),
-    .res_data   (res_data),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .port_rst_in_n (rst_n),
+    .word_valid    (word_valid),
+    .word_ready    (word_ready),
+    .word_data     (word_data),
+    .res_data      (res_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready)
   );
 
   // south row outputs

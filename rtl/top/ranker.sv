@@ -106,6 +106,10 @@ module ranker (
   logic [3:0]  owner;
   logic [1:0]  owner_harq;
   logic        owner_sr;
+  logic [11:0] table_found;
+  logic [3:0]  table_owner [12];
+  logic [1:0]  table_harq  [12];
+  logic [11:0] table_sr;
   logic [1:0]  detection_harq;
   logic        detection_sr;
   logic [63:0] detection_word;
@@ -333,57 +337,67 @@ module ranker (
     shift <= 4'(entry_next / 7'd7);
   end
 
-  always_comb begin
-    owner_found = 1'b0;
-    owner = 4'd0;
-    owner_harq = 2'b00;
-    owner_sr = 1'b0;
-    for (int d = 11; d >= 0; d--) begin
-      logic [3:0] m0;
-      logic [2:0] kind;
-      logic       hit;
-      logic [1:0] harq;
-      logic       sr;
-      m0 = shift >= 4'(d) ? shift - 4'(d) : shift + 4'(12 - d);
-      kind = record_mask[7 * m0 + 1 +: 3];
-      hit = 1'b0;
-      harq = 2'b00;
-      sr = 1'b0;
-      case (kind)
-        3'd1: begin
-          hit = d == 0 || d == 6;
-          harq = {1'b0, d == 6};
+  // The owner of every initial shift is formed from the job's mask and registered, so the
+  // word load selects it by the entry's shift alone. The mask is the head record's, which
+  // stays for the whole job and is in place long before the first word is loaded.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 12; s++) begin
+      table_found[s] <= 1'b0;
+      table_owner[s] <= 4'd0;
+      table_harq[s] <= 2'b00;
+      table_sr[s] <= 1'b0;
+      for (int d = 11; d >= 0; d--) begin
+        logic [3:0] m0;
+        logic [2:0] kind;
+        logic       hit;
+        logic [1:0] harq;
+        logic       sr;
+        m0 = s >= d ? 4'(s - d) : 4'(s + 12 - d);
+        kind = record_mask[7 * m0 + 1 +: 3];
+        hit = 1'b0;
+        harq = 2'b00;
+        sr = 1'b0;
+        case (kind)
+          3'd1: begin
+            hit = d == 0 || d == 6;
+            harq = {1'b0, d == 6};
+          end
+          3'd2: begin
+            hit = d == 0 || d == 3 || d == 6 || d == 9;
+            harq = {d == 3 || d == 6, d == 6 || d == 9};
+          end
+          3'd3: begin
+            hit = d == 0 || d == 3 || d == 6 || d == 9;
+            harq = {1'b0, d == 6 || d == 9};
+            sr = d == 3 || d == 9;
+          end
+          3'd4: begin
+            hit = d != 2 && d != 5 && d != 8 && d != 11;
+            harq = {d == 3 || d == 6 || d == 4 || d == 7, d == 6 || d == 9 || d == 7 || d == 10};
+            sr = d == 1 || d == 4 || d == 7 || d == 10;
+          end
+          3'd5: begin
+            hit = d == 0;
+            sr = 1'b1;
+          end
+          default: begin
+            hit = 1'b0;
+          end
+        endcase
+        if (hit) begin
+          table_found[s] <= 1'b1;
+          table_owner[s] <= m0;
+          table_harq[s] <= harq;
+          table_sr[s] <= sr;
         end
-        3'd2: begin
-          hit = d == 0 || d == 3 || d == 6 || d == 9;
-          harq = {d == 3 || d == 6, d == 6 || d == 9};
-        end
-        3'd3: begin
-          hit = d == 0 || d == 3 || d == 6 || d == 9;
-          harq = {1'b0, d == 6 || d == 9};
-          sr = d == 3 || d == 9;
-        end
-        3'd4: begin
-          hit = d != 2 && d != 5 && d != 8 && d != 11;
-          harq = {d == 3 || d == 6 || d == 4 || d == 7, d == 6 || d == 9 || d == 7 || d == 10};
-          sr = d == 1 || d == 4 || d == 7 || d == 10;
-        end
-        3'd5: begin
-          hit = d == 0;
-          sr = 1'b1;
-        end
-        default: begin
-          hit = 1'b0;
-        end
-      endcase
-      if (hit) begin
-        owner_found = 1'b1;
-        owner = m0;
-        owner_harq = harq;
-        owner_sr = sr;
       end
     end
   end
+
+  assign owner_found = table_found[shift];
+  assign owner = table_owner[shift];
+  assign owner_harq = table_harq[shift];
+  assign owner_sr = table_sr[shift];
 
   always_comb begin
     if (!record_format) begin

@@ -1,7 +1,7 @@
 module result_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
+  input  logic        port_rst_in_n,
 
   // result words from the ranker
   input  logic        word_valid,
@@ -14,23 +14,18 @@ module result_queue (
   input  logic        res_ready
 );
 
-  logic valid_port;
   logic held;
   logic push;
   logic taken;
   logic held_next;
 
-  // res_data and valid_port load only the port, so the placer can put them at the pins,
-  // and the gate of res_valid has a synchronizer of its own. held carries the same value
-  // for the logic behind the port. A word is taken in only while the port register is
-  // empty, one word every two cycles at most.
-  assign res_valid = valid_port && port_rst_n;
+  // res_data and res_valid load only the port, so the placer can put them at the pins,
+  // and held carries the value of res_valid for the logic behind the port. A word is taken
+  // in only while the port register is empty, one word every two cycles at most.
   assign taken = held && res_ready && rst_n;
   assign push = word_valid && word_ready;
   assign held_next = held ? !taken : push;
 
-  // keep on both copies of the valid register, or synthesis folds one into the other
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
@@ -41,14 +36,13 @@ module result_queue (
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_port <= 1'b0;
-    end else begin
-      valid_port <= held_next;
-    end
-  end
+  // the flag clears with the reset input, and rises no earlier than held
+  handshake_flag u_valid_sync (
+    .clk       (clk),
+    .rst_in_n  (port_rst_in_n),
+    .flag_next (held_next && rst_n),
+    .flag      (res_valid)
+  );
 
   // the empty port register samples the word on every edge, so the ranker's valid,
   // which comes from across the spine, stays out of the data enables
