@@ -278,7 +278,7 @@ ci-flow: ci-slice
 
 # command loop, reset state and clamps
 
-.PHONY: command-loop reset-check-slice reset-check-top clamp-check
+.PHONY: command-loop reset-check-slice reset-check-top power-cycle clamp-check
 
 command-loop:
 	$(PIN) python3 scripts/command_loop.py --out $(BUILD)/command-loop --threads $(NUM_CORES)
@@ -295,6 +295,16 @@ reset-check-slice: $(if $(RESET_STAGE),$(SLICE)/$(RESET_STAGE).v)
 reset-check-top: $(if $(RESET_STAGE),$(TOP)/$(RESET_STAGE).v $(SLICE)/$(RESET_STAGE).v)
 	$(PIN) python3 scripts/reset_check.py --level top --start $(RESET_START) \
 	    $(if $(RESET_STAGE),--netlist $< --slice-netlist $(word 2,$^)) --out $(BUILD)/reset-top$(if $(RESET_STAGE),-$(RESET_STAGE))
+
+# the acceptance's power cycle on the RTL, or on a stage's netlists (POWER_STAGE=5_place);
+# random start by default, since from an unknown start the top reads registers that no
+# job has written yet (POWER_START=unknown)
+POWER_STAGE ?=
+POWER_START ?= random
+
+power-cycle: $(if $(POWER_STAGE),$(TOP)/$(POWER_STAGE).v $(SLICE)/$(POWER_STAGE).v)
+	$(PIN) python3 scripts/power_cycle.py --start $(POWER_START) $(if $(POWER_STAGE),--netlist $< --slice-netlist $(word 2,$^)) \
+	    --out $(BUILD)/power-cycle$(if $(POWER_STAGE),-$(POWER_STAGE))-$(POWER_START)
 
 # the placed top stands on the placed slice's LEF, the final top on the routed one's
 CLAMP_STAGE ?= 5_place

@@ -518,6 +518,22 @@ def case_power_loss_race(rng):
             'last, from its descriptor accept to past its dispatch', 0x40, plans)
 
 
+def case_power_cycle(rng):
+    # one-symbol format 0 jobs with two one-bit users keep the netlist simulation short
+    plans = []
+    for n, full in enumerate((1, 1, 0, 0, 1, 1)):
+        owners = rng.sample(range(12), 2)
+        users = [User(owner=m, payload=1, bits=(rng.randrange(2), 0), snr_db=rng.uniform(6, 9),
+                      timing=rng.uniform(-0.03, 0.03))
+                 for m in owners]
+        plans.append(Plan(0xD0 + n, fmt=0, symbols=1, first_symbol=rng.randrange(14),
+                          full_array=full, harq_two=0, sequence=rng.randrange(30),
+                          slot=rng.randrange(20), mask=format0_mask([(m, 1) for m in owners]),
+                          users=users))
+    return ('two 32-antenna, two 16-antenna and two 32-antenna format 0 jobs of one symbol, '
+            'for the power-cycle simulation', 0x40, plans)
+
+
 def strong_gains(rng, antennas, low, high, centre):
     """Gains of magnitude low to high, within 20 degrees of the centre angle or of its opposite."""
     return [cmath.rect(rng.uniform(low, high),
@@ -587,6 +603,7 @@ CASES = (
     ('power_loss_race', 1012, case_power_loss_race),
     ('strong_users', 1013, case_strong_users),
     ('base_sequences', 1014, case_base_sequences),
+    ('power_cycle', 1015, case_power_cycle),
 )
 
 

@@ -59,6 +59,92 @@ synthesized netlist and on placement 6, and failed on placement 5 (``top_place_5
 and on three bad netlists: an extra load on a slice net, an enable taken from
 ``u_power_control.request``, and an OR2 in place of a clamp.
 
+Power cycle
+-----------
+
+``make power-cycle`` runs ``tb/power_cycle_tb.sv`` in Icarus on the RTL, or with
+``POWER_STAGE`` on the top's netlist with the slice's netlist in all eight slices. The
+bench resets the block, unmutes it and runs the two 32-antenna jobs of the power_cycle
+case (format 0, one symbol, two users each). It then mutes through ``CONTROL``, and the
+regulator model lowers ``pwr_ag_good`` 64 cycles after ``pwr_ag_req`` falls. From that
+fall until ``pwr_ag_good`` rises again, every output of ``u_slice_4`` to ``u_slice_7`` is
+forced unknown, while the slices' own state is left as it is. Two 16-antenna jobs run in
+that time. The bench then unmutes, the regulator raises ``pwr_ag_good`` 64 cycles after
+the request, the forces are released, and the last two 32-antenna jobs run.
+
+A run fails on a result word that differs from the model's, on a timeout, and on an
+unknown in a top flip-flop or at a top output, sampled half a cycle after every ``clk``
+edge from the end of the first reset. The script finds the top's flip-flops by cell type
+in a netlist, and as the registers of the flattened top in the RTL. A flip-flop without
+reset is unknown from an unknown start until it is first loaded, so each flip-flop and
+output is followed from the first edge that finds it known. From a random start every
+one is known when the check begins. The slices' ``scan_out`` bits are the last flops of
+their chains, which can be unknown in a four-state model in mission mode, so they count
+only while the north row is off, when its clamps must hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Run
+     - Cycles
+     - Wall time
+     - Result
+   * - RTL, random start
+     - 3,160
+     - 16 + 9 minutes
+     - pass
+   * - RTL, unknown start
+     - 919
+     - 9 + 1 minutes
+     - fail: ``u_ranker.entry_index`` and ``u_ranker.shift`` unknown in the first job
+   * - placed top (``top/5_place.v``) with the placed slice kept in ``slice_v3``, random start
+     - 3,106
+     - 13 + 13 minutes
+     - pass
+   * - placed top with the ``stat_valid`` clamp of slice 4 tied open, random start
+     - 3,106
+     - 11 + 12 minutes
+     - pass
+   * - placed top with the ``job_ready`` clamp of slice 4 tied open, random start
+     - 1,523
+     - 12 + 7 minutes
+     - fail: ``u_descriptor_queue.job_ready_q[4]`` unknown one cycle after the north row went off
+   * - placed top and slice, unknown start
+     - 735
+     - 12 + 2 minutes
+     - fail: ``g_ingest[7].u_ingest_stage.ready_port`` and ``ready_q`` unknown when the clamps of the first unmute open
+
+The wall times are the Icarus build and the simulation, on one core. On the placed
+netlists Icarus simulates about 4 cycles a second in 5.4 GB, and its build takes 9.4 GB.
+
+The pass on the placed netlists, from a random start, is the line::
+
+    POWER CYCLE PASS: 6 jobs, 18 result words match, north row off for 774 cycles, no unknown in 8121 top flops and 412 top outputs (0 flops and 0 outputs never known)
+
+and the open ``job_ready`` clamp gives::
+
+    POWER CYCLE FAIL: unknown reached 1 top flops: u_descriptor_queue.job_ready_q[4]$_SDFF_PN0_ .QN (cycle 1523)
+
+An open ``stat_valid`` clamp is not seen, because the north statistics FIFOs are held
+in the north reset while the row is off and take nothing. The simulation therefore does
+not stand in for the clamp check. An open ``job_ready`` clamp reaches the dispatch
+registers at once.
+
+Both unknown starts fail before the north row is ever switched off. On the RTL the ranker
+loads ``entry_index`` from its candidate list on every cycle, and list entries that no
+job has written are still unknown from the start. On the placed netlists the registers
+of port 7's ingest stage take an unknown in cycle 735, when the clamps open at the end
+of the first unmute, most likely from an output of slice 7 that is still unknown after
+its 16 reset cycles. That was not traced further. It may be another reset that synthesis folded into
+a flop's own feedback, as in design review R3-12. From a random start both runs pass.
+
+A first version of the bench checked every ``scan_out`` bit and failed on the placed
+netlists in cycle 732, when the clamps of the first unmute opened onto 30 unknown
+``scan_out`` bits of slice 5. The last flops of those chains were unknown after the north
+reset of the unmute, while every top flop stayed known. Which slice flops they are was
+not traced.
+
 Scan flush
 ----------
 
@@ -67,8 +153,5 @@ See ``scan_insertion.rst``: slice placement 3 and top placement 4 pass.
 Not run
 -------
 
-Flat timing (``scripts/flat_timing.tcl``) and the four-state power-cycle simulation
-of the acceptance both need the routed netlists. A trial put the power-cycle
-simulation at about 3 cycles a second for the whole top in Icarus, so about two hours
-for its 25,000 cycles, with a replay bench still to write, since the top bench uses
-constructs that Icarus does not read.
+Flat timing (``scripts/flat_timing.tcl``) needs the routed netlists, and the power-cycle
+simulation has not yet run on them.
