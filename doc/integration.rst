@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Leedsa-PUCCH is delivered as a hard block of 600 x 288 um with its own power grid on M8 and M9, two supplies and a common ground, and a 60 x 60 um keep-out in its south-west corner for the die's PLL. It needs from the die a core clock, an AXI clock divided from the same source, two resets, a board regulator for ``VDD_AG`` that answers a four-phase handshake, and bumps over the whole block at 50 um pitch. Port functions and registers are specified in Interface.
+Leedsa-PUCCH is delivered as a hard block of 875.934 x 423.090 um with its own power grid on M8 and M9, two supplies and a common ground, and a 60 x 60 um keep-out in its south-west corner for the die's PLL. It needs from the die a core clock, an AXI clock divided from the same source, two resets, a board regulator for ``VDD_AG`` that answers a four-phase handshake, and bumps over the whole block at 50 um pitch. Port functions and registers are specified in Interface.
 
 Ports
 -----

@@ -456,7 +456,7 @@ A slice is a square of side s at 52% utilization, routed on M1 to M6, with all i
 
 The residual SRAMs stand against the west and east edges, each with its estimate SRAM above it. The SRAM pins are on M4 along one long edge. The east column is placed unrotated and the west column mirrored about the vertical axis, so that both pin edges face the datapath in the middle. The ingest path and the port registers use the strip along the south edge. The 305 signal pins (``clk``, ``rst_n``, 34 ingest, 69 job, 106 statistics, 53 command and 41 scan) stand on M3 and M5 along the 125 um south edge, an average pitch of 0.41 um. Signals cross the macros on M5 and M6, which the macros leave free.
 
-The top is 600 x 288 um with two rows of four slices.
+The top has two rows of four slices. The sizes below are those of the plan, with 125 um slices; the slice came out at 192 um, and the top's floorplan script derives its outline from the slice's LEF with the same spine, channel and keep-out (Measured figures).
 
 .. code-block:: text
 
@@ -534,20 +534,24 @@ Each planning figure is replaced here by its measured value, together with the r
      - testbench runs workload, many_users, mute and power_loss, with a probe on the slice ports
    * - cells a slice
      - 28,000
-     - not measured
-     -
+     - 111,434 (103,618 without buffers)
+     - slice synthesis of runs ``slice-place-6`` and ``slice-place-7``
    * - cells of the top's own
      - 18,000
-     - not measured
-     -
+     - 46,502
+     - top synthesis of run ``top-place-8``
    * - scan flip-flops a slice and in the top
      - 6,000 and 4,500
-     - not measured
-     -
-   * - slice side
+     - 11,830 (34 chains, longest 348) and 8,247 (24 chains, longest 349)
+     - runs ``slice-place-7`` and ``top-place-8``
+   * - slice outline
      - 125 um (48.8%, limit 52%)
-     - not measured
-     -
+     - die 192.078 x 192.510 um, core 190.998 x 191.430 um at 52.0%
+     - run ``slice-place-7``
+   * - top outline
+     - 600 x 288 um
+     - 875.934 x 423.090 um, from the slice outline with the same channels, spine and keep-out
+     - run ``top-place-8``
    * - power a slice and in the top
      - 37 mW and 25 mW
      - not measured

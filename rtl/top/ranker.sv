@@ -427,13 +427,13 @@ module ranker (
   end
 
   // reset, so that the result port never shows an unknown word
+  // While the register is empty it follows the word that the state would load, so its
+  // enable needs only word_valid and the state, not the load decision across the die.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_data <= '0;
-    end else if (load_detection) begin
-      word_data <= detection_word;
-    end else if (load_end) begin
-      word_data <= end_word;
+    end else if (word_free && (state == WRITE || state == FINISH)) begin
+      word_data <= state == FINISH ? end_word : detection_word;
     end
   end
 
