@@ -231,3 +231,73 @@ decided something stands beside this file.
      - 0
      -
      - slice_route_1.rst
+   * - slice-place-7
+     - slice
+     - placement, clean rebuild of run 6
+     - -48.7
+     - -0.9
+     -
+     -
+     -
+     - 19,030
+     - slice_route_2.rst
+   * - slice-cts-2
+     - slice
+     - clock tree
+     - -62.9
+     - -0.9
+     - +5.6
+     -
+     -
+     - 19,429
+     - slice_route_2.rst
+   * - slice-groute-2
+     - slice
+     - global route
+     - -6.1
+     - -0.03
+     - +1.2
+     - 0
+     -
+     -
+     - slice_route_2.rst
+   * - slice-route-2
+     - slice
+     - detailed route, extraction, GDS
+     - -22.4
+     - -0.16
+     - +3.7
+     -
+     - 0
+     - 19,441
+     - slice_route_2.rst
+   * - top-place-7
+     - top
+     - placement, RTL of f5d5125
+     - -143.4
+     - -2.6
+     -
+     -
+     -
+     - 303,411
+     - top_place_7.rst
+   * - top-place-8
+     - top
+     - placement, third round of top RTL
+     - -212.9
+     - -6.0
+     -
+     -
+     -
+     - 303,447
+     - top_place_7.rst
+   * - top-place-9
+     - top
+     - placement, ranker word register
+     - -96.7
+     - -10.5
+     -
+     -
+     -
+     - 303,421
+     - top_place_7.rst

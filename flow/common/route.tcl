@@ -4,8 +4,8 @@ detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 -v
 # the routed database is kept before fill, since a slice's detailed route takes an hour
 write_db $build/7_route_unfilled.odb
 
-# the kit's LEFs carry no antenna rules and no diode cell, so this finds nothing to repair
-check_antennas -report_file $build/reports/7_antennas.rpt
+# No antenna check here: the kit's LEFs carry no antenna rules, and on the routed slice
+# check_antennas ran single-threaded for over 25 minutes on one net without a result.
 
 # Fill the rows, decaps first. The rows hold all three flavours, and the filler
 # placer fills each gap only with cells of its neighbours' implant, so every flavour

@@ -11,6 +11,12 @@ read_kit_liberty_corners
 read_liberty -corner slow $slice_dir/pucch_slice_slow.lib
 read_liberty -corner fast $slice_dir/pucch_slice_fast.lib
 read_constraints constraints/pucch_top_flow.sdc
+
+# The scan ports shift at 100 MHz only, so repair takes no setup of theirs at the core
+# period; their hold stays, and sign-off times them in shift.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 set_kit_parasitics
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -52,6 +58,11 @@ puts [format "axi_clk registers %.1f ps before core_clk registers after %d delay
 # port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints constraints/pucch_top_flow.sdc
+
+# scan ports' setup left out again, since the SDC was read anew
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 set_propagated_clock [all_clocks]
 
 detailed_placement

@@ -24,6 +24,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
+# supply pins of the cells that repair, the tree and fill added
+global_connect
+
 write_verilog $build/8_final.v
 write_def $build/8_final.def
 write_db $build/8_final.odb

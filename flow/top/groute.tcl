@@ -11,6 +11,12 @@ read_liberty -corner slow $slice_dir/pucch_slice_slow.lib
 read_liberty -corner fast $slice_dir/pucch_slice_fast.lib
 set ::clock_tree_built 1
 read_constraints constraints/pucch_top_flow.sdc
+
+# The scan ports shift at 100 MHz only, so repair takes no setup of theirs at the core
+# period; their hold stays, and sign-off times them in shift.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 set_propagated_clock [all_clocks]
 set_kit_parasitics
 
