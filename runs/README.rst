@@ -301,3 +301,23 @@ decided something stands beside this file.
      -
      - 303,421
      - top_place_7.rst
+   * - top-cts-1
+     - top
+     - clock tree
+     - -133.9
+     - -25.3
+     - -251.2
+     -
+     -
+     - 304,240
+     - top_route_1.rst
+   * - slice-signoff-1
+     - slice
+     - sign-off, whole
+     - -22.4
+     - -0.16
+     - -10.2
+     -
+     - 7,900 (routing check)
+     - 15,801 cells
+     - slice_signoff_1.rst
