@@ -206,7 +206,7 @@ The plan was reviewed by reading it against the requirements before design work 
      - In the placed netlists, synthesis folded the reset of ``g_ingest[5].owed[2]`` into logic that reads the flop's own output, so from an unknown start the flop stays unknown through reset in a four-state simulation, and ``re_ready[5]`` is unknown for 61 cycles. Silicon resets it; the acceptance's power-cycle simulation on netlists would fail.
      - medium
      - Open. The reset must reach such flops through logic that does not read their own output, or the simulation must start from a random state.
-     - four-state reset check on top placement 4 from an unknown start (fails)
+     - four-state reset check on top placement 4 from an unknown start (fails); the power-cycle simulation passes on placed netlists from a random start and fails from an unknown start (``make power-cycle``)
    * - R3-13
      - In top placement 6 one pointer register selected the head entry's offset row and fields through four-way multiplexers, and the offset shifter and the reduction below 12 followed in the same cycle. Its 797 loads spread over 340 um of spine, and ``job_word[31]`` failed setup by 144.8 ps (35 failing endpoints in the queue).
      - high

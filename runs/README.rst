@@ -321,3 +321,13 @@ decided something stands beside this file.
      - 7,900 (routing check)
      - 15,801 cells
      - slice_signoff_1.rst
+   * - slice-signoff-2
+     - slice
+     - sign-off, whole
+     - -22.4
+     - -0.16
+     - -10.2
+     -
+     - 0
+     - 15,801 cells
+     - slice_signoff_1.rst

@@ -65,3 +65,19 @@ Mutants: the slice's bench caught the bars' numbers; the survivors that the run 
 (regenerator ``all_done``, residual store ``pick_despread``, despreader
 ``ref_in_flight``, ``draining``, ``s3_antenna`` and the regenerator's ``done``) are
 open for better bench runs.
+
+Run 2
+-----
+
+Run 2 was made on the same routed database after the final stage was rerun with the
+supplies joined and the database and DEF written ahead of extraction, with ``--record``
+(``runs/signoff.csv``)::
+
+    SIGNOFF FAIL pucch_slice (not signed off): 22 passed; failed: size, rtl, ir, slack,
+    electrical
+
+Routing (no marker), DRC and LVS pass. The other misses are those of run 1, with the
+same figures, and each stands in ``signoff/pending``: size, slack, electrical (the
+unbuffered ``scan_en`` and input ports), rtl (register matching) and IR drop. Run 2
+started before ``signoff/pending`` was written, so its verdict is FAIL rather than OPEN.
+Power at the workload is 72.3 mW.

@@ -2,7 +2,7 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off. Both levels have their full-size RTL, a bit-exact model and a passing testbench, and scan chains. The slice has been routed clean, extracted and streamed to GDS, and has had its first whole `signoff` run, whose misses stand in `signoff/pending`. The top has been placed on the slice's views and has a first clock tree, but no routed database, GDS or sign-off run yet. The RTL is not frozen.
+The design is not signed off. Both levels have their full-size RTL, a bit-exact model and a passing testbench, and scan chains. The slice has been routed clean, extracted and streamed to GDS, and has had two whole `signoff` runs. The second passes 22 checks, routing, DRC and LVS among them, and fails size, register matching to the RTL, IR drop, slack and slew, each of which stands in `signoff/pending` with its figure and cause. The top has been placed on the slice's views and has a first clock tree, but no routed database, GDS or sign-off run yet. The RTL is not frozen.
 
 ![Routed slice](runs/pictures/pucch_slice_routed.png)
 
@@ -13,24 +13,24 @@ Routed `pucch_slice` (run `slice-route-2`), M2 to M6, 192.078 x 192.510 um, with
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sustained cycles per job, standard load | 4,500 | 4,122 | bench `test=workload` | 9b5cf22 |
-| Bench runs against the model | all pass | 12 of 12 (top), 10 slice runs; slice runs also on the synthesized and final netlists (`gatesim`) | bench, `slice-signoff-1` | 9b5cf22 |
+| Bench runs against the model | all pass | 12 of 12 (top), 10 slice runs; slice runs also on the synthesized and final netlists (`gatesim`) | bench, `slice-signoff-2` | 9b5cf22 |
 | Top bench time | under 40 s for the twelve runs | about 100 to 118 s, not met | bench | 9b5cf22 |
-| Coverage, lines and branches | 90% | slice passes (`slice-signoff-1`), top 99.7% and 99.6% | `signoff --only coverage` | 451908a |
-| Mutants caught | 26 of 30, 14 of 20 control | slice passes (`slice-signoff-1`), top 29 of 30 and 16 of 20 | `signoff --only mutants` | 01637ea |
-| Slice cells without buffers (size check) | 84,000 (1.5 x 56,000) | 103,620, not met | `slice-signoff-1` | a4ea4e8 |
+| Coverage, lines and branches | 90% | slice passes (`slice-signoff-2`), top 99.7% and 99.6% | `signoff --only coverage` | 451908a |
+| Mutants caught | 26 of 30, 14 of 20 control | slice passes (`slice-signoff-2`), top 29 of 30 and 16 of 20 | `signoff --only mutants` | 01637ea |
+| Slice cells without buffers (size check) | 84,000 (1.5 x 56,000) | 103,620, not met | `slice-signoff-2` | a4ea4e8 |
 | Top own cells, synthesis (size check) | 54,000 (1.5 x 36,000) | 46,502 | `top-place-9` | 9b5cf22 |
 | SLVT share | 28% | slice synthesis 18.6%, top synthesis 10.5% | `slice-place-7`, `top-place-9` | a4ea4e8, 9b5cf22 |
 | Slice utilization | 52% | 52.0% at the floorplan, 53% routed; die 192.078 x 192.510 um | `slice-route-2` | a4ea4e8 |
 | Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -48.7 ps, TNS -0.9 ns | `slice-place-7` | a4ea4e8 |
-| Slice routed setup and hold, SS and FF | met | setup -22.4 ps (19 endpoints), hold -10.2 ps (36 endpoints), not met | `slice-signoff-1`, `runs/slice_route_2.rst` | 01637ea |
-| Slice routing | no violation | 0 in the router; sign-off's checker found the router's patches missing, fixed in the final stage | `slice-signoff-1` | 01637ea |
+| Slice routed setup and hold, SS and FF | met | setup -22.4 ps (19 endpoints), hold -10.2 ps (36 endpoints), not met | `slice-signoff-2`, `runs/slice_route_2.rst` | 90cecea |
+| Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass | `slice-signoff-2`, `runs/slice_signoff_1.rst` | 90cecea |
 | Top placed setup at SS | WNS no worse than -45 ps | -96.7 ps, TNS -10.5 ns, not met | `top-place-9`, `runs/top_place_7.rst` | 9b5cf22 |
 | Top after the clock tree | met | setup -133.9 ps, hold -251.2 ps, 856 ps of skew between top and slice registers | `runs/top_route_1.rst` | 01637ea |
 | Clamp on every north output | all | 564 of 564 on `top-place-6` | `make clamp-check`, `runs/own_checks.rst` | d0c7380 |
 | Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on placed netlists (3,106 cycles); fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | f5ea3de |
 | Command loop | 14 cycles | 14 with the slice's input register (13 at the pin), no margin | `make command-loop` | 451908a |
 | Scan chains | 350 flops | slice 34 chains, longest 348; top 24 chains, longest 349 | `slice-place-7`, `top-place-8` | 451908a |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.65% (VDD), 0.60% (VSS), not met; top not run | `slice-signoff-1` | 01637ea |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.65% (VDD), 0.60% (VSS), not met; top not run | `slice-signoff-2` | 01637ea |
 
 ## Closed and open
 
