@@ -331,3 +331,13 @@ decided something stands beside this file.
      - 0
      - 15,801 cells
      - slice_signoff_1.rst
+   * - top-groute-1
+     - top
+     - global route, stopped on overflow
+     -
+     -
+     -
+     - 123,380
+     -
+     -
+     - top_route_1.rst

@@ -2,9 +2,8 @@ Top clock tree, first pass
 ==========================
 
 ``make final-top`` on top placement 9 (commit 9b5cf22) and the views of the routed
-slice (slice route 2), on 8 threads. The clock tree stage finished; global routing
-was still removing overflow when this record was written, so the top has no routed
-database, GDS or sign-off run yet.
+slice (slice route 2), on 8 threads. The clock tree stage finished and global routing
+stopped on overflow, so the top has no routed database, GDS or sign-off run yet.
 
 Clock tree
 ----------
@@ -50,6 +49,26 @@ clocks) and stopped at -251.6 ps after 7 buffers and 104 resized cells.
 The top's ``scan_en`` reaches 8,256 pins on one net (``GRT-0281``), as the slice's
 does: the placement SDC holds it by case analysis, so ``repair_design`` leaves it
 unbuffered.
+
+Global route
+------------
+
+After 30 extra iterations (about 80 minutes, one thread busy), global routing gave up::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1323049        567698           42.91%             5 /  1 / 81266
+    M3             2148448        662608           30.84%             1 /  6 / 27752
+    M4             1970301        664717           33.74%             5 /  0 / 10886
+    M7             1530947         49944            3.26%             1 /  1 / 40
+    Total         10404708       2579527           24.79%            18 / 10 / 123380
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Usage is a quarter of the resources, so the overflow is local. 19,725 of the 40,000
+reported cells have no capacity at all, and the most crowded 50 um squares are the
+PLL keep-out at the die's south-west corner (1,295) and the west strip and the ends of
+the spine beside it. Routes are being sent through cells that the keep-out and the
+slices' abstracts close on M2 to M6; the next pass reads the congestion map against
+those blockages and the slice pins' access before it runs the router again.
 
 Next pass
 ---------

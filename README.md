@@ -2,7 +2,7 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off. Both levels have their full-size RTL, a bit-exact model and a passing testbench, and scan chains. The slice has been routed clean, extracted and streamed to GDS, and has had two whole `signoff` runs. The second passes 22 checks, routing, DRC and LVS among them, and fails size, register matching to the RTL, IR drop, slack and slew, each of which stands in `signoff/pending` with its figure and cause. The top has been placed on the slice's views and has a first clock tree, but no routed database, GDS or sign-off run yet. The RTL is not frozen.
+The design is not signed off. Both levels have their full-size RTL, a bit-exact model and a passing testbench, and scan chains. The slice has been routed clean, extracted and streamed to GDS, and has had two whole `signoff` runs. The second passes 22 checks, routing, DRC and LVS among them, and fails size, register matching to the RTL, IR drop, slack and slew, each of which stands in `signoff/pending` with its figure and cause. The top has been placed on the slice's views and has a first clock tree; its global route stopped on overflow, so it has no routed database, GDS or sign-off run yet. The RTL is not frozen.
 
 ![Routed slice](runs/pictures/pucch_slice_routed.png)
 
@@ -49,7 +49,7 @@ Open, each with its figure and cause in `signoff/pending` or the run records: th
 
 `make signoff` (outside CI, hours) rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks on the final netlists (`make -k signoff` to see every failure).
 
-On a clean clone of commit f1e5ba8 with an empty HOME, `.ci/run` passed in 37 minutes on 9 cores, over the 20 minutes aimed at, mostly in the top's mutants (21 minutes) beside the slice's synthesis and placement at 107,000 cells.
+On a clean clone of commit 90cecea with an empty HOME, `.ci/run` passed in 43 minutes on 7 cores, over the 20 minutes aimed at, mostly in the mutants of both levels beside the slice's synthesis and placement at 111,000 cells.
 
 ## Tools
 
