@@ -212,6 +212,46 @@ The plan was reviewed by reading it against the requirements before design work 
      - high
      - The head entry is copied into registers on every edge through three copies of the read pointer, one for each half of the row and one for the other fields, and the job word is formed from the copy in the next cycle. Dispatch, the job word and its cycle are unchanged, at 77 more flip-flops.
      - every top bench run, with the workload and many_users logs identical to those of the single pointer; placed timing of the top
+   * - R3-14
+     - In top placement 9 the ranker's pop moved the record of the next job, about 150 bits, into the head slot in the cycle in which the pop was formed. The pop settles late in the ranker, and ``rec_mask[0][28]`` failed setup by 96.7 ps.
+     - high
+     - The queue registers the pop and moves the records a cycle later, and the ranker ignores the popped record in that cycle, so both still read the head record straight from registers. ``job_cycles`` is unchanged.
+     - every top bench run; placed timing of the top
+   * - R3-15
+     - The two low bits of a descriptor's slot load only the offset-table lookup beside the register file, so placement drew their port copies 390 um from the pins, behind the ready enable, and ``desc_data[99]`` failed its 445 ps input budget by 72.7 ps. In the next placement the accept register went 500 um from the pins, behind the three-input accept gate, and ``desc_valid`` failed by 74.8 ps.
+     - medium
+     - The port copies of the descriptor fields load on every edge, because they are read only in the cycle after an accept, and ``desc_valid`` enters a register of its own. The accept is formed a cycle later from that register and a registered copy of the ready, so only wire lies between these pins and their flip-flops.
+     - ``+test=desc_error``; placed timing of the ports
+   * - R3-16
+     - The port of each north slice lies under the south row, so its relay beside the slice pins and its port stage on the spine exchanged ready and valid across the row in one cycle (``g_ingest[4]``, -69.8 ps, 35 endpoints).
+     - high
+     - A second relay stands beside each north port stage, so every hop has its ready and valid in registers at the far end, and each relay counts its pushes and enables its entries from a copy of its ready, because synthesis otherwise shares the relay's push gate with the far side's pop and the relay's count waits on a round trip across the row. North beats reach their slice a cycle later, which ingest hides behind processing. The relays took the top past the 8,400 flip-flops that 24 chains hold, so the top has 28 chains (``scan_in[299:0]``). The next placement showed that synthesis had merged the four north stages' registers of the open and drop levels into one, beside port 7, which failed at port 4 by 82.1 ps. Those registers now carry keep, and the south ports, which are never closed or dropped, have none.
+     - every top bench run; placed timing; floorplan check of chains
+   * - R3-17
+     - The synchronized core reset reached the dispatch grants and ingest stages along the whole spine in one cycle (``u_core_reset_sync`` to ``credit_valid[5]``, -86.2 ps in top placement 8).
+     - medium
+     - Each ingest lane takes a register copy of the synchronized reset for its stage and grant. The lane clears on the second edge in reset and leaves it an edge after the core, inside the minimum reset length and before anything can be dispatched to it.
+     - ``+test=resets``; four-state reset check from an unknown start; placed timing
+   * - R3-18
+     - With the records fixed, the next placement put the job word 600 um east of the north register of slices 4 and 5 (-128.6 ps), and the dispatch decision stepped the head-copy pointers beside the register file (-139.8 ps).
+     - high
+     - The job word reaches the south row through one copy for each half of the row and the north row through one more register loaded from that copy, so every hop is a register of its own. Each slice receives its job a cycle later, which the hold-off after a dispatch covers. The head-copy pointers step on the registered dispatch, a cycle after the read pointer, since the copy is read only in that cycle.
+     - every top bench run; placed timing of the top
+   * - R3-19
+     - The top's first global route overflowed by 123,380, mostly in the PLL keep-out and over slices 0 and 4. The strip above the keep-out holds the scan ports, and its only way out was the channel between the rows, about 600 horizontal tracks for 600 scan nets and the north row's own wires.
+     - high
+     - A 12 um gap between the keep-out and slice 0 joins the strip to the spine (``flow/top/floorplan.tcl``), and the top's global route keeps less capacity in reserve on M2 to M7. The overflow fell to 15,428, now in the channel between the rows and on about 50 long nets that the router keeps on M3 over the slices. Open until the top's global route has no overflow.
+     - top global route (runs/top_route_2.rst)
+   * - R3-20
+     - The tree builder hung the slices' clock pins on a branch of its own and delayed it to 950 ps, where the slices' internal latency of 433 ps asked for about 100, so paths across the slice boundary carried up to 856 ps of skew.
+     - high
+     - The slices take a trunk of their own from the clock port, built by the flow, and delay buffers bring the registers' tree and the trunk to the same arrival (``flow/top/cts.tcl``). Open: the registers' own tree spreads over about 200 ps in each clock, which leaves hold misses of up to 203 ps at the AXI crossings and the AXI ports.
+     - top clock tree (runs/top_route_2.rst)
+   * - R3-21
+     - The functional SDC holds ``scan_en`` by case analysis, so repair left its 11,830 loads in the slice (and 8,256 in the top) on one unbuffered net, 272 ns of slew, and 34 slice inputs met logic without a buffer.
+     - medium
+     - Placement repairs with the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, after a buffer on every input, and global routing repairs slew again on the routed lengths. In slice run s3 90 pins stayed over the slew limit at global route before that second repair.
+     - sign-off's electrical check of both levels
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open

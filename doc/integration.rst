@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Leedsa-PUCCH is delivered as a hard block of 875.934 x 423.090 um with its own power grid on M8 and M9, two supplies and a common ground, and a 60 x 60 um keep-out in its south-west corner for the die's PLL. It needs from the die a core clock, an AXI clock divided from the same source, two resets, a board regulator for ``VDD_AG`` that answers a four-phase handshake, and bumps over the whole block at 50 um pitch. Port functions and registers are specified in Interface.
+Leedsa-PUCCH is delivered as a hard block of 887.814 x 423.090 um with its own power grid on M8 and M9, two supplies and a common ground, and a 60 x 60 um keep-out in its south-west corner for the die's PLL. It needs from the die a core clock, an AXI clock divided from the same source, two resets, a board regulator for ``VDD_AG`` that answers a four-phase handshake, and bumps over the whole block at 50 um pitch. Port functions and registers are specified in Interface.
 
 Ports
 -----
@@ -135,7 +135,7 @@ The limit on static IR drop is 3% on each rail at 1.25 times the sustained 32-an
 PLL keep-out
 ------------
 
-The 60 x 60 um square at the block's south-west corner is kept free on every layer: no cells, no signal routes, no power straps and no bump. The die places its PLL there and routes the PLL's supplies and its clock to the ``clk`` pin at the middle of the south edge. The keep-out pushes the south row of slices 62 um east, and the west strip above it holds the scan port buffers.
+The 60 x 60 um square at the block's south-west corner is kept free on every layer: no cells, no signal routes, no power straps and no bump. The die places its PLL there and routes the PLL's supplies and its clock to the ``clk`` pin at the middle of the south edge. The keep-out and a 12 um gap push the south row of slices 72 um east, and the west strip above the keep-out holds the scan port buffers.
 
 UPF and isolation
 -----------------
@@ -198,4 +198,4 @@ Software mutes by writing ``CONTROL.mute`` and waits for ``STATUS`` to show the 
 Test
 ----
 
-The 296 scan chains have their own ports on the west edge above the keep-out. Shift runs at 100 MHz. ``test_mode`` must be high, and ``pwr_ag_good`` seen high, before the first shift, since ``test_mode`` opens the clamps and every clock gate at once. ``test_mode`` may fall only while ``rst_n`` is low, because the sequencer's registers hold scan data until the core reset returns them to muted, and a falling ``test_mode`` would otherwise hand the clamps and ``pwr_ag_req`` to that data.
+The 300 scan chains have their own ports on the west edge above the keep-out. Shift runs at 100 MHz. ``test_mode`` must be high, and ``pwr_ag_good`` seen high, before the first shift, since ``test_mode`` opens the clamps and every clock gate at once. ``test_mode`` may fall only while ``rst_n`` is low, because the sequencer's registers hold scan data until the core reset returns them to muted, and a falling ``test_mode`` would otherwise hand the clamps and ``pwr_ag_req`` to that data.

@@ -102,10 +102,10 @@ Top ports
      - in
      -
      - test mode: clamps off, ``pwr_ag_req`` high, every clock gate open
-   * - ``scan_in[295:0]``, ``scan_out[295:0]``
+   * - ``scan_in[299:0]``, ``scan_out[299:0]``
      - in, out
      - ``clk``
-     - scan chains: 34 for each slice (slice k on chains 34k to 34k+33) and 24 for the top (chains 272 to 295); ``scan_out`` is tied low in the RTL
+     - scan chains: 34 for each slice (slice k on chains 34k to 34k+33) and 28 for the top (chains 272 to 299); ``scan_out`` is tied low in the RTL
 
 Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer: a beat moves on a rising edge where both are high. A valid, once raised, is held with its data until the transfer. Every handshake output (``re_ready``, ``desc_ready``, ``res_valid`` and the AXI ready and valid outputs) is low while its domain's synchronized reset is asserted, from the moment the reset input falls, so no transfer completes while the logic behind a port is in reset.
 

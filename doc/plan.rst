@@ -51,9 +51,9 @@ Top
    * - ``ingest_stage``
      - two entries next to the pins of each ingest port, whose free entry samples the port on every edge, and counts of the beats granted to the port by dispatch and of the beats owed to jobs lost with ``VDD_AG``, from which ``re_ready`` is formed in registers. ``re_valid`` enters one register, and each beat is counted from it a cycle later
    * - ``ingest_relay``
-     - for ports 4 to 7, two entries beside the slice pins in the channel, whose ready towards the spine is a registered room flag
+     - two entries whose ready towards the port is a registered room flag. Each of ports 4 to 7 has two in series, one beside its port stage on the spine and one beside the slice pins in the channel, so that the lane crosses the south row between registers
    * - ``descriptor_queue``
-     - four entries, each holding a descriptor with its copies of the slot's offset row, ``THRESHOLD`` and ``NOISE_FLOOR``, dispatched in order to every slice of the job once each shows ``job_ready``. The port takes one descriptor every two cycles at most. The head entry is copied into registers on every edge, and the job word is formed from that copy and leaves a cycle after the dispatch decision. The north row takes it through one more register in the channel for each pair of slices
+     - four entries, each holding a descriptor with its copies of the slot's offset row, ``THRESHOLD`` and ``NOISE_FLOOR``, dispatched in order to every slice of the job once each shows ``job_ready``. The port takes one descriptor every two cycles at most. The head entry is copied into registers on every edge, and the job word is formed from that copy a cycle after the dispatch decision. The south row takes it through one copy for each half of the row, and the north row through one more register in the channel for each pair of slices, loaded from the copy below it. The records of the two jobs in the slices move on the ranker's pop a cycle after it, from a register, and the ranker ignores the popped record in that cycle
    * - ``combiner``
      - sum of E and M over the job's four or eight slices, aligned by handshake and candidate index, in four register stages
    * - ``noise_estimator``
@@ -329,7 +329,7 @@ Clocks
 
 Most values cross between the clocks as levels. The core reads ``CONTROL.enable``, the offset table, ``THRESHOLD`` and ``NOISE_FLOOR``, and the register file reads the power state, the synchronized ``pwr_ag_good``, the pending unmute, ``NOISE`` and the queue count. The ``mute`` and ``unmute`` commands cross as toggles. The register file inverts a level for each command, and the core acts when the level differs from its own registered copy, so each command acts once whatever the phase. The one core event that the register file records, a loss of ``VDD_AG``, is held for two ``clk`` cycles, so exactly one ``axi_aclk`` edge sees it, and sets the sticky ``STATUS.power_lost`` there. A loss wins over a write that clears the bit in the same cycle.
 
-``clk`` enters at the middle of the south edge, and its tree runs along the spine and up the gaps to the channel. Each north slice's clock passes a clock gate (``ICGx*_ASAP7_75t_R`` behind its wrapper) in the channel next to the slice's clock pin. Every slice port is registered on both sides, so the top's tree balances each slice's own insertion delay, taken from its abstract, against the top registers next to its pins. ``axi_aclk`` enters next to ``clk`` and feeds only the east block.
+``clk`` enters at the middle of the south edge. The slices take a trunk of their own from the port: repeaters along the spine to each pair of south slices, and up the gap between slices 1 and 2 and along the channel to each pair of north clock gates. Each north slice's clock passes its gate (``ICGx*_ASAP7_75t_R`` behind its wrapper) in the channel next to the slice's clock pin. The tree builder makes the top registers' tree from the port, and delay buffers at the port bring the earlier of the two to the other, so that the slices' registers, at the trunk's arrival plus the internal latency of the slice's view, meet the top registers. Every slice port is registered on both sides. ``axi_aclk`` enters next to ``clk``, and delay buffers at its root bring its registers to the core registers' mean arrival.
 
 ``pwr_ag_good`` is asynchronous and passes a two-stage synchronizer on ``clk``. It and the two reset inputs are the only asynchronous inputs. Each enters only its synchronizer, and the timing exception on it says so.
 
@@ -343,7 +343,7 @@ Resets
    * - Reset
      - Implementation and minimum length
    * - ``rst_n``
-     - A reset synchronizer on ``clk`` asserts its output at once and releases it after two edges. The top's flip-flops clear on the first ``clk`` edge in reset, except those beside the north row and the ingest ports' registered inputs, which clear on the second. The south slices clear by the third edge (the top's slice reset register, then the slice's input register). The register file learns of the reset through a two-stage synchronizer on ``axi_aclk``, within three ``axi_aclk`` edges, six ``clk`` cycles. The minimum length of 8 ``clk`` cycles lets it see every core reset before the reset ends.
+     - A reset synchronizer on ``clk`` asserts its output at once and releases it after two edges. The top's flip-flops clear on the first ``clk`` edge in reset, except those beside the north row, the ingest ports' registered inputs, and each ingest stage with its dispatch grant, which clear on the second. An ingest lane takes its reset from a register of its own after the synchronizer, placed beside the lane, so it also leaves reset an edge after the rest of the core, while nothing has yet been dispatched to it. The south slices clear by the third edge (the top's slice reset register, then the slice's input register). The register file learns of the reset through a two-stage synchronizer on ``axi_aclk``, within three ``axi_aclk`` edges, six ``clk`` cycles. The minimum length of 8 ``clk`` cycles lets it see every core reset before the reset ends.
    * - ``axi_aresetn``
      - A reset synchronizer on ``axi_aclk``. The register file, the AXI channels and ``CONTROL.enable`` clear on the first ``axi_aclk`` edge in reset, and ``desc_ready`` falls with ``CONTROL.enable``. The minimum length of 4 ``axi_aclk`` cycles covers this and the synchronizer's release with margin.
 
@@ -413,7 +413,7 @@ A loss of ``VDD_AG`` is a fall of the synchronized ``pwr_ag_good`` while the seq
 Scan
 ----
 
-Every flip-flop except those of the synchronizers and reset synchronizers is a scan flip-flop. A slice has 34 chains and the top 24, 296 in all, each with its own top port. A chain holds at most 350 flip-flops, and chains are planned at 315 or fewer, which holds up to 10,710 flip-flops a slice and 7,560 in the top. The pipeline stages that closed the slice's placed timing brought it to 11,830 flip-flops, 348 a chain, inside the limit but over the plan, so the next change of the slice's ports should raise its chain count to about 38. The chain counts are fixed from synthesis; they grew from the planned 20 and 16 when the reworked slice came to about 10,000 flip-flops and the statistics FIFOs took the top past 6,600. Each chain stays in one clock domain, so no chain needs a lockup latch, and the top's chains are shared between ``core_clk`` and ``axi_clk`` by their flip-flop counts. The chains are stitched after global placement, in strips from west to east, each walked north and back south, so that both ends lie near the pins.
+Every flip-flop except those of the synchronizers and reset synchronizers is a scan flip-flop. A slice has 34 chains and the top 28, 300 in all, each with its own top port. A chain holds at most 350 flip-flops, and chains are planned at 315 or fewer, which holds up to 10,710 flip-flops a slice and 8,820 in the top. The pipeline stages that closed the slice's placed timing brought it to 11,830 flip-flops, 348 a chain, inside the limit but over the plan, so the next change of the slice's ports should raise its chain count to about 38. The chain counts are fixed from synthesis; they grew from the planned 20 and 16 when the reworked slice came to about 10,000 flip-flops and the statistics FIFOs took the top past 6,600, and the top's to 28 when the second relay of each north ingest lane took it past the 8,400 that 24 chains hold. Each chain stays in one clock domain, so no chain needs a lockup latch, and the top's chains are shared between ``core_clk`` and ``axi_clk`` by their flip-flop counts. The chains are stitched after global placement, in strips from west to east, each walked north and back south, so that both ends lie near the pins.
 
 Shift runs at 100 MHz with both clocks in phase. ``test_mode`` turns the clamps off, holds ``pwr_ag_req`` high and opens every clock gate, and capture runs at speed. The scan ports stand in the RTL with ``scan_out`` tied low until insertion.
 
@@ -464,14 +464,14 @@ The top has two rows of four slices. The sizes below are those of the plan, with
          | u_slice_4 | u_slice_5 | u_slice_6 | u_slice_7 | east |
    y=163 +-----------+-----------+-----------+-----------+------+
          |                    channel, 12 um                    |
-   y=151 +----+-----------+-----------+-----------+-----------+-+
-         |west| u_slice_0 | u_slice_1 | u_slice_2 | u_slice_3 | |
-   y=60  +----+           |           |           |           | |
-         |PLL |           |           |           |           | |
-   y=26  |keep+-----------+-----------+-----------+-----------+-+
-         |out |                      spine                      |
-   y=0   +----+-------------------------------------------------+
-         x=0  x=60                                          x=600
+   y=151 +----+-+-----------+-----------+-----------+-----------+-+
+         |west| | u_slice_0 | u_slice_1 | u_slice_2 | u_slice_3 | |
+   y=60  +----+ |           |           |           |           | |
+         |PLL | |           |           |           |           | |
+   y=26  |keep| +-----------+-----------+-----------+-----------+-+
+         |out |                       spine                       |
+   y=0   +----+---------------------------------------------------+
+         x=0  x=60                                            x=612
 
 .. list-table:: Top sizes
    :header-rows: 1
@@ -481,31 +481,31 @@ The top has two rows of four slices. The sizes below are those of the plan, with
      - Value
      - Derivation
    * - width
-     - 600 um
-     - keep-out 60, 2 um, 4 slices of 125 with three 12 um gaps (536), 2 um
+     - 612 um
+     - keep-out 60, a 12 um gap, 4 slices of 125 with three 12 um gaps (536), 4 um
    * - height
      - 288 um
      - spine 26, slice 125, channel 12, slice 125
    * - south row
-     - x 62 to 598, y 26 to 151
-     - pushed east by the keep-out
+     - x 72 to 608, y 26 to 151
+     - pushed east by the keep-out and a 12 um gap
    * - north row
      - x 0 to 536, y 163 to 288
      - flush with the west edge
    * - east block
-     - 64 x 125 um
-     - 600 - 536, beside the north row
+     - 76 x 125 um
+     - 612 - 536, beside the north row
    * - spine
-     - 540 x 26 um
+     - 552 x 26 um
      - from the keep-out to the east edge
    * - west strip
-     - 62 x 103 um
+     - 60 x 103 um, and the 12 um gap down to the spine
      - above the keep-out, below the north row
    * - top area outside slices and keep-out
-     - 44,200 um2
-     - 172,800 - 8 x 15,625 - 3,600
+     - 47,700 um2
+     - 176,256 - 8 x 15,625 - 3,600
 
-All slices are placed unrotated, so the north row's pins face the channel, and the south row's face the spine. The channel holds the north row's clamps (141 a slice), the top registers next to the north pins (about 350 a slice: the statistics FIFO, the ingest relay, the job and command registers and the copies of the power registers) and the four north clock gates, about 550 um2 in 6,400 um2. At 12 um it offers 770 horizontal tracks on M2, M4 and M6. The spine holds the south ingest stages, the descriptor queue, and, at its middle, the combiner, ranker and command issue, with the result queue at its east end. Its busiest cut, at the combiner, carries about 570 wires (424 statistic wires from each side and the broadcast job and command buses) across 1,670 horizontal tracks, 34% of them. The east block holds ``axi_regs`` and ``power_control``, and the west strip holds the scan port buffers.
+All slices are placed unrotated, so the north row's pins face the channel, and the south row's face the spine. The channel holds the north row's clamps (141 a slice), the top registers next to the north pins (about 350 a slice: the statistics FIFO, the second ingest relay, the job and command registers and the copies of the power registers) and the four north clock gates, about 550 um2 in 6,400 um2. At 12 um it offers 770 horizontal tracks on M2, M4 and M6. The spine holds the ingest stage of every port with the first relay of each north lane, the descriptor queue, and, at its middle, the combiner, ranker and command issue, with the result queue at its east end. Its busiest cut, at the combiner, carries about 570 wires (424 statistic wires from each side and the broadcast job and command buses) across 1,670 horizontal tracks, 34% of them. The east block holds ``axi_regs`` and ``power_control``, and the west strip holds the scan port buffers. A 12 um gap between the keep-out and slice 0 joins the west strip to the spine. Without it the strip's 600 scan nets could leave only through the channel between the rows, and the top's first global route overflowed there and in the keep-out.
 
 Top signals route on M2 to M7, over the slices on M7 only. M7 is vertical, so horizontal top routes stay in the spine, the channel and the gaps. The north row's buses, about 265 wires a slice, cross the south row on M7, about 14% of a slice's 1,950 tracks. M8 and M9 carry only power. The longest top wire, from a north-west slice pin to the combiner, is about 460 um and is covered in one cycle.
 
@@ -550,8 +550,8 @@ Each planning figure is replaced here by its measured value, together with the r
      - run ``slice-place-7``
    * - top outline
      - 600 x 288 um
-     - 875.934 x 423.090 um, from the slice outline with the same channels, spine and keep-out
-     - run ``top-place-8``
+     - 887.814 x 423.090 um, from the slice outline with the same channels, spine and keep-out, and the gap beside the keep-out
+     - run ``top-place-10``
    * - power a slice and in the top
      - 37 mW and 25 mW
      - not measured

@@ -2,15 +2,26 @@
 # read its database, views and flow SDC
 
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_layer 0.2
-global_route -guide_file $build/route.guide -congestion_iterations 30 \
+if {![info exists adjustments]} {
+    set adjustments [list M2 0.5 M3 0.35 M4-$top_layer 0.2]
+}
+foreach {layers adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+if {![info exists congestion]} {
+    set congestion {-congestion_iterations 30}
+}
+global_route -guide_file $build/route.guide {*}$congestion \
     -congestion_report_file $build/reports/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+
+# slew and capacitance on the routed lengths; the placement estimate left the scan
+# enable's first tree level at 797 ps of slew in the slice
+repair_design
 
 # Setup repair here takes the worst fifth of the failing endpoints only; on the whole
 # list it ran for 35 minutes on the slice and gained 14 ps.
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 20
 repair_timing -hold -hold_margin 10
 detailed_placement

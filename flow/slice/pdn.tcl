@@ -23,10 +23,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply pins are M4 bars, joined to the M5 straps that cross them
+# SRAM supply pins are M4 bars. Over each SRAM, M5 straps at a fifth of the core pitch
+# join them to the M6 straps; with the core's M5 straps alone the estimate SRAM's pins
+# dropped 0.65% against the slice's share of 0.3%.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} \
     -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

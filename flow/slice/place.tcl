@@ -6,18 +6,23 @@ suppress_message STA 1212
 read_kit_lefs
 read_db $build/4_global_place.odb
 read_kit_liberty slow
-read_constraints constraints/pucch_slice_func.sdc
+# The flow SDC leaves scan_en free, so that its net gets a buffer tree here; the
+# functional SDC holds it by case analysis, under which repair leaves it on one
+# unbuffered net.
+read_constraints constraints/pucch_slice_flow.sdc
 set_kit_parasitics
 estimate_parasitics -placement
 
-# slew, capacitance and fanout
+# a buffer on every input but the clock, then slew, capacitance and fanout
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# placed timing at SS, ideal clocks
+# placed timing at SS, ideal clocks, in func
+read_constraints constraints/pucch_slice_func.sdc
 estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1

@@ -35,13 +35,17 @@ set slice_height [um [$slice_master getHeight]]
 # The south row stands on the spine east of the PLL keep-out, the north row one
 # channel above it and flush west. The east block lies east of the north row, and one
 # channel east of the south row carries the results to the east edge.
+# A channel between the keep-out and slice 0 joins the strip above the keep-out to the
+# spine. Without it the strip's only way out is the channel between the rows, and
+# global routing overflowed there with the 600 scan nets of the strip's ports.
 set keepout 60.0
 # 11.9 um, so that place_macro's snap to the grid keeps every channel within 12 um
 set channel 11.9
 set spine 26.0
 set south_y $spine
+set south_x [expr {$keepout + $channel}]
 set north_y [expr {$spine + $slice_height + $channel}]
-set die_width [expr {ceil(($keepout + 4 * $slice_width + 4 * $channel) / 0.054) * 0.054}]
+set die_width [expr {ceil(($south_x + 4 * $slice_width + 4 * $channel) / 0.054) * 0.054}]
 set die_height [expr {ceil(($north_y + $slice_height) / 0.27) * 0.27}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
@@ -50,7 +54,7 @@ puts [format "die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height 
 
 # slices, unmirrored, so both rows face south
 for {set k 0} {$k < 4} {incr k} {
-    set x [expr {$keepout + $k * ($slice_width + $channel)}]
+    set x [expr {$south_x + $k * ($slice_width + $channel)}]
     place_macro -macro_name u_slice_$k -location [list $x $south_y] -orientation R0
     set x [expr {$k * ($slice_width + $channel)}]
     place_macro -macro_name u_slice_[expr {$k + 4}] -location [list $x $north_y] -orientation R0
@@ -88,7 +92,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set bands {}
 for {set k 0} {$k < 4} {incr k} {
     lappend bands [expr {$k + 4}] [expr {$k * ($slice_width + $channel)}]
-    lappend bands $k [expr {$keepout + $k * ($slice_width + $channel)}]
+    lappend bands $k [expr {$south_x + $k * ($slice_width + $channel)}]
 }
 set pitch [expr {($die_width - $keepout) / 8.0}]
 set band 30.0

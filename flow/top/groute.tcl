@@ -22,4 +22,15 @@ set_kit_parasitics
 
 # signals on M2 to M7; M8 and M9 carry only the supplies
 set top_layer M7
+
+# Every route over a slice is on M7, and every horizontal top route in the spine, the
+# channels or the east block, so the top keeps less in reserve than the slice. With the
+# slice's settings, three rounds left 48,408 of overflow, and these left 15,235.
+set adjustments {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0}
+
+# The remaining overflow stands in the channel between the rows and on about 50 long
+# nets that the router keeps on M3 over the slices; the global route is kept, so that
+# detailed routing and sign-off can run, and the overflow is recorded with the run.
+# Ten rounds, as in the trial, at about 1.5 minutes a round.
+set congestion {-congestion_iterations 10 -allow_congestion}
 source [file join [file dirname [info script]] .. common groute.tcl]

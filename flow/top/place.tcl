@@ -9,18 +9,23 @@ read_lef $slice_dir/pucch_slice.lef
 read_db $build/4_global_place.odb
 read_kit_liberty slow
 read_liberty $slice_dir/pucch_slice_slow.lib
-read_constraints constraints/pucch_top_func.sdc
+# The flow SDC leaves scan_en and test_mode free, so that their nets get buffer trees
+# here; the functional SDC holds them by case analysis, under which repair leaves them
+# on one unbuffered net.
+read_constraints constraints/pucch_top_flow.sdc
 set_kit_parasitics
 estimate_parasitics -placement
 
-# slew, capacitance and fanout
+# a buffer on every input but the clocks, then slew, capacitance and fanout
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# placed timing at SS, ideal clocks, the slices by their placed view
+# placed timing at SS, ideal clocks, the slices by their placed view, in func
+read_constraints constraints/pucch_top_func.sdc
 estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1

@@ -29,6 +29,7 @@ module descriptor_queue (
   // dispatch
   input  logic [7:0]   job_ready,
   input  logic         full_dispatch_ok,
+  input  logic [7:0]   grant_rst_n,
   output logic [66:0]  job_data [8],
   output logic [7:0]   job_valid,
   output logic [7:0]   credit_valid,
@@ -60,7 +61,8 @@ module descriptor_queue (
   logic         port_ready;
   logic         ready_next;
   logic [3:0]   sample;
-  logic         accept;
+  logic         valid_q;
+  logic         offered_q;
   logic [2:0]   occupancy;
   logic [2:0]   occupancy_now;
   logic [1:0]   write_pointer;
@@ -131,7 +133,9 @@ module descriptor_queue (
   logic [66:0]  job_word;
   logic [7:0]   grant;
   logic [3:0]   south_valid;
+  logic [66:0]  south_word  [2];
   logic [66:0]  north_word  [2];
+  logic [7:4]   north_grant;
   logic [7:4]   north_valid;
 
   // records, the oldest in slot 0
@@ -146,6 +150,7 @@ module descriptor_queue (
   logic [3:0]   rec_symbols   [2];
   logic         rec_lost      [2];
   logic [1:0]   rec_valid;
+  logic         pop_q;
   logic         rec_shift;
   logic         rec_load_first;
   logic         rec_load_second;
@@ -160,23 +165,32 @@ module descriptor_queue (
   // desc_ready comes from a register of its own, gated by synchronizer copies of its own,
   // and ready_q, which holds the same value, serves the logic behind the port. The
   // synchronized resets close the port from the moment they assert, and each copy
-  // asserts together with the reset that the accept sees.
+  // asserts together with the reset that clears offered_q. desc_valid enters a register
+  // with no logic before it, and the accept is formed from that register and offered_q a
+  // cycle later, because the port's input budget leaves little more than the wire.
   assign desc_ready = port_ready && port_rst_n && port_axi_rst_n;
-  assign accept = desc_valid && ready_q && rst_n && axi_rst_n;
+  assign staged = valid_q && offered_q;
+
+  always_ff @(posedge clk) begin
+    valid_q <= desc_valid;
+  end
 
   // The free entry samples the port and the registers on every edge while ready, and an
   // accept only moves the pointer. This keeps desc_valid out of the enables, because
-  // descriptors arrive late in the cycle.
+  // descriptors arrive late in the cycle. The staged copies are read only in the cycle
+  // after an accept, so they take the port on every edge and keep the enable mux off the
+  // pin paths.
   always_ff @(posedge clk) begin
-    if (ready_q) begin
-      staged_pointer <= write_pointer;
-      staged_toggle <= table_toggle;
-      staged_format <= desc_data[84];
-      staged_first <= desc_data[88:85];
-      staged_symbols <= desc_data[92:89];
-      staged_sequence <= desc_data[97:93];
-      staged_slot <= desc_data[102:98];
-    end
+    staged_pointer <= write_pointer;
+    staged_toggle <= table_toggle;
+    staged_format <= desc_data[84];
+    staged_first <= desc_data[88:85];
+    staged_symbols <= desc_data[92:89];
+    staged_sequence <= desc_data[97:93];
+    staged_slot <= desc_data[102:98];
+  end
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (sample[i]) begin
         entry_mask[i] <= desc_data[83:0];
@@ -218,7 +232,7 @@ module descriptor_queue (
       occupancy <= 3'd0;
       ready_q <= 1'b0;
       sample <= 4'h0;
-      staged <= 1'b0;
+      offered_q <= 1'b0;
     end else begin
       write_pointer <= write_pointer_now;
       occupancy <= occupancy_now;
@@ -226,7 +240,7 @@ module descriptor_queue (
       for (int i = 0; i < DEPTH; i++) begin
         sample[i] <= ready_next && write_pointer_now == 2'(i);
       end
-      staged <= accept;
+      offered_q <= ready_q && axi_rst_n;
     end
   end
 
@@ -383,13 +397,15 @@ module descriptor_queue (
   // cycle of dispatch_q and the job word is formed from local registers. Selecting the
   // row and shifting it in one cycle, from one pointer register, failed placed timing.
   // Each copy of read_pointer selects one half of the row or the other fields, and keep
-  // stops synthesis from merging them.
+  // stops synthesis from merging them. The copies step on dispatch_q, a cycle after
+  // read_pointer, which keeps them off the late dispatch decision, and the copy still
+  // holds the dispatched entry in the cycle of dispatch_q.
   for (genvar c = 0; c < 3; c++) begin : g_head_pointer
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_pointer[c] <= 2'd0;
-      end else if (dispatch) begin
+      end else if (dispatch_q) begin
         head_pointer[c] <= head_pointer[c] + 2'd1;
       end
     end
@@ -435,11 +451,12 @@ module descriptor_queue (
     end
   end
 
-  // one grant for each slice, so that each can stand near its own
+  // one grant for each slice, so that each can stand near its own, with the lane's own
+  // copy of the core reset
   for (genvar k = 0; k < 8; k++) begin : g_grant
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!grant_rst_n[k]) begin
         grant[k] <= 1'b0;
       end else begin
         grant[k] <= dispatch_q && targets[k];
@@ -447,30 +464,40 @@ module descriptor_queue (
     end
   end
 
-  // The south row takes the job from the spine. Every job_valid is held until its slice
-  // takes the job, because a waiting slice raises its registered job_ready only every
-  // other cycle.
+  // The job word spans the die in three registers: the word on the spine, one copy for
+  // each half of the south row (slices 0 and 1, slices 2 and 3), and one more register in
+  // the channel for each pair of north slices, loaded from the copy below it. The copies
+  // carry the same word, and keep stops synthesis from merging them. Every job_valid is
+  // held until its slice takes the job, because a waiting slice raises its registered
+  // job_ready only every other cycle.
+  for (genvar w = 0; w < 2; w++) begin : g_south_word
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (grant[2*w]) begin
+        south_word[w] <= job_word;
+      end
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_south
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         south_valid[k] <= 1'b0;
       end else begin
-        south_valid[k] <= (dispatch_q && targets[k]) || (south_valid[k] && !job_ready[k]);
+        south_valid[k] <= grant[k] || (south_valid[k] && !job_ready[k]);
       end
     end
 
-    assign job_data[k] = job_word;
+    assign job_data[k] = south_word[k / 2];
     assign job_valid[k] = south_valid[k];
   end
 
-  // One more register in the channel for each pair of north slices. The pairs carry the
-  // same word, and keep stops synthesis from merging them into one register for the row.
   for (genvar p = 0; p < 2; p++) begin : g_north
     (* keep *)
     always_ff @(posedge clk) begin
-      if (grant[4 + 2*p]) begin
-        north_word[p] <= job_word;
+      if (north_grant[4 + 2*p]) begin
+        north_word[p] <= south_word[p];
       end
     end
 
@@ -481,10 +508,19 @@ module descriptor_queue (
   for (genvar k = 4; k < 8; k++) begin : g_north_valid
     (* keep *)
     always_ff @(posedge clk) begin
+      if (!grant_rst_n[k]) begin
+        north_grant[k] <= 1'b0;
+      end else begin
+        north_grant[k] <= grant[k];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
       if (!north_rst_n[k - 4]) begin
         north_valid[k] <= 1'b0;
       end else begin
-        north_valid[k] <= grant[k] || (north_valid[k] && !job_ready[k]);
+        north_valid[k] <= north_grant[k] || (north_valid[k] && !job_ready[k]);
       end
     end
 
@@ -497,16 +533,26 @@ module descriptor_queue (
 
   // records of dispatched jobs, two deep like the slices' residual buffers
   // The oldest record always stands in slot 0, so its fields reach the ranker and the
-  // noise estimator straight from registers.
-  assign rec_shift = record_pop && rec_valid[1];
-  assign rec_load_first = dispatch_q && (!rec_valid[0] || record_pop);
-  assign rec_load_second = dispatch_q && rec_valid[0] && !record_pop;
+  // noise estimator straight from registers. The ranker's pop is registered here before
+  // it moves about 150 record bits, because it settles late in the ranker's cycle, and the
+  // ranker ignores the record for the cycle after its pop.
+  assign rec_shift = pop_q && rec_valid[1];
+  assign rec_load_first = dispatch_q && (!rec_valid[0] || pop_q);
+  assign rec_load_second = dispatch_q && rec_valid[0] && !pop_q;
   assign new_lost = dispatch_lost || (power_loss && dispatch_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pop_q <= 1'b0;
+    end else begin
+      pop_q <= record_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rec_valid <= 2'b00;
-    end else if (record_pop) begin
+    end else if (pop_q) begin
       rec_valid <= {1'b0, rec_valid[1] || dispatch_q};
     end else begin
       rec_valid <= {rec_valid[1] || (dispatch_q && rec_valid[0]), rec_valid[0] || dispatch_q};

@@ -1,4 +1,6 @@
-module ingest_stage (
+module ingest_stage #(
+  parameter bit SWITCHED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        lane_rst_n,
@@ -59,11 +61,22 @@ module ingest_stage (
 
   // inputs from the spine, registered at the port
   // They need no reset of their own, because their sources reset to 0 and the ledger
-  // they feed is held in reset for longer than a cycle.
+  // they feed is held in reset for longer than a cycle. The north ports register the
+  // same open and drop levels, and keep stops synthesis from merging them into one
+  // register for the row. The south ports are never closed or dropped.
   always_ff @(posedge clk) begin
     credit_q <= credit_valid;
-    open_q <= open;
-    drop_q <= drop;
+  end
+
+  if (SWITCHED) begin : g_switched
+    (* keep *)
+    always_ff @(posedge clk) begin
+      open_q <= open;
+      drop_q <= drop;
+    end
+  end else begin : g_fixed
+    assign open_q = 1'b1;
+    assign drop_q = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -78,8 +91,9 @@ module ingest_stage (
   // re_ready comes from a register of its own, gated by a synchronizer of its own, and
   // ready_q, which holds the same value, serves the logic behind the port. re_valid meets
   // only valid_q, and the beat is counted a cycle later, from registers. The count of
-  // taken beats needs no reset term, since every register here clears on the edge after
-  // the reset asserts, and the north FIFO an edge later with the rest of the north lane.
+  // taken beats needs no reset term, since every register here clears on the second edge
+  // in reset, from the lane's registered copy of it, and the north FIFO with the rest of
+  // the north lane.
   assign re_ready = ready_port && port_rst_n;
   assign accepted = valid_q && offered_q;
   assign taken = valid_q && offer_take_q;

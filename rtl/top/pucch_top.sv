@@ -52,9 +52,9 @@ module pucch_top (
   input  logic         scan_en,
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [295:0] scan_in,
+  input  logic [299:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [295:0] scan_out
+  output logic [299:0] scan_out
 );
 
   // resets
@@ -65,6 +65,7 @@ module pucch_top (
   logic         desc_axi_rst_n;
   logic         axi_port_rst_n;
   logic         core_rst_axi_port_n;
+  logic [7:0]   lane_core_rst_n;
 
   // register file
   logic         enable;
@@ -311,6 +312,7 @@ module pucch_top (
     .last_write_data   (last_write_data),
     .job_ready         (slice_job_ready),
     .full_dispatch_ok  (full_dispatch_ok),
+    .grant_rst_n       (lane_core_rst_n),
     .job_data          (slice_job_data),
     .job_valid         (slice_job_valid),
     .credit_valid      (credit_valid),
@@ -332,7 +334,8 @@ module pucch_top (
     .full_in_flight    (full_in_flight)
   );
 
-  // RE ingest, one stage at each port and, for the north row, a relay by the slice pins
+  // RE ingest, one stage at each port and, for the north row, two relays on the way to the
+  // slice pins
   for (genvar k = 0; k < 8; k++) begin : g_ingest
     logic        lane_rst_n;
     logic        lane_open;
@@ -342,7 +345,16 @@ module pucch_top (
     logic        stage_valid;
     logic        stage_ready;
 
-    assign lane_rst_n = k < 4 ? core_rst_n : north_rst_n[k % 4];
+    // A plain register copy of the synchronized core reset serves the lane's stage and its
+    // grant, which stand far from the synchronizer along the spine. They therefore clear
+    // on the second edge in reset and leave it an edge after the rest of the core. Copies
+    // of identical registers would be merged without keep.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_core_rst_n[k] <= core_rst_n;
+    end
+
+    assign lane_rst_n = k < 4 ? lane_core_rst_n[k] : north_rst_n[k % 4];
     assign lane_open = k < 4 ? 1'b1 : north_open;
     assign lane_drop = k < 4 ? 1'b0 : north_lost;
 
@@ -353,9 +365,11 @@ module pucch_top (
       .rst_out_n (port_rst_n)
     );
 
-    ingest_stage u_ingest_stage (
+    ingest_stage #(
+      .SWITCHED (k >= 4)
+    ) u_ingest_stage (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (lane_core_rst_n[k]),
       .lane_rst_n     (lane_rst_n),
       .port_rst_n     (port_rst_n),
       .open           (lane_open),
@@ -375,12 +389,30 @@ module pucch_top (
       assign slice_re_valid[k] = stage_valid;
       assign stage_ready = slice_re_ready[k];
     end else begin : g_relay
-      ingest_relay u_ingest_relay (
+      logic [31:0] spine_data;
+      logic        spine_valid;
+      logic        spine_ready;
+
+      // The port of a north slice lies under the south row, so the lane crosses it between
+      // two relays, one beside the port stage and one beside the slice pins. Each hop then
+      // has a registered ready and a registered valid at its far end.
+      ingest_relay u_spine_relay (
         .clk       (clk),
         .rst_n     (lane_rst_n),
         .in_data   (stage_data),
         .in_valid  (stage_valid),
         .in_ready  (stage_ready),
+        .out_data  (spine_data),
+        .out_valid (spine_valid),
+        .out_ready (spine_ready)
+      );
+
+      ingest_relay u_ingest_relay (
+        .clk       (clk),
+        .rst_n     (lane_rst_n),
+        .in_data   (spine_data),
+        .in_valid  (spine_valid),
+        .in_ready  (spine_ready),
         .out_data  (slice_re_data[k]),
         .out_valid (slice_re_valid[k]),
         .out_ready (slice_re_ready[k])
@@ -546,7 +578,7 @@ module pucch_top (
     assign scan_out[34*k +: 34] = slice_scan_out[k];
   end
 
-  assign scan_out[295:272] = 24'd0;
+  assign scan_out[299:272] = 28'd0;
 
   // slices, south row 0 to 3 and north row 4 to 7
   pucch_slice u_slice_0 (

@@ -68,6 +68,8 @@ module ranker (
   logic        word_free;
   logic        load_detection;
   logic        load_end;
+  logic        popped;
+  logic        record_new;
 
   // first stage: eligibility and data bits
   logic        named;
@@ -245,13 +247,24 @@ module ranker (
   // job sequence
   // The word register loads only while empty, so its load does not wait on the result
   // port across the die.
+  // the queue moves its records a cycle after the pop, so the popped record is still at
+  // the head in the next cycle
   assign word_free = !word_valid;
-  assign job_start = state == IDLE && record_valid;
+  assign record_new = record_valid && !popped;
+  assign job_start = state == IDLE && record_new;
   assign load_detection = state == WRITE && word_free && prepared && write_index != user_count;
   assign load_end = state == FINISH && word_free && !noise_busy;
   assign noise_update = load_end && estimate_valid && !record_power_lost && !record_error;
   assign record_pop = load_end;
   assign pass_start = (state == WAIT_THRESHOLD && threshold_ready && !record_error) || (state == WRITE && word_free && write_index == user_count && !done_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= load_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,7 +280,7 @@ module ranker (
           pass <= 2'd0;
           users <= 4'd0;
           detected <= 84'd0;
-          if (record_valid) begin
+          if (record_new) begin
             state <= WAIT_THRESHOLD;
           end
         end
