@@ -250,7 +250,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R3-21
      - The functional SDC holds ``scan_en`` by case analysis, so repair left its 11,830 loads in the slice (and 8,256 in the top) on one unbuffered net, 272 ns of slew, and 34 slice inputs met logic without a buffer.
      - medium
-     - Placement repairs with the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, after a buffer on every input, and global routing repairs slew again on the routed lengths. In slice run s3 90 pins stayed over the slew limit at global route before that second repair.
+     - Placement repairs with the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, after a buffer on every input and a tie cell for each tied load, and global routing repairs slew again on the routed lengths. Open until sign-off's electrical check passes: slice pass 3 reached global route only (runs/slice_route_3.rst).
      - sign-off's electrical check of both levels
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.

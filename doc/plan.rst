@@ -538,12 +538,12 @@ Each planning figure is replaced here by its measured value, together with the r
      - slice synthesis of runs ``slice-place-6`` and ``slice-place-7``
    * - cells of the top's own
      - 18,000
-     - 46,502
-     - top synthesis of run ``top-place-8``
+     - 48,599
+     - top synthesis of run ``top-place-11``
    * - scan flip-flops a slice and in the top
      - 6,000 and 4,500
-     - 11,830 (34 chains, longest 348) and 8,247 (24 chains, longest 349)
-     - runs ``slice-place-7`` and ``top-place-8``
+     - 11,830 (34 chains, longest 348) and 8,689 (28 chains, longest 330)
+     - runs ``slice-place-7`` and ``top-place-11``
    * - slice outline
      - 125 um (48.8%, limit 52%)
      - die 192.078 x 192.510 um, core 190.998 x 191.430 um at 52.0%

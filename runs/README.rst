@@ -341,3 +341,73 @@ decided something stands beside this file.
      -
      -
      - top_route_1.rst
+   * - top-place-10
+     - top
+     - placement, gap beside the keep-out, input and scan-enable buffers
+     - -150.7
+     - -1.4
+     -
+     -
+     -
+     - 303,582
+     - top_route_2.rst
+   * - top-cts-10
+     - top
+     - clock tree with the flow's slice trunk
+     - -73.8
+     - -2.6
+     - -202.7
+     -
+     -
+     - 304,130
+     - top_route_2.rst
+   * - top-groute-2
+     - top
+     - global route, overflow accepted
+     - -208.4
+     - -79.0
+     -
+     - 15,428
+     -
+     -
+     - top_route_2.rst
+   * - top-place-11
+     - top
+     - placement, fourth round of top RTL
+     - -139.6
+     - -0.9
+     -
+     -
+     -
+     - 303,825
+     - top_place_11.rst
+   * - slice-place-8
+     - slice
+     - placement, pass 3 (input and scan-enable buffers, SRAM straps)
+     - -48.7
+     - -0.95
+     -
+     -
+     -
+     - 19,168
+     - slice_route_3.rst
+   * - slice-cts-8
+     - slice
+     - clock tree, pass 3
+     - 3.9
+     - 0.0
+     - -5.0
+     -
+     -
+     - 19,564
+     - slice_route_3.rst
+   * - slice-groute-8
+     - slice
+     - global route, pass 3
+     - 3.5
+     - 0.0
+     - -3.4
+     - 0
+     -
+     -
+     - slice_route_3.rst
