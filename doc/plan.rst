@@ -542,7 +542,7 @@ Each planning figure is replaced here by its measured value, together with the r
      - top synthesis of run ``top-place-11``
    * - scan flip-flops a slice and in the top
      - 6,000 and 4,500
-     - 11,830 (34 chains, longest 348) and 8,689 (28 chains, longest 330)
+     - 11,830 (34 chains, longest 348) and 8,689 (28 chains, longest 329)
      - runs ``slice-place-7`` and ``top-place-11``
    * - slice outline
      - 125 um (48.8%, limit 52%)

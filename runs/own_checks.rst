@@ -114,6 +114,21 @@ only while the north row is off, when its clamps must hold them.
      - 735
      - 12 + 2 minutes
      - fail: ``g_ingest[7].u_ingest_stage.ready_port`` and ``ready_q`` unknown when the clamps of the first unmute open
+   * - RTL of commit 84d22d7 (fourth round), random start
+     - 771
+     - 9 + 1 minutes
+     - fail: ``u_descriptor_queue.head_error`` and ``head_row`` unknown after the first unmute
+   * - the same, with register arrays also random
+     - 3,162
+     - 7 + 4 minutes
+     - pass
+
+On the fourth round's RTL the random start failed, because it gave a value to every
+register but the arrays, which Yosys writes as memories. The queue's head copy, which
+now loads on every edge, read an entry that no descriptor had written. On a netlist
+every flop takes a random value, so the RTL run now gives the arrays random words too
+(``scripts/reset_check.py``), leaving the read-only tables that synthesis initializes
+and the SRAM models as they are. The fourth round was not run on placed netlists.
 
 The wall times are the Icarus build and the simulation, on one core. On the placed
 netlists Icarus simulates about 4 cycles a second in 5.4 GB, and its build takes 9.4 GB.
@@ -148,7 +163,23 @@ not traced.
 Scan flush
 ----------
 
-See ``scan_insertion.rst``: slice placement 3 and top placement 4 pass.
+See ``scan_insertion.rst``: slice placement 3 and top placement 4 pass. On top
+placement 11 (commit 84d22d7, 300 scan ports)::
+
+    SCAN FLUSH PASS: 300 chains, longest 348 flops, 604 cycles
+
+Floorplan and clamp checks on top placement 11
+----------------------------------------------
+
+``scripts/check_floorplan.tcl`` passes every item: the gap beside the keep-out keeps
+the south row within 12 um of it (x 71.904), every pin on its edge, 300 chains holding
+all 8,689 scan flops, the longest 329, and SLVT at 5.6% of 51,868 cells. The keep-out's
+freedom from signal wires is skipped, since the database has no routes.
+
+::
+
+    CLAMP CHECK PASS: 564 outputs of u_slice_4, u_slice_5, u_slice_6, u_slice_7, 0 without a load,
+    564 clamps (AND2x2_ASAP7_75t_R) enabled by 4 clamp registers and test_mode
 
 Not run
 -------

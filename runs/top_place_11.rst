@@ -59,10 +59,20 @@ ports at +58.4 ps, so single paths across the spine move by about 100 ps between
 placements of nearly the same netlist. The target of -45 ps is not met.
 
 The relays added 280 flip-flops: the top has 8,689 scan flip-flops in 28 chains (22 on
-``core_clk``, 6 on ``axi_clk``), the longest 330, and the scan ports widened to
+``core_clk``, 6 on ``axi_clk``), the longest 329, and the scan ports widened to
 ``scan_in[299:0]``. The benches pass (12 of 12, ``job_cycles`` 4122), the command loop
 is 14 cycles, the four-state reset check passes from an unknown start, and
 ``signoff run --only lock,design,bench,mutants`` on trial 3's RTL passed design, bench
 and mutants (29 of 30 and 16 of 20 caught; the lock was not compared in that checkout). The final RTL differs from trial 3 by the removal of the
 south lanes' constant ``open_q`` and ``drop_q`` registers; on it the benches, the design
 check, the reset check and the command loop were run again, and mutants were not.
+
+Sign-off's early checks on this database (``signoff run --early``) pass lock, placement,
+exceptions and sdc, and fail ``constrained``::
+
+    fail crossings/func: core_clk to axi_clk: no bound on the paths to
+         u_axi_regs.offset_high[12][13]$_SDFFCE_PN0P_/SI, u_axi_regs.offset_high[19][11]$_SDFFCE_PN0P_/SI and 4 more
+
+Those six flops are the first of the six chains on ``axi_clk``, whose scan ports are
+timed against ``core_clk`` (design review R3-22). CI runs the early check on the top's
+synthesized netlist, which has no chains yet, and so does not see it.

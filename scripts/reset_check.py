@@ -83,16 +83,30 @@ def simulation_models(models, out, timeout):
 
 
 # A random start state gives every register a value, where the default leaves it unknown.
-# Memories keep their unknown contents.
+# Register arrays take random words as well; the SRAM models keep unknown contents.
 def randomize(path, out):
     declaration = re.compile(r"^(\s*)reg\s+(?:\[[^\]]+\]\s+)?(\\\S+ |[A-Za-z_]\w*)\s*;\s*$")
+    # not the read-only tables, which synthesis writes with their own initial contents
+    array = re.compile(r"^(\s*)reg\s+(?:\[[^\]]+\]\s+)?(\\\S+ |[A-Za-z_]\w*)\s*\[(\d+):(\d+)\]\s*;\s*$")
     target = os.path.join(out, "random_" + os.path.basename(path))
+    arrays = 0
     with open(path) as source, open(target, "w") as copy:
         for line in source:
             copy.write(line)
             found = declaration.match(line)
             if found:
                 copy.write(f"{found.group(1)}initial {found.group(2)} = {{32{{$random}}}};\n")
+                continue
+            found = array.match(line)
+            if found and "proc_rom" not in found.group(2):
+                indent, name = found.group(1), found.group(2)
+                first, last = sorted((int(found.group(3)), int(found.group(4))))
+                copy.write(f"{indent}initial begin : random_array_{arrays}\n")
+                copy.write(f"{indent}  integer index;\n")
+                copy.write(f"{indent}  for (index = {first}; index <= {last}; index = index + 1)\n")
+                copy.write(f"{indent}    {name}[index] = {{32{{$random}}}};\n")
+                copy.write(f"{indent}end\n")
+                arrays += 1
     return target
 
 

@@ -28,10 +28,10 @@ Routed `pucch_slice` (run `slice-route-2`), M2 to M6, 192.078 x 192.510 um, with
 | Top after the clock tree | met | setup -73.8 ps, hold -202.7 ps; slices' registers within 16 ps of the top registers' mean, each register tree spread over about 200 ps | `top-cts-10`, `runs/top_route_2.rst` | f35fae8 with the flow of 84d22d7 |
 | Top global route | no overflow | 15,428, not met | `top-groute-2`, `runs/top_route_2.rst` | f35fae8 with the flow of 84d22d7 |
 | Top outline | | 887.814 x 423.090 um | `top-place-10` | 84d22d7 |
-| Clamp on every north output | all | 564 of 564 on `top-place-6` | `make clamp-check`, `runs/own_checks.rst` | d0c7380 |
-| Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on placed netlists (3,106 cycles); fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | f5ea3de |
+| Clamp on every north output | all | 564 of 564 on `top-place-11` | `make clamp-check`, `runs/own_checks.rst` | 84d22d7 |
+| Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on the third round's placed netlists (3,106 cycles) and on the fourth round's RTL (3,162 cycles); fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | f5ea3de, 84d22d7 |
 | Command loop | 14 cycles | 14 with the slice's input register (13 at the pin), no margin | `make command-loop` | 451908a |
-| Scan chains | 350 flops | slice 34 chains, longest 348; top 28 chains, longest 330 | `slice-place-7`, `top-place-11` | 84d22d7 |
+| Scan chains | 350 flops | slice 34 chains, longest 348; top 28 chains, longest 329 | `slice-place-7`, `top-place-11` | 84d22d7 |
 | Static IR drop | 0.3% slice, 2.1% top | slice 0.65% (VDD), 0.60% (VSS), not met; top not run | `slice-signoff-2` | 01637ea |
 
 ## Closed and open
