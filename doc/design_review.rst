@@ -255,7 +255,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R3-22
      - The top's chains are stitched by clock domain, and the six on ``axi_clk`` start at scan ports whose input delay counts from ``core_clk``. Sign-off's early check on top placement 11 fails ``crossings`` in ``func`` and ``muted``: the paths from those ports to the first flops' ``SI`` pins are a ``core_clk`` to ``axi_clk`` crossing with no bound. A false path on the scan inputs alone did not clear it.
      - medium
-     - Open. The ports of the ``axi_clk`` chains should take their input delay from ``axi_clk``, which needs the flow to give those chains fixed ports.
+     - The flow gives the ``axi_clk`` chains the last six ports (``scan_in[299:294]``), and the port constraints time those ports against ``axi_clk``. The early check on top placement 11 then passes every item.
      - ``signoff run --early`` on the top's placed database
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.

@@ -73,6 +73,11 @@ exceptions and sdc, and fail ``constrained``::
     fail crossings/func: core_clk to axi_clk: no bound on the paths to
          u_axi_regs.offset_high[12][13]$_SDFFCE_PN0P_/SI, u_axi_regs.offset_high[19][11]$_SDFFCE_PN0P_/SI and 4 more
 
-Those six flops are the first of the six chains on ``axi_clk``, whose scan ports are
+Those six flops are the first of the six chains on ``axi_clk``, whose scan ports were
 timed against ``core_clk`` (design review R3-22). CI runs the early check on the top's
-synthesized netlist, which has no chains yet, and so does not see it.
+synthesized netlist, which has no chains yet, and so does not see it. A false path on
+the scan inputs in ``func`` and ``muted`` did not clear the item. With the flow giving
+the ``axi_clk`` chains the last six ports, which is how placement 11 already has them,
+and those ports timed against ``axi_clk``, the early check on the same database passes
+lock, placement, constrained, exceptions and sdc, as does the one on the synthesized
+netlist.

@@ -51,7 +51,9 @@ foreach flop [scan_flops $block {*_sync.*}] {
     }
 }
 set total [expr {[llength $core_flops] + [llength $axi_flops]}]
-set axi_chains [expr {max(1, round(double($own_chains) * [llength $axi_flops] / $total))}]
+# The last six ports take the axi_clk chains, which the port constraints time against
+# axi_clk.
+set axi_chains 6
 set core_chains [expr {$own_chains - $axi_chains}]
 set chains [concat [scan_order $core_flops $core_chains] [scan_order $axi_flops $axi_chains]]
 scan_stitch $block $chains $slice_chains
