@@ -230,7 +230,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R3-17
      - The synchronized core reset reached the dispatch grants and ingest stages along the whole spine in one cycle (``u_core_reset_sync`` to ``credit_valid[5]``, -86.2 ps in top placement 8).
      - medium
-     - Each ingest lane takes a register copy of the synchronized reset for its stage and grant. The lane clears on the second edge in reset and leaves it an edge after the core, inside the minimum reset length and before anything can be dispatched to it.
+     - Each ingest lane takes a register copy of the synchronized reset for its stage and grant. The lane clears on the second edge in reset and leaves it an edge after the core, inside the minimum reset length and before anything can be dispatched to it. Synthesis merged the copies in pairs, so lanes k and k + 4, whose ports stand side by side, share one register.
      - ``+test=resets``; four-state reset check from an unknown start; placed timing
    * - R3-18
      - With the records fixed, the next placement put the job word 600 um east of the north register of slices 4 and 5 (-128.6 ps), and the dispatch decision stepped the head-copy pointers beside the register file (-139.8 ps).

@@ -128,5 +128,8 @@ Hold repair then ran single-threaded for over an hour on the 3,481 endpoints wit
 a result, and the stage had not finished when this record was written. To give the top
 a routed database in this session, detailed routing was started on a global route with
 the same settings and without the stage's repair (10 rounds, 15,235 of overflow), from
-a script outside the flow. Its results stand below once it ends; its timing carries
-none of the repair above.
+a script outside the flow; its timing carries none of the repair above. Its first
+pass of detailed routing took 30 minutes on 7 threads and left 52,441 violations at a
+peak of 10.3 GB, and the router was still working on them when this record was
+committed. The top therefore still has no routed database, GDS, sign-off run or flat
+timing.
