@@ -10,14 +10,14 @@ read_kit_liberty slow
 # functional SDC holds it by case analysis, under which repair leaves it on one
 # unbuffered net.
 read_constraints constraints/pucch_slice_flow.sdc
-set_kit_parasitics
-estimate_parasitics -placement
 
 # One tie cell for each load. Synthesis shares a tie cell among many loads, and repair
 # then hangs a buffer tree on the weak tie cell, whose first level reached 797 ps of
 # slew in the slice.
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+set_kit_parasitics
+estimate_parasitics -placement
 
 # a buffer on every input but the clock, then slew, capacitance and fanout
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R

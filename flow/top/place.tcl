@@ -13,14 +13,14 @@ read_liberty $slice_dir/pucch_slice_slow.lib
 # here; the functional SDC holds them by case analysis, under which repair leaves them
 # on one unbuffered net.
 read_constraints constraints/pucch_top_flow.sdc
-set_kit_parasitics
-estimate_parasitics -placement
 
 # One tie cell for each load. Synthesis shares a tie cell among many loads, and repair
 # then hangs a buffer tree on the weak tie cell, whose first level reached 797 ps of
 # slew in the slice.
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+set_kit_parasitics
+estimate_parasitics -placement
 
 # a buffer on every input but the clocks, then slew, capacitance and fanout
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
