@@ -51,7 +51,7 @@ Open, each with its figure and cause in `signoff/pending` or the run records: th
 
 `make signoff` (outside CI, hours) rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks on the final netlists (`make -k signoff` to see every failure).
 
-On a clean clone of commit 84d22d7 with an empty HOME, `.ci/run` passed in 47 minutes on 7 cores, over the 20 minutes aimed at, mostly in the top's mutants (27 minutes) beside the slice's synthesis and placement at 111,000 cells.
+On a clean clone of commit 84d22d7 with an empty HOME, `.ci/run` passed in 47 minutes on 7 cores, over the 20 minutes aimed at, mostly in the top's mutants (27 minutes) beside the slice's synthesis and placement at 111,000 cells. On commit 0334af0 it failed at the slice's placement (the tie-cell split came after the parasitics estimate, `EST-0104`); with that fixed in 56e0e29, `make ci-flow` passed in the same clone, whose bench and mutant checks had passed on the unchanged RTL.
 
 ## Tools
 
