@@ -170,8 +170,8 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R3-5
      - A mute command in the last cycle of the unmute's settling wait left the clamps released while the sequencer turned to muting.
      - high
-     - The clamp release now excludes that case. Found by reading the RTL; no bench run reaches that cycle.
-     - open: a bench run that issues the mute in each cycle of the settling wait
+     - The clamp release now excludes that case. Found by reading the RTL.
+     - The ``mute`` run now writes a mute at 41 offsets of an unmute, from 5 cycles before ``pwr_ag_good`` rises to 35 after, every reset and settling cycle included, and checks every cycle that no ingest port is ready, that ``pwr_ag_req`` falls within 8 cycles and that STATUS ends muted. The bench sees only ports, and with the clamp release of the original RTL put back on a copy it still passes, because a released clamp on a row in reset or muted changes no port. The clamp itself stays unchecked in this case.
    * - R3-6
      - In the functional mode the scan ports were timed at the core period, so the first and last links of each top chain crossed up to 1 mm in one cycle (-1,358 ps placed).
      - medium
@@ -257,6 +257,11 @@ The plan was reviewed by reading it against the requirements before design work 
      - medium
      - The flow gives the ``axi_clk`` chains the last six ports (``scan_in[299:294]``), and the port constraints time those ports against ``axi_clk``. The early check on top placement 11 then passes every item.
      - ``signoff run --early`` on the top's placed database
+   * - R3-23
+     - A mute written 3 to 5 cycles before ``pwr_ag_good`` rises completes at once: the request falls while the regulator still raises its supply-good, so the block reports muted while ``pwr_ag_good`` is high at the pin for the regulator's off time. An unmute written straight after finds ``pwr_ag_good`` high and skips the regulator's return to low, and a real supply drop then counts as a loss. Interface, Power sequence, reads a mute as complete when the synchronized ``pwr_ag_good`` has fallen, which it never did here.
+     - low
+     - Open. The ``mute`` run accepts this case and records it; the sequencer would need to wait for ``pwr_ag_good`` low after any rise seen within the synchronizer's depth.
+     - the ``mute`` run's sweep (found there)
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open

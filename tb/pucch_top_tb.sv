@@ -551,6 +551,7 @@ module pucch_top_tb;
   logic regulator_on = 1'b0;
   int regulator_count = 0;
   logic supply_lost = 1'b0;
+  longint good_due_cycle = 0;
   always @(posedge clk) begin
     if (!regulator_started) begin
       regulator_started <= 1'b1;
@@ -559,6 +560,7 @@ module pucch_top_tb;
     end else if (pwr_ag_req !== regulator_target) begin
       regulator_target <= (pwr_ag_req === 1'b1);
       regulator_count <= (pwr_ag_req === 1'b1) ? regulator_on_cycles : regulator_off_cycles;
+      if (pwr_ag_req === 1'b1) good_due_cycle <= cycle + regulator_on_cycles + 1;
     end else if (regulator_count > 0) begin
       regulator_count <= regulator_count - 1;
       if (regulator_count == 1) begin
@@ -630,6 +632,8 @@ module pucch_top_tb;
   int enable_state = 0;  // 0 off, 1 on, 2 off from enable_off_cycle on
   longint enable_off_cycle = 0;
   longint control_write_cycle = 0;
+  longint mute_write_cycle = 0;
+  longint unmute_write_cycle = 0;
   int control_writes = 0;
   bit b_waiting = 1'b0;
   logic [1:0] b_held = '0;
@@ -701,6 +705,8 @@ module pucch_top_tb;
         if (write_address == ADDRESS_CONTROL) begin
           control_writes++;
           control_write_cycle = cycle;
+          if (write_strobe[1] && write_data[9:8] == 2'b01) mute_write_cycle = cycle;
+          if (write_strobe[1] && write_data[9:8] == 2'b10) unmute_write_cycle = cycle;
           if (write_strobe[0]) begin
             if (write_data[0]) enable_state = 1;
             else if (enable_state == 1) begin
@@ -710,6 +716,31 @@ module pucch_top_tb;
           end
         end
       end
+    end
+  end
+
+  // mute during an unmute
+  // A mute written less than 32 cycles after pwr_ag_good rose reaches the sequencer within
+  // its 16 reset and 16 settling cycles, as pwr_ag_good too needs two cycles to get there.
+  // The north row then stays clamped and the waiting 32-antenna job may not start, so no
+  // port may take its beats.
+  bit sweep_on = 1'b0;
+  bit sweep_opened = 1'b0;
+  longint good_rise_cycle = 0;
+  always @(posedge clk) begin
+    bit cut_short;
+    if (pwr_ag_good && good_high == 0) good_rise_cycle <= cycle;
+    cut_short = mute_write_cycle > unmute_write_cycle
+                && (good_rise_cycle < unmute_write_cycle || mute_write_cycle < good_rise_cycle + 32);
+    if (checks_on && sweep_on && !sweep_opened) begin
+      if (re_ready != 8'd0 && (cut_short || good_high < 32 || !pwr_ag_req))
+        fail($sformatf("re_ready %b in an unmute cut short by a mute (mute %0d cycles after pwr_ag_good rose, good high %0d cycles, req %0d)",
+                       re_ready, mute_write_cycle - good_rise_cycle, good_high, pwr_ag_req));
+      if (cut_short && pwr_ag_req && cycle == mute_write_cycle + 9)
+        fail("pwr_ag_req still high 9 cycles after a mute that cut the unmute short");
+      if (cut_short && pwr_ag_req && !request_before && cycle > mute_write_cycle + 9)
+        fail("pwr_ag_req rose again after a mute that cut the unmute short");
+      if (re_ready != 8'd0) sweep_opened <= 1'b1;
     end
   end
 
@@ -1100,6 +1131,7 @@ module pucch_top_tb;
     if (pwr_ag_good && (status[1:0] != 2'(MUTED) || !status[4]))
       fail($sformatf("unmute after a core reset with pwr_ag_good high: STATUS %h, expected muted with the unmute pending", status));
     wait_power_state(UNMUTED);
+    mute_through_unmute(0);
 
     // hold the second 32-antenna group until the mute has taken
     start_traffic(first_resume);
@@ -1135,6 +1167,94 @@ module pucch_top_tb;
     read_status(status);
     if (status[4]) fail($sformatf("unmute still pending after it completed: STATUS %h", status));
     drain();
+  endtask
+
+  // A mute written one core cycle later in each step, from before pwr_ag_good rises until
+  // the unmute has completed, which shows as the waiting 32-antenna job being dispatched.
+  task automatic mute_through_unmute(input int job);
+    int on_cycles;
+    int off_cycles;
+    int shortest;
+    int steps;
+    int offset;
+    int first_offset;
+    longint start;
+    logic [31:0] status;
+    if (!job_full[job]) fail_now($sformatf("job %0d, which waits through the unmutes, is not a 32-antenna job", job));
+
+    // the regulator answers in 10 ns, the shortest level of pwr_ag_good that the block must see
+    on_cycles = regulator_on_cycles;
+    off_cycles = regulator_off_cycles;
+    shortest = int'($ceil(10.0 / period_ns));
+    regulator_on_cycles = shortest;
+    regulator_off_cycles = shortest;
+    axi_write(ADDRESS_CONTROL, ENABLE | MUTE);
+    wait_power_state(MUTED, 2000);
+    start_traffic(job + 1);
+    while (desc_sent <= job) @(posedge clk);
+
+    sweep_on = 1'b1;
+    sweep_opened = 1'b0;
+    steps = 0;
+    first_offset = 0;
+    forever begin
+      // A write lands only on an axi_aclk edge, so the regulator answers a cycle later in
+      // every other step to move the mute by one core cycle against the sequence.
+      regulator_on_cycles = shortest + steps % 2;
+      axi_write(ADDRESS_CONTROL, ENABLE | UNMUTE);
+      repeat ((steps + 1) / 2) after_axi_edge();
+      axi_write(ADDRESS_CONTROL, ENABLE | MUTE);
+      offset = int'(mute_write_cycle - good_due_cycle);
+      if (steps == 0) first_offset = offset;
+      if (offset != first_offset + steps)
+        fail_now($sformatf("step %0d wrote the mute %0d cycles after pwr_ag_good was due, not %0d", steps, offset, first_offset + steps));
+      read_status(status);
+      if ((status[1:0] != 2'(MUTING) && status[1:0] != 2'(MUTED)) || status[3] || status[4])
+        fail($sformatf("a mute %0d cycles after pwr_ag_good was due left STATUS %h", offset, status));
+      // a good that rises as the request falls may still be unseen by the synchronizer
+      if (status[1:0] == 2'(MUTED) && pwr_ag_good && good_rise_cycle + 3 <= request_fall_cycle)
+        fail($sformatf("a mute %0d cycles after pwr_ag_good rose completed while pwr_ag_good was high", mute_write_cycle - good_rise_cycle));
+
+      start = cycle;
+      while (pwr_ag_req && !sweep_opened) begin
+        @(posedge clk);
+        if (cycle - start > 64) fail_now($sformatf("pwr_ag_req still high and no job dispatched after a mute %0d cycles after pwr_ag_good was due", offset));
+      end
+      if (sweep_opened) break;
+      if (request_fall_cycle > mute_write_cycle + 8)
+        fail($sformatf("pwr_ag_req fell %0d cycles after a mute %0d cycles after pwr_ag_good was due", request_fall_cycle - mute_write_cycle, offset));
+
+      // complete once the synchronized pwr_ag_good is low
+      while (pwr_ag_good) @(posedge clk);
+      start = cycle;
+      do begin
+        read_status(status);
+        if (cycle - start > 200) fail_now($sformatf("the mute %0d cycles after pwr_ag_good was due did not complete: STATUS %h", offset, status));
+      end while (status[1:0] != 2'(MUTED));
+      if (status[2] || status[3] || status[4] || pwr_ag_req)
+        fail($sformatf("after a mute %0d cycles after pwr_ag_good was due: STATUS %h, pwr_ag_req %0d", offset, status, pwr_ag_req));
+      steps++;
+    end
+    sweep_on = 1'b0;
+    $display("mute through an unmute: %0d steps from %0d to %0d cycles after pwr_ag_good was due, the job dispatched in the last",
+             steps + 1, first_offset, offset);
+    if (first_offset >= 0) fail("the first mute of the sweep came after pwr_ag_good rose");
+
+    // the job runs in full and the mute completes after its end-of-job word
+    wait_jobs(job + 1, 100000);
+    while (pwr_ag_req) begin
+      @(posedge clk);
+      if (cycle > end_cycle[job] + 16) fail_now($sformatf("pwr_ag_req still high 16 cycles after the end-of-job word of job %0d, with a mute written", job));
+    end
+    wait_cycles(4);
+    if (end_cycle[job] > request_fall_cycle + 3)
+      fail($sformatf("pwr_ag_req fell in cycle %0d, before the end-of-job word of job %0d (cycle %0d)", request_fall_cycle, job, end_cycle[job]));
+    wait_power_state(MUTED, 2000);
+    read_status(status);
+    if (status[2] || status[3] || status[4]) fail($sformatf("after the mute that followed a completed unmute: STATUS %h", status));
+    power_up();
+    regulator_on_cycles = on_cycles;
+    regulator_off_cycles = off_cycles;
   endtask
 
   // VDD_AG lost while a 32-antenna job is in the slices
