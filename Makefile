@@ -278,10 +278,15 @@ ci-flow: ci-slice
 
 # command loop, reset state and clamps
 
-.PHONY: command-loop reset-check-slice reset-check-top power-cycle clamp-check
+.PHONY: command-loop clamp-sequence reset-check-slice reset-check-top power-cycle clamp-check
 
 command-loop:
 	$(PIN) python3 scripts/command_loop.py --out $(BUILD)/command-loop --threads $(NUM_CORES)
+
+# the clamp enables of the north row, by reference into the RTL, with a mute in every
+# cycle of an unmute
+clamp-sequence:
+	$(PIN) python3 scripts/clamp_sequence.py --rtl $(RTL_DIR) --out $(BUILD)/clamp-sequence --threads $(NUM_CORES)
 
 # the RTL by default, or a stage's netlists (RESET_STAGE=5_place), from an unknown
 # or a random start state (RESET_START=random)
@@ -343,7 +348,7 @@ signoff-top: $(TOP)/8_final.gds
 	$(PIN) signoff run signoff/pucch_top.toml -j $(NUM_CORES)
 
 own-checks: $(TOP)/8_final.gds
-	$(MAKE) -k flat-timing scan-flush-slice scan-flush-top command-loop clamp-check \
+	$(MAKE) -k flat-timing scan-flush-slice scan-flush-top command-loop clamp-sequence clamp-check \
 	    reset-check-slice reset-check-top SCAN_STAGE=8_final CLAMP_STAGE=8_final RESET_STAGE=8_final
 	LEVEL=slice ODB=$(SLICE)/8_final.odb FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=top ODB=$(TOP)/8_final.odb SLICE_LEF=$(SLICE)/pucch_slice.lef $(OPENROAD) scripts/check_floorplan.tcl

@@ -171,7 +171,7 @@ The plan was reviewed by reading it against the requirements before design work 
      - A mute command in the last cycle of the unmute's settling wait left the clamps released while the sequencer turned to muting.
      - high
      - The clamp release now excludes that case. Found by reading the RTL.
-     - The ``mute`` run now writes a mute at 41 offsets of an unmute, from 5 cycles before ``pwr_ag_good`` rises to 35 after, every reset and settling cycle included, and checks every cycle that no ingest port is ready, that ``pwr_ag_req`` falls within 8 cycles and that STATUS ends muted. The bench sees only ports, and with the clamp release of the original RTL put back on a copy it still passes, because a released clamp on a row in reset or muted changes no port. The clamp itself stays unchecked in this case.
+     - The ``mute`` run now writes a mute at 41 offsets of an unmute, from 5 cycles before ``pwr_ag_good`` rises to 35 after, every reset and settling cycle included, and checks every cycle that no ingest port is ready, that ``pwr_ag_req`` falls within 8 cycles and that STATUS ends muted. The bench sees only ports, and with the clamp release of the original RTL put back on a copy it still passes, because a released clamp on a row in reset or muted changes no port. The project's ``clamp-sequence`` check reads all 564 north clamp enables in every cycle of a sweep of 44 mute offsets on the RTL. It passes on the RTL, and on a copy with the original release it fails at offset 32, the last settling cycle, with the clamps open for 92 cycles.
    * - R3-6
      - In the functional mode the scan ports were timed at the core period, so the first and last links of each top chain crossed up to 1 mm in one cycle (-1,358 ps placed).
      - medium
@@ -262,6 +262,11 @@ The plan was reviewed by reading it against the requirements before design work 
      - low
      - Open. The ``mute`` run accepts this case and records it; the sequencer would need to wait for ``pwr_ag_good`` low after any rise seen within the synchronizer's depth.
      - the ``mute`` run's sweep (found there)
+   * - R3-24
+     - The integration notes have the block turn the clamps on, stop the north clocks and assert the north resets, and then lower ``pwr_ag_req``. The RTL changes the clamp, clock-enable and reset copies and the ``pwr_ag_req`` register on the same clock edge.
+     - low
+     - Open. A regulator reacts many cycles after its request falls, so the clamps are on well before the supply falls, but the order is simultaneous rather than staged.
+     - ``clamp-sequence`` (found there; its rule accepts the same edge)
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open
