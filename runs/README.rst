@@ -411,3 +411,33 @@ decided something stands beside this file.
      -
      -
      - slice_route_3.rst
+   * - slice-groute-9
+     - slice
+     - global route, pass 3 from placement, hold margin 25 ps
+     - 0.6
+     - 0.0
+     - -1.2
+     - 0
+     -
+     -
+     - slice_route_4.rst
+   * - slice-route-9
+     - slice
+     - detailed route and final, pass 3
+     - -20.5
+     - -0.17
+     - 9.1 (SS)
+     - 0
+     - 0
+     - 19,897
+     - slice_route_4.rst
+   * - slice-signoff-3
+     - slice
+     - sign-off, every check (SS, TT, FF, extracted)
+     - -20.5
+     - -0.16
+     - -3.6
+     -
+     - 0
+     - 16,258 (cells)
+     - slice_route_4.rst

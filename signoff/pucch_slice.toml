@@ -1,10 +1,14 @@
 include = "signoff/pucch_slice.limits.toml"
 design = "designs/pucch_slice.json"
 
+# another build folder: signoff run ... -D slice=FOLDER
+[vars]
+slice = "build/flow/slice"
+
 [files]
-synth = "build/flow/slice/1_synth.v"
-odb = "build/flow/slice/8_final.odb"
-gds = "build/flow/slice/8_final.gds"
+synth = "$slice/1_synth.v"
+odb = "$slice/8_final.odb"
+gds = "$slice/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,14 +4,15 @@ patience = 3
 
 [vars]
 slice = "build/flow/slice"
+top = "build/flow/top"
 
 # the divided AXI clock rises with every other core clock edge
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/top/1_synth.v"
-odb = "build/flow/top/8_final.odb"
-gds = "build/flow/top/8_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/8_final.odb"
+gds = "$top/8_final.gds"
 
 [[mode]]
 name = "func"
