@@ -223,7 +223,7 @@ $(TOP)/%.odb: $(TOP)/%.stamp
 	    2>&1 | tee $(@D)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TOP)/6_cts.stamp: $(TOP)/5_place.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_VIEWS) flow/top/cts.tcl $(REPORT_TCL) $(TOP_SDC)
+	@$(STAMP) $@ $< $(SLICE_VIEWS) flow/top/cts.tcl flow/top/balance.tcl $(REPORT_TCL) $(TOP_SDC)
 
 $(TOP)/7_groute.stamp: $(TOP)/6_cts.odb FORCE
 	@$(STAMP) $@ $< flow/top/groute.tcl flow/common/groute.tcl $(KIT_TCL) $(TOP_SDC)

@@ -22,11 +22,16 @@ repair_design
 
 # Setup repair here takes the worst fifth of the failing endpoints only; on the whole
 # list it ran for 35 minutes on the slice and gained 14 ps.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 20
-if {![info exists hold_margin]} {
-    set hold_margin 10
+if {![info exists repair_timing_here]} {
+    set repair_timing_here 1
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$repair_timing_here} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 20
+    if {![info exists hold_margin]} {
+        set hold_margin 10
+    }
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -1,6 +1,9 @@
 # detailed route and fill on the layers that global routing set
 
-detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![info exists route_passes]} {
+    set route_passes 64
+}
+detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 # the routed database is kept before fill, since a slice's detailed route takes an hour
 write_db $build/7_route_unfilled.odb
 

@@ -77,6 +77,23 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# The builder's own wire repair left clock wires of 300 um and more to the far clusters,
+# 80 ps a stage at FF as at SS, while a pad buffer loses half its delay at FF: padded at
+# SS, those branches still came 160 ps after the rest at FF, and the hold repair could
+# not pad their inputs without breaking setup at SS. Shorter wires take most of that
+# corner difference out of the tree.
+repair_clock_nets -max_wire_length 100
+
+# Each register tree is padded to its latest register (balance.tcl). A BUFx2 is counted
+# at 30 ps at SS and 15 ps at FF, at least its delay into a tree buffer, so that a pad
+# never overshoots.
+source [file join [file dirname [info script]] balance.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set pad_step {slow 30e-12 fast 15e-12}
+balance_tree core_clk [$block findNet clk] BUFx2_ASAP7_75t_R $pad_step
+balance_tree axi_clk [$block findNet axi_aclk] BUFx2_ASAP7_75t_R $pad_step
+
 # The trunk: a root at the port, repeaters along the spine to each pair of south slices,
 # and up the channel between slices 1 and 2 and along the channel between the rows to
 # each pair of north gates. It is built in the database, since insert_buffer renames

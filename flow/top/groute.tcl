@@ -33,4 +33,11 @@ set adjustments {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0}
 # detailed routing and sign-off can run, and the overflow is recorded with the run.
 # Ten rounds, as in the trial, at about 1.5 minutes a round.
 set congestion {-congestion_iterations 10 -allow_congestion}
+
+# No timing repair on the top's global route. Its wires for the nets that overflow take
+# long detours that detailed routing does not keep: setup read -1,007 ps at a slice's
+# job_data, and repair on them ran 20 minutes without finishing a pass (top route 3).
+# Timing is repaired at the tree, on the placement's estimate, and judged by sign-off on
+# the extracted wires.
+set repair_timing_here 0
 source [file join [file dirname [info script]] .. common groute.tcl]
