@@ -35,7 +35,8 @@ if {$repair_timing_here} {
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -guide_file $build/route.guide
+# the incremental route takes the same rounds and, where set, accepts overflow too
+global_route -end_incremental -guide_file $build/route.guide {*}$congestion
 
 estimate_parasitics -global_routing
 report_tns -digits 1
