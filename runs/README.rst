@@ -441,3 +441,33 @@ decided something stands beside this file.
      - 0
      - 16,258 (cells)
      - slice_route_4.rst
+   * - top-place-12
+     - top
+     - placement, fourth round of top RTL, current scripts
+     - -155.3
+     - -10.5
+     -
+     -
+     -
+     - 303,825
+     - top_route_3.rst
+   * - top-cts-12
+     - top
+     - clock tree, register trees padded
+     - -118.6
+     - -16.0
+     - -105.2
+     -
+     -
+     - 304,455
+     - top_route_3.rst
+   * - top-groute-12
+     - top
+     - global route, no timing repair
+     - -1,007.1
+     - -156.9
+     - -372.1
+     - 14,598
+     -
+     -
+     - top_route_3.rst
