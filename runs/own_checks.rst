@@ -128,7 +128,13 @@ register but the arrays, which Yosys writes as memories. The queue's head copy, 
 now loads on every edge, read an entry that no descriptor had written. On a netlist
 every flop takes a random value, so the RTL run now gives the arrays random words too
 (``scripts/reset_check.py``), leaving the read-only tables that synthesis initializes
-and the SRAM models as they are. The fourth round was not run on placed netlists.
+and the SRAM models as they are.
+
+The fourth round then passed on placed netlists too: top placement 12 with the placed
+slice of pass 3, random start, 3,162 cycles (806 s of Icarus build and 580 s of
+simulation on one core)::
+
+    POWER CYCLE PASS: 6 jobs, 18 result words match, north row off for 794 cycles, no unknown in 8723 top flops and 416 top outputs (0 flops and 0 outputs never known)
 
 The wall times are the Icarus build and the simulation, on one core. On the placed
 netlists Icarus simulates about 4 cycles a second in 5.4 GB, and its build takes 9.4 GB.
@@ -167,6 +173,10 @@ See ``scan_insertion.rst``: slice placement 3 and top placement 4 pass. On top
 placement 11 (commit 84d22d7, 300 scan ports)::
 
     SCAN FLUSH PASS: 300 chains, longest 348 flops, 604 cycles
+
+On the final netlist of slice pass 3 (``runs/slice_route_4.rst``)::
+
+    SCAN FLUSH PASS: 34 chains, longest 348 flops, 604 cycles
 
 Floorplan and clamp checks on top placement 11
 ----------------------------------------------

@@ -30,7 +30,7 @@ Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with
 | Top outline | | 887.814 x 423.090 um | `top-place-10` | 84d22d7 |
 | Clamp on every north output | all | 564 of 564 on `top-place-11` | `make clamp-check`, `runs/own_checks.rst` | 84d22d7 |
 | Clamps through a mute in each cycle of an unmute | on outside unmuted | 564 enables in each of 3,282 cycles, 44 mute offsets, pass; fails on the original R3-5 release | `make clamp-sequence` | 13b7ddf |
-| Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on the third round's placed netlists (3,106 cycles) and on the fourth round's RTL (3,162 cycles); fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | f5ea3de, 84d22d7 |
+| Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on the fourth round's RTL and on its placed netlists (top placement 12 with the placed slice of pass 3), 3,162 cycles each; fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | 84d22d7, 3201ed2 |
 | Command loop | 14 cycles | 14 with the slice's input register (13 at the pin), no margin | `make command-loop` | 451908a |
 | Scan chains | 350 flops | slice 34 chains, longest 348; top 28 chains, longest 329 | `slice-place-7`, `top-place-11` | 84d22d7 |
 | Static IR drop | 0.3% slice, 2.1% top | slice 0.367% (VDD), 0.362% (VSS), not met; top not run | `slice-signoff-3` | 1e36bb3 |
