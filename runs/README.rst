@@ -471,3 +471,13 @@ decided something stands beside this file.
      -
      -
      - top_route_3.rst
+   * - top-route-12
+     - top
+     - detailed route, 20 passes (running at this commit)
+     -
+     -
+     -
+     - 14,598
+     - 269 after 16 passes
+     -
+     - top_route_3.rst
