@@ -478,6 +478,6 @@ decided something stands beside this file.
      -
      -
      - 14,598
-     - 269 after 16 passes
+     - 384 after 18 passes
      -
      - top_route_3.rst

@@ -143,11 +143,11 @@ Detailed route
 Detailed routing started at 07:12 on 10 threads, at a peak of 13.6 GB. Violations after
 each pass::
 
-    40311 8031 4469 1655 1343 1133 1039 992 900 797 681 567 555 487 300 269
+    40311 8031 4469 1655 1343 1133 1039 992 900 797 681 567 555 487 300 269 234 384
 
 The first two passes took 16 and 19 minutes, the next ten 4 to 9 minutes each, and
 the passes from the fifteenth on grow longer (10 minutes, then over 14), as the router
-works over the last violations in the channels. At this record's commit the route was
-in its seventeenth of 20 passes, so the top still has no routed database, GDS, sign-off
+works over the last violations in the channels, and the eighteenth rose again from 234
+to 384. At this record's commit the route was in its nineteenth of 20 passes, so the top still has no routed database, GDS, sign-off
 run or flat timing. Top route 2 (first pass on 7 threads: 52,441 violations in 30
 minutes, about 1,000 after six passes) had the same overflow without the padded trees.

@@ -2,7 +2,7 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off. Both levels have their full-size RTL, a bit-exact model and a passing testbench, and scan chains. The slice has been routed clean three times, and its latest pass (scan-enable tree, input buffers, straps over the SRAMs, a wider hold margin) has had a whole `signoff` run with every check (`runs/slice_route_4.rst`). It passes 22 checks, routing, DRC and LVS among them, and the five it misses stand in `signoff/pending`: size, register matching to the RTL, IR drop (0.367% against 0.3%), slack (setup -20.5 ps, hold -3.6 ps) and slew on 64 to 78 pins. The top's register trees are now padded to within 26 ps at SS, but its timing after the tree is still 119 ps short of setup and 106 ps short of hold. Its global route overflows (14,598) because the global router leaves the slices' area without capacity on every layer, so every top route must take the channels (`runs/top_route_3.rst`), and it is taken on to detailed routing all the same, which was down to 269 violations after 16 of its 20 passes when this was written. The RTL is not frozen.
+The design is not signed off. Both levels have their full-size RTL, a bit-exact model and a passing testbench, and scan chains. The slice has been routed clean three times, and its latest pass (scan-enable tree, input buffers, straps over the SRAMs, a wider hold margin) has had a whole `signoff` run with every check (`runs/slice_route_4.rst`). It passes 22 checks, routing, DRC and LVS among them, and the five it misses stand in `signoff/pending`: size, register matching to the RTL, IR drop (0.367% against 0.3%), slack (setup -20.5 ps, hold -3.6 ps) and slew on 64 to 78 pins. The top's register trees are now padded to within 26 ps at SS, but its timing after the tree is still 119 ps short of setup and 106 ps short of hold. Its global route overflows (14,598) because the global router leaves the slices' area without capacity on every layer, so every top route must take the channels (`runs/top_route_3.rst`), and it is taken on to detailed routing all the same, which had 384 violations after 18 of its 20 passes (234 after the seventeenth) when this was written. The RTL is not frozen.
 
 ![Routed slice](runs/pictures/pucch_slice_routed.png)
 
