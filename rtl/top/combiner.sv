@@ -134,6 +134,25 @@ module combiner (
     end
   end
 
+  // The pair and row sums are carry selects of two halves: the low 17 bits, and the high
+  // ones summed both with and without a carry in. A 34-bit carry chain in the row sum,
+  // with the long wires from the north pair registers and to the row register, failed
+  // placed timing by 155 ps (top-place-12), and the pair sum of slices 4 and 5 by 98 ps
+  // (top-place-14). The high halves are sign-extended for the metrics.
+  function automatic logic [33:0] split_sum(input logic [32:0] a, input logic [32:0] b, input logic signed_sum);
+    logic [17:0] low;
+    logic [16:0] a_high;
+    logic [16:0] b_high;
+    logic [16:0] high_zero;
+    logic [16:0] high_one;
+    low = 18'(a[16:0]) + 18'(b[16:0]);
+    a_high = {signed_sum & a[32], a[32:17]};
+    b_high = {signed_sum & b[32], b[32:17]};
+    high_zero = a_high + b_high;
+    high_one = a_high + b_high + 17'd1;
+    return {low[17] ? high_one : high_zero, low[16:0]};
+  endfunction
+
   // first adder stage, pairs of neighbouring slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,16 +169,16 @@ module combiner (
       pair_last <= head_data[0][103];
       pair_index <= head_data[0][102:96];
       for (int p = 0; p < 2; p++) begin
-        pair_energy[p] <= 33'(head_data[2*p][31:0]) + 33'(head_data[2*p + 1][31:0]);
-        pair_metric_i[p] <= 33'($signed(head_data[2*p][63:32])) + 33'($signed(head_data[2*p + 1][63:32]));
-        pair_metric_q[p] <= 33'($signed(head_data[2*p][95:64])) + 33'($signed(head_data[2*p + 1][95:64]));
+        pair_energy[p] <= 33'(split_sum({1'b0, head_data[2*p][31:0]}, {1'b0, head_data[2*p + 1][31:0]}, 1'b0));
+        pair_metric_i[p] <= 33'(split_sum({head_data[2*p][63], head_data[2*p][63:32]}, {head_data[2*p + 1][63], head_data[2*p + 1][63:32]}, 1'b1));
+        pair_metric_q[p] <= 33'(split_sum({head_data[2*p][95], head_data[2*p][95:64]}, {head_data[2*p + 1][95], head_data[2*p + 1][95:64]}, 1'b1));
       end
     end
     if (pop[4]) begin
       for (int p = 2; p < 4; p++) begin
-        pair_energy[p] <= 33'(head_data[2*p][31:0]) + 33'(head_data[2*p + 1][31:0]);
-        pair_metric_i[p] <= 33'($signed(head_data[2*p][63:32])) + 33'($signed(head_data[2*p + 1][63:32]));
-        pair_metric_q[p] <= 33'($signed(head_data[2*p][95:64])) + 33'($signed(head_data[2*p + 1][95:64]));
+        pair_energy[p] <= 33'(split_sum({1'b0, head_data[2*p][31:0]}, {1'b0, head_data[2*p + 1][31:0]}, 1'b0));
+        pair_metric_i[p] <= 33'(split_sum({head_data[2*p][63], head_data[2*p][63:32]}, {head_data[2*p + 1][63], head_data[2*p + 1][63:32]}, 1'b1));
+        pair_metric_q[p] <= 33'(split_sum({head_data[2*p][95], head_data[2*p][95:64]}, {head_data[2*p + 1][95], head_data[2*p + 1][95:64]}, 1'b1));
       end
     end
   end
@@ -179,14 +198,14 @@ module combiner (
     if (pair_valid) begin
       row_last <= pair_last;
       row_index <= pair_index;
-      row_energy[0] <= 34'(pair_energy[0]) + 34'(pair_energy[1]);
-      row_metric_i[0] <= 34'($signed(pair_metric_i[0])) + 34'($signed(pair_metric_i[1]));
-      row_metric_q[0] <= 34'($signed(pair_metric_q[0])) + 34'($signed(pair_metric_q[1]));
+      row_energy[0] <= split_sum(pair_energy[0], pair_energy[1], 1'b0);
+      row_metric_i[0] <= split_sum(pair_metric_i[0], pair_metric_i[1], 1'b1);
+      row_metric_q[0] <= split_sum(pair_metric_q[0], pair_metric_q[1], 1'b1);
     end
     if (pair_north) begin
-      row_energy[1] <= 34'(pair_energy[2]) + 34'(pair_energy[3]);
-      row_metric_i[1] <= 34'($signed(pair_metric_i[2])) + 34'($signed(pair_metric_i[3]));
-      row_metric_q[1] <= 34'($signed(pair_metric_q[2])) + 34'($signed(pair_metric_q[3]));
+      row_energy[1] <= split_sum(pair_energy[2], pair_energy[3], 1'b0);
+      row_metric_i[1] <= split_sum(pair_metric_i[2], pair_metric_i[3], 1'b1);
+      row_metric_q[1] <= split_sum(pair_metric_q[2], pair_metric_q[3], 1'b1);
     end
   end
 

@@ -117,7 +117,7 @@ module descriptor_queue (
   logic         dispatch;
   logic         dispatch_q;
   logic [2:0][1:0] head_pointer;
-  logic [1:0]   record_pointer;
+  logic [2:0][1:0] record_pointer;
   logic         dispatch_full;
   logic         dispatch_lost;
   logic [7:0]   targets;
@@ -381,12 +381,17 @@ module descriptor_queue (
     end
   end
 
-  // The records take the entry through a pointer of their own, which halves the load on
-  // each copy. The copies are identical, and keep stops synthesis from merging them.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      record_pointer <= read_pointer;
+  // The records take the entry through pointers of their own: one copy selects the low
+  // half of the mask, one the high half, and one the other fields, so that each copy
+  // stands by its own loads. One copy for all about 150 record bits reached them through
+  // 150 fF of wire and a buffer of 65 loads, and failed placed timing by 139 ps
+  // (top-place-12). The copies are identical, and keep stops synthesis from merging them.
+  for (genvar c = 0; c < 3; c++) begin : g_record_pointer
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (dispatch) begin
+        record_pointer[c] <= read_pointer;
+      end
     end
   end
 
@@ -572,14 +577,15 @@ module descriptor_queue (
       rec_symbols[0] <= rec_symbols[1];
       rec_lost[0] <= rec_lost[1] || (power_loss && rec_full[1]);
     end else if (rec_load_first) begin
-      rec_mask[0] <= entry_mask[record_pointer];
-      rec_format[0] <= entry_format[record_pointer];
-      rec_harq_two[0] <= entry_harq_two[record_pointer];
+      rec_mask[0][41:0] <= entry_mask[record_pointer[0]][41:0];
+      rec_mask[0][83:42] <= entry_mask[record_pointer[1]][83:42];
+      rec_format[0] <= entry_format[record_pointer[2]];
+      rec_harq_two[0] <= entry_harq_two[record_pointer[2]];
       rec_full[0] <= dispatch_full;
-      rec_tag[0] <= entry_tag[record_pointer];
-      rec_error[0] <= entry_error[record_pointer];
-      rec_threshold[0] <= entry_threshold[record_pointer];
-      rec_floor[0] <= entry_floor[record_pointer];
+      rec_tag[0] <= entry_tag[record_pointer[2]];
+      rec_error[0] <= entry_error[record_pointer[2]];
+      rec_threshold[0] <= entry_threshold[record_pointer[2]];
+      rec_floor[0] <= entry_floor[record_pointer[2]];
       rec_symbols[0] <= head_symbols;
       rec_lost[0] <= new_lost;
     end else if (power_loss && rec_full[0]) begin
@@ -587,14 +593,15 @@ module descriptor_queue (
     end
 
     if (rec_load_second) begin
-      rec_mask[1] <= entry_mask[record_pointer];
-      rec_format[1] <= entry_format[record_pointer];
-      rec_harq_two[1] <= entry_harq_two[record_pointer];
+      rec_mask[1][41:0] <= entry_mask[record_pointer[0]][41:0];
+      rec_mask[1][83:42] <= entry_mask[record_pointer[1]][83:42];
+      rec_format[1] <= entry_format[record_pointer[2]];
+      rec_harq_two[1] <= entry_harq_two[record_pointer[2]];
       rec_full[1] <= dispatch_full;
-      rec_tag[1] <= entry_tag[record_pointer];
-      rec_error[1] <= entry_error[record_pointer];
-      rec_threshold[1] <= entry_threshold[record_pointer];
-      rec_floor[1] <= entry_floor[record_pointer];
+      rec_tag[1] <= entry_tag[record_pointer[2]];
+      rec_error[1] <= entry_error[record_pointer[2]];
+      rec_threshold[1] <= entry_threshold[record_pointer[2]];
+      rec_floor[1] <= entry_floor[record_pointer[2]];
       rec_symbols[1] <= head_symbols;
       rec_lost[1] <= new_lost;
     end else if (power_loss && rec_full[1]) begin

@@ -18,6 +18,7 @@ module result_queue (
   logic push;
   logic taken;
   logic held_next;
+  logic flag_next;
 
   // res_data and res_valid load only the port, so the placer can put them at the pins,
   // and held carries the value of res_valid for the logic behind the port. A word is taken
@@ -36,11 +37,16 @@ module result_queue (
     end
   end
 
-  // the flag clears with the reset input, and rises no earlier than held
+  // The flag clears with the reset input, and rises no earlier than held. Its next state
+  // is held_next && rst_n, written again from res_ready, so that the gate can stand by the
+  // flag at the pins. Through the queue's own held_next, res_ready crossed 200 um to the
+  // queue and back, and missed placed timing by 51 ps (top-place-13).
+  assign flag_next = rst_n && (held ? !res_ready : push);
+
   handshake_flag u_valid_sync (
     .clk       (clk),
     .rst_in_n  (port_rst_in_n),
-    .flag_next (held_next && rst_n),
+    .flag_next (flag_next),
     .flag      (res_valid)
   );
 
