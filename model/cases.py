@@ -486,8 +486,18 @@ def case_faded_slices(rng):
     plans.append(Plan(0xB5, fmt=0, symbols=2, first_symbol=8, harq_two=0,
                       sequence=rng.randrange(30), slot=rng.randrange(20),
                       mask=format0_mask([(1, 2), (6, 2)]), users=users))
+
+    # Two users share one candidate with opposite data phases, one heard by slices 0 and 1
+    # and the other by slices 2 and 3. The pair sums differ in sign and both combined
+    # metrics stay small and positive, so the south row sum carries from its low half.
+    near = [cmath.rect(2000.0, math.radians(50 * a)) for a in range(8)]
+    users = [User(shift=4, cover=1, bits=(1, 1), gains=[0j] * 8 + [0.8 * g for g in near]),
+             User(shift=4, cover=1, bits=(0, 0), gains=near + [0j] * 8)]
+    plans.append(Plan(0xB6, symbols=4, first_symbol=5, full_array=0, harq_two=1, sequence=11,
+                      slot=3, mask=candidate_mask([29]), users=users))
     return ('weak users that each miss one slice, so that the high bits of every slice\'s '
-            'metric decide bits, and two jobs whose REs saturate Z', 0x40, plans)
+            'metric decide bits, two jobs whose REs saturate Z, and two users on one candidate '
+            'whose slice pairs cancel to small positive metrics', 0x40, plans)
 
 
 def case_power_loss_owed(rng):
@@ -713,6 +723,14 @@ def build_case(name, seed, builder, out):
             raise SystemExit('workload has false detections or decision errors')
     if name == 'noise_only' and any(r.detections for r in records):
         raise SystemExit('noise_only detects a user')
+    if name == 'faded_slices':
+        record = records[-1]
+        position = model.Layout(1, record.descriptor.symbols).candidates.index(29)
+        sums = [[sum(model.signed(record.stats[k][position] >> low, 32) for k in pair)
+                 for pair in ((0, 1), (2, 3))] for low in (32, 64)]
+        if len(record.detections) != 1 or not all(0 <= a + b < a < 1 << 17 for a, b in sums):
+            raise SystemExit('faded_slices job 0x%02x lost its opposite pair sums: %s'
+                             % (record.tag, sums))
     cancel_saturations = sum(r.saturations for r in records)
     good = [r for r in records if not r.error]
     raced = [p.descriptor.tag for p in plans if p.loss_race]
