@@ -24,7 +24,7 @@ SWEEP := 2 3 4
 
 RTL_SLICE = $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
 RTL_TOP = $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/top/*.sv))
-SYNTH_SETTINGS = flow/asap7.mk $(STAMP)
+SYNTH_SETTINGS = flow/asap7.mk flow/common/map_memories.tcl $(STAMP)
 KIT_TCL = flow/common/kit.tcl
 GRID_TCL = $(KIT_TCL) flow/common/supply.tcl
 PLACE_TCL = $(KIT_TCL) flow/common/constrained.tcl

@@ -12,6 +12,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# written arrays mapped to named flops ahead of synthesis
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/common/map_memories.tcl
+
 export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                    $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \

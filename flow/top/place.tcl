@@ -26,12 +26,20 @@ estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 
+# placed timing at SS, ideal clocks, the slices by their placed view, in func
+read_constraints constraints/pucch_top_func.sdc
+estimate_parasitics -placement
+
+# Setup repair here as well as after the tree: the worst paths cross the die, and single
+# paths moved by about 100 ps between placements of nearly the same netlist. It runs in
+# func, because the flow SDC times the scan ports, whose paths through the slices miss
+# by 1.3 ns at this stage and would take the whole repair.
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# placed timing at SS, ideal clocks, the slices by their placed view, in func
-read_constraints constraints/pucch_top_func.sdc
 estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1

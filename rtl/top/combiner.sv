@@ -153,6 +153,18 @@ module combiner (
     return {low[17] ? high_one : high_zero, low[16:0]};
   endfunction
 
+  // The low halves' sum in the north row's crossing cycle is a carry select as well, of
+  // nine and eight bits, since the crossing takes about 260 ps of wire (top-place-15).
+  function automatic logic [17:0] low_sum(input logic [16:0] a, input logic [16:0] b);
+    logic [9:0] low;
+    logic [8:0] high_zero;
+    logic [8:0] high_one;
+    low = 10'(a[8:0]) + 10'(b[8:0]);
+    high_zero = 9'(a[16:9]) + 9'(b[16:9]);
+    high_one = 9'(a[16:9]) + 9'(b[16:9]) + 9'd1;
+    return {low[9] ? high_one : high_zero, low[8:0]};
+  endfunction
+
   // first adder stage, pairs of neighbouring slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,9 +241,9 @@ module combiner (
     if (row_valid) begin
       carry_last <= row_last;
       carry_index <= row_index;
-      carry_energy_low <= 18'(row_energy[0][16:0]) + 18'(north_energy[16:0]);
-      carry_metric_i_low <= 18'(row_metric_i[0][16:0]) + 18'(north_metric_i[16:0]);
-      carry_metric_q_low <= 18'(row_metric_q[0][16:0]) + 18'(north_metric_q[16:0]);
+      carry_energy_low <= low_sum(row_energy[0][16:0], north_energy[16:0]);
+      carry_metric_i_low <= low_sum(row_metric_i[0][16:0], north_metric_i[16:0]);
+      carry_metric_q_low <= low_sum(row_metric_q[0][16:0], north_metric_q[16:0]);
       carry_energy_high <= north_energy[33:17];
       carry_metric_i_high <= north_metric_i[33:17];
       carry_metric_q_high <= north_metric_q[33:17];
