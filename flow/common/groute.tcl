@@ -16,9 +16,10 @@ global_route -guide_file $build/route.guide {*}$congestion \
 
 estimate_parasitics -global_routing
 
-# slew and capacitance on the routed lengths; the placement estimate left the scan
-# enable's first tree level at 797 ps of slew in the slice
-repair_design
+# Slew and capacitance on the routed lengths, with a margin: the placement estimate
+# left the scan enable's first tree level at 797 ps of slew in the slice, and routed
+# wires came out longer than this estimate on buffers of 68 loads (slice route 4).
+repair_design -slew_margin 20 -cap_margin 10
 
 # Setup repair here takes the worst fifth of the failing endpoints only; on the whole
 # list it ran for 35 minutes on the slice and gained 14 ps.

@@ -19,8 +19,9 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 set_kit_parasitics
 estimate_parasitics -placement
 
-# a buffer on every input but the clock, then slew, capacitance and fanout
+# a buffer on every port but the clock, then slew, capacitance and fanout
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 
 detailed_placement
