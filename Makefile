@@ -256,7 +256,7 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/slice-lanes*
 
-# continuous integration: the benches and mutants of both levels beside the slice flow
+# continuous integration: the benches, coverage and mutants of both levels beside the slice flow
 # through global placement, then the early constraint checks of both levels
 
 SIGNOFF_CI := build/signoff
@@ -267,8 +267,8 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run signoff/pucch_slice.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/ci-slice
-	signoff run signoff/pucch_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/ci-top
+	signoff run signoff/pucch_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/ci-slice
+	signoff run signoff/pucch_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/ci-top
 
 ci-flow: ci-slice
 	signoff run signoff/pucch_slice.toml --early $(SLICE)/4_global_place.odb -j 4 --out $(SIGNOFF_CI)/early-slice

@@ -471,13 +471,113 @@ decided something stands beside this file.
      -
      -
      - top_route_3.rst
+   * - top-place-13
+     - top
+     - placement, fifth round of top RTL (first step)
+     - -51.4
+     - -0.33
+     -
+     -
+     -
+     - 303,934
+     - top_place_13.rst
+   * - top-place-14
+     - top
+     - placement, fifth round (second step)
+     - -97.7
+     - -0.85
+     -
+     -
+     -
+     - 303,892
+     - top_place_13.rst
+   * - top-place-15
+     - top
+     - placement, fifth round (third step), setup repair in placement
+     - -79.6
+     - -0.35
+     -
+     -
+     -
+     - 303,918
+     - top_place_13.rst
+   * - top-place-16
+     - top
+     - placement, fifth round, arrays mapped in synthesis
+     - +17.3
+     - 0.0
+     -
+     -
+     -
+     - 303,580
+     - top_place_13.rst
+   * - top-cts-16
+     - top
+     - clock tree, fifth round, slice pass 3 views
+     - -33.1
+     - -5.6
+     - -62.0
+     -
+     -
+     - 304,193
+     - top_place_13.rst
+   * - slice-place-10
+     - slice
+     - placement, pass 4 (arrays mapped in synthesis, output buffers, M5 at 2.7 um)
+     - -13.8
+     - -0.45
+     -
+     -
+     -
+     - 19,200
+     - slice_route_5.rst
+   * - slice-cts-10
+     - slice
+     - clock tree, pass 4
+     - +3.0
+     - 0.0
+     - -12.6
+     -
+     -
+     - 19,594
+     - slice_route_5.rst
+   * - slice-groute-10
+     - slice
+     - global route, pass 4, slew margin 20% in repair
+     - +0.3
+     - 0.0
+     - -0.5
+     - 0
+     -
+     -
+     - slice_route_5.rst
    * - top-route-12
      - top
-     - detailed route, 20 passes (running at this commit)
-     -
-     -
-     -
+     - detailed route (20 passes) and final stage, fourth round
+     - -494.9
+     - -154.8
+     - -118.4
      - 14,598
-     - 384 after 18 passes
+     - 187
+     - 304,505
+     - top_route_4.rst
+   * - top-signoff-1
+     - top
+     - sign-off, every check but DRC, LVS and mutants (SS, TT, FF, extracted)
+     - -494.9
+     - -168.8
+     - -143.9
      -
-     - top_route_3.rst
+     - 49 shorts
+     - 8,192 (cells)
+     - top_route_4.rst
+   * - top-flat-1
+     - top and slices
+     - flat timing across slice boundaries, every mode at SS and FF
+     - -1,138.5
+     -
+     - -126.3
+     -
+     -
+     -
+     - top_route_4.rst

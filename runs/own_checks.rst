@@ -191,8 +191,26 @@ freedom from signal wires is skipped, since the database has no routes.
     CLAMP CHECK PASS: 564 outputs of u_slice_4, u_slice_5, u_slice_6, u_slice_7, 0 without a load,
     564 clamps (AND2x2_ASAP7_75t_R) enabled by 4 clamp registers and test_mode
 
+Routed top
+----------
+
+On the routed top of the fourth round (``build/flow11``, with the slices of pass 3), the
+clamp check and the floorplan check pass::
+
+    CLAMP CHECK PASS: 564 outputs of u_slice_4, u_slice_5, u_slice_6, u_slice_7, 0 without a load,
+    564 clamps (AND2x2_ASAP7_75t_R) enabled by 4 clamp registers and test_mode, clamping with
+    the register output at 0
+    pass  keep-out free of signal wires (0 of 58745 routed nets cross it: )
+    pass  longest chain 329 flops (at most 350; planned 315)
+    pass  SLVT 6.7% of 56873 cells (at most 28%)
+    floorplan check: all passed
+
+Flat timing (``scripts/flat_timing.tcl``) ran on every mode at SS and FF and fails, with
+setup -1,138.5 ps and hold -126.3 ps in ``func`` (``runs/top_route_4.rst``). It has not
+yet been seen to pass, since no routed top meets timing. On the placed slice of pass 4
+the floorplan check passes with its longest chain at 349 flops.
+
 Not run
 -------
 
-Flat timing (``scripts/flat_timing.tcl``) needs the routed netlists, and the power-cycle
-simulation has not yet run on them.
+The power-cycle simulation has not yet run on the routed netlists.

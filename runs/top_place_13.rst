@@ -92,7 +92,24 @@ Mapping the arrays early also dropped 680 flops. The old synthesis gave the hopp
 offset tables (``offset_low``, ``offset_high``) 1,024 and 768 flops, and their RTL holds
 640 and 480 bits (20 slots).
 The top's synthesis now has 47,701 cells and 8,055 flops (49,548 and 8,735 in placement
-15). Placement 16 has not gone on to the clock tree.
+15).
+
+Placement 16 went on through the clock tree (top-cts-16, 2 threads), on the views of
+slice pass 3 (``build/flow-s3/slice``). After the tree and its repair, setup is -33.1 ps
+and hold -62.0 ps, against -118.6 ps and -105.5 ps after the tree of placement 12::
+
+    class              endpoints   failing     tns_ps    wns_ps
+    ports                   1184       326    -5219.3     -33.1
+    internal               14209        28     -426.8     -27.7
+    pucch_slice             2026         0        0.0       1.2
+
+    balance, after: core_clk at slow: 6740 registers, min / 5% / median / 95% / max 980.8 1040.0 1052.4 1063.6 1074.7 ps
+    balance, after: core_clk at fast: 6740 registers, min / 5% / median / 95% / max 556.4 587.4 604.3 622.3 646.6 ps
+
+The ports' misses are the input budgets against about 1.05 ns of latency with 5% OCV,
+as after the tree of placement 12. The database stops there for now: its global and
+detailed routes, about four hours on the machine's free cores, are left for the next
+session.
 
 The bench passes on every step of the round (16 of 16, ``job_cycles`` 4122), and the
 command loop stays at 14 cycles on the round's first step. Coverage and mutants were run

@@ -13,7 +13,6 @@ foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
     }
 }
 
-suppress_message STA 1212
 read_kit_liberty $corner
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)

@@ -24,7 +24,9 @@ while not layer.at_end():
     node.visible = (node.source_layer, node.source_datatype) in shown
     layer.next()
 
-view.zoom_fit()
-box = view.box()
+# the picture takes the top cell's outline, without the labels of the cells' pins
+view.set_config("text-visible", "false")
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box)
 height = max(1, int(width * box.height() / box.width()))
 view.save_image(picture_path, width, height)

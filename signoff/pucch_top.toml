@@ -2,12 +2,12 @@ include = ["signoff/pucch_top.limits.toml", "signoff/pucch_top.bumps.toml"]
 design = "designs/pucch_top.json"
 patience = 3
 
+# the divided AXI clock rises with every other core clock edge
+related_clocks = [["core_clk", "axi_clk"]]
+
 [vars]
 slice = "build/flow/slice"
 top = "build/flow/top"
-
-# the divided AXI clock rises with every other core clock edge
-related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "$top/1_synth.v"
@@ -70,6 +70,22 @@ scheme = "synchroniser"
 from = ["pwr_ag_good"]
 reason = "the board regulator's supply-good has no clock and passes a two-stage synchronizer"
 
+# The result port's valid flag is cleared by rst_n without a clock, so that no
+# transfer completes once the reset falls, and rises only after its own stage releases.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_result_queue.u_valid_sync.*"]
+reason = "the result port's valid flag and its release stage clear with rst_n by design, and the flag rises only a cycle after the stage"
+
+# scan inputs feed the slices' chains, which take them only with scan_en high
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func", "muted"]
+reason = "scan_en is held low in func and muted, so no slice flip-flop takes its scan input"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
@@ -82,6 +98,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops at the floorplan and stitches the chains after global placement"
+
+# ports that the interface defines and the design has no use for
+[[allow]]
+what = "unread_input"
+names = ["desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "descriptor bits 127 to 113 are reserved, the register file ignores the protection type, and registers are whole 32-bit words"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[35]", "s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "bit 35 of a result word is zero by its format, and the register file answers every access with OKAY"
 
 # code that no input reaches
 [[coverage.exclude]]

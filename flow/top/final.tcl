@@ -15,6 +15,15 @@ set_propagated_clock [all_clocks]
 # supply pins of the cells that repair, the tree and fill added
 global_connect
 
+# A net that shares its name with an instance stops Verilog readers, and the trunk
+# buffers of the tree had such nets until the tree named them apart.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_y
+    }
+}
+
 # The database and DEF are written ahead of extraction, which drops the router's
 # patches (13 short M2 wires were missing from the slice's GDS).
 write_def $build/8_final.def

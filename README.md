@@ -2,11 +2,16 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off. Both levels have their full-size RTL, a bit-exact model and a passing testbench, and scan chains. The slice has been routed clean three times, and its latest pass (scan-enable tree, input buffers, straps over the SRAMs, a wider hold margin) has had a whole `signoff` run with every check (`runs/slice_route_4.rst`). It passes 22 checks, routing, DRC and LVS among them, and the five it misses stand in `signoff/pending`: size, register matching to the RTL, IR drop (0.367% against 0.3%), slack (setup -20.5 ps, hold -3.6 ps) and slew on 64 to 78 pins. The top's register trees are now padded to within 26 ps at SS, but its timing after the tree is still 119 ps short of setup and 106 ps short of hold. Its global route overflows (14,598) because the global router leaves the slices' area without capacity on every layer, so every top route must take the channels (`runs/top_route_3.rst`), and it is taken on to detailed routing all the same, which had 384 violations after 18 of its 20 passes (234 after the seventeenth) when this was written. The RTL is not frozen.
+The design is not signed off. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains, and the RTL is frozen (below). Both meet placed timing at SS: the top after its fifth RTL round (+17.3 ps, `runs/top_place_13.rst`) and the slice in its pass 4 (-13.8 ps against the -45 ps allowed, `runs/slice_route_5.rst`). Both levels have a routed database and a GDS, each with a whole `signoff` run:
+
+- The slice of pass 3 passes 22 checks, routing, DRC and LVS among them, and is OPEN on size, register matching to the RTL, IR drop, slack and slew (`runs/slice_route_4.rst`). Pass 4 answers the last four and stands at global route with no overflow.
+- The top of the fourth RTL round was routed in 20 passes to 187 violations. Its sign-off run (all checks but DRC, LVS and mutants) fails on setup (-494.9 ps), hold (-143.9 ps), slew, port skew, IR drop and routing, because its global route could take only the channels between the slices (`runs/top_route_4.rst`). Flat timing across the slice boundaries has been run on it. The top of the fifth round stands after its clock tree at -33.1 ps of setup and -62.0 ps of hold.
+
+Each miss stands in `signoff/pending` with its figure and cause.
 
 ![Routed slice](runs/pictures/pucch_slice_routed.png)
 
-Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with the residual SRAMs at the south corners and the estimate SRAMs above them. The placed slice and top are in `runs/pictures/`.
+Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with the residual SRAMs at the south corners and the estimate SRAMs above them. The routed top (run `top-route-12`, 887.814 x 423.090 um, straps up to M9 over eight slices) and the placed slice and top are in `runs/pictures/`.
 
 ## Targets
 
@@ -21,31 +26,43 @@ Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with
 | Top own cells, synthesis (size check) | 54,000 (1.5 x 36,000) | 48,599 | `top-place-11` | 84d22d7 |
 | SLVT share | 28% | slice synthesis 18.6%, top synthesis 10.4% | `slice-place-7`, `top-place-11` | a4ea4e8, 84d22d7 |
 | Slice utilization | 52% | 52.0% at the floorplan, 54% routed; die 192.078 x 192.510 um | `slice-route-9` | 1e36bb3 |
-| Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -48.7 ps, TNS -0.9 ns | `slice-place-7` | a4ea4e8 |
+| Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -13.8 ps, TNS -0.45 ns (pass 4); -48.7 ps in pass 3 | `slice-place-10`, `runs/slice_route_5.rst` | df8b2ad |
 | Slice routed setup and hold, SS, TT and FF | met | setup -20.5 ps (24 endpoints), hold -3.6 ps at FF (7 endpoints), not met | `slice-signoff-3`, `runs/slice_route_4.rst` | 1e36bb3 |
 | Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass | `slice-signoff-3`, `runs/slice_route_4.rst` | 1e36bb3 |
-| Top placed setup at SS | WNS no worse than -45 ps | -139.6 ps, TNS -0.86 ns (placement 11); -155.3 ps, TNS -10.5 ns on the same netlist (placement 12); not met, two paths (combiner north row sum, descriptor queue record masks) | `top-place-11`, `top-place-12`, `runs/top_route_3.rst` | 84d22d7, d2f1202 |
-| Top after the clock tree | met | setup -118.6 ps, hold -105.5 ps, not met; register trees padded to a 5% to 95% spread of 26 ps at SS and 57 ps at FF (249 and 171 before), slices' registers within 4 ps of the top registers | `top-cts-12`, `runs/top_route_3.rst` | d2f1202 |
+| Top placed setup at SS | WNS no worse than -45 ps | +17.3 ps, TNS 0 (fifth RTL round); -155.3 ps in placement 12 | `top-place-16`, `runs/top_place_13.rst` | b34cdc8 |
+| Top after the clock tree | met | setup -33.1 ps, hold -62.0 ps (fifth round, on slice pass 3's views), not met; -118.6 ps and -105.5 ps on the fourth round | `top-cts-16`, `runs/top_place_13.rst` | b34cdc8 |
 | Top global route | no overflow | 14,598, not met: the global router gives the slices' area no capacity on any layer, so every top route takes the channels | `top-groute-12`, `runs/top_route_3.rst` | 0a378ae |
-| Top outline | | 887.814 x 423.090 um | `top-place-10` | 84d22d7 |
+| Top detailed route | no violation | 187 after 20 passes, not met (fourth round) | `top-route-12`, `runs/top_route_4.rst` | e44fb81 |
+| Top sign-off, every check but DRC, LVS and mutants | SIGNOFF PASS | FAIL: 17 pass; setup -494.9 ps at SS, hold -143.9 ps at FF, slew on 537 pins, port skew 77.3 ps, IR 4.46%, routing; structure and crossings pass after the configuration's fixes | `top-signoff-1`, `runs/top_route_4.rst` | e44fb81 |
+| Flat timing across slice boundaries, every mode at SS and FF | met | setup -1,138.5 ps at SS and hold -126.3 ps at FF in `func`, not met; ran on every mode at SS and FF | `top-flat-1`, `runs/top_route_4.rst` | e44fb81 |
+| Top outline | | die and core 887.814 x 423.090 um, 81% with the slices' outlines | `top-place-16` | b34cdc8 |
 | Clamp on every north output | all | 564 of 564 on `top-place-11` | `make clamp-check`, `runs/own_checks.rst` | 84d22d7 |
 | Clamps through a mute in each cycle of an unmute | on outside unmuted | 564 enables in each of 3,282 cycles, 44 mute offsets, pass; fails on the original R3-5 release | `make clamp-sequence` | 13b7ddf |
 | Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on the fourth round's RTL and on its placed netlists (top placement 12 with the placed slice of pass 3), 3,162 cycles each; fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | 84d22d7, 3201ed2 |
-| Command loop | 14 cycles | 14 with the slice's input register (13 at the pin), no margin | `make command-loop` | 451908a |
-| Scan chains | 350 flops | slice 34 chains, longest 348; top 28 chains, longest 329 | `slice-place-7`, `top-place-11` | 84d22d7 |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.367% (VDD), 0.362% (VSS), not met; top not run | `slice-signoff-3` | 1e36bb3 |
+| Command loop | 14 cycles | 14 with the slice's input register (13 at the pin), no margin, on the fifth round | `make command-loop` | b34cdc8 |
+| Scan chains | 350 flops | slice 34 chains, longest 349 (pass 4); top 28 chains, longest 329 | `slice-place-10`, `top-place-11` | df8b2ad, 84d22d7 |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.367% (VDD), 0.362% (VSS); top 4.30% (VDD), 4.46% (VSS); not met | `slice-signoff-3`, `top-signoff-1` | 1e36bb3, e44fb81 |
 
 ## Closed and open
 
-Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels; the benches of both levels, also on the slice's netlists; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations; synthesis and placement of both levels at full size; the slice's clock tree, clean detailed route, extraction, GDS and views; the clamp, command-loop and power-cycle checks.
+Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, now frozen; the benches of both levels, also on the netlists; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations; placed timing of both levels; the slice's clock tree, clean detailed route, extraction, GDS and views; the top's first detailed route, GDS and sign-off run; flat timing; the clamp, command-loop and power-cycle checks.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew on the loads of wide repair buffers, output buffers on `scan_out` and IR drop near its west edge; register matching of the final netlist to the RTL (sign-off's `rtl` check); the top's placed timing (two paths that move by about 100 ps between placements); the top's setup and hold after the tree, whose worst hold is at the far branch of the tree at FF; the top's global-route overflow, which stays with the global router; the top's routing, GDS and sign-off run; flat timing, which needs the routed top; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12); RTL freeze. The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew, output buffers, IR drop and register matching, which pass 4 answers but has not yet reached sign-off; the top's global route, which can take only the channels between the slices, and with it the routed top's setup, hold, slew, port skew, IR drop and 187 routing violations; the top's DRC and LVS, not yet run; the top of the fifth RTL round, which stands after its clock tree; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12). The top's scan flush stands the slices in by models of their chains.
+
+## RTL freeze
+
+The RTL is frozen at commit b34cdc8, the fifth round of the top's RTL, with the slice's RTL unchanged since slice pass 3. Later RTL changes need a reason from a report, a review finding or a failing test. CI runs coverage from this commit on. The outlines that go with it:
+
+| Level | Die (um) | Core (um) | Utilization |
+|---|---|---|---|
+| `pucch_slice` | 192.078 x 192.510 | 190.998 x 191.430, 0.54 um from each die edge | 52% of the core by cells, taps and SRAMs at the floorplan (scan flops in place) |
+| `pucch_top` | 887.814 x 423.090 | the die | 81% of the core with the slices' outlines counted (`top-place-16`) |
 
 ## Test command
 
 `.ci/run`, which runs `make ci`:
 
-- `signoff run` with `--only lock,design,bench,mutants` at both levels;
+- `signoff run` with `--only lock,design,bench,coverage,mutants` at both levels;
 - the slice flow through global placement (`make ci-slice`);
 - `signoff run --early` on the slice's placed database and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl` on the placed slice, scan chains included.
