@@ -270,8 +270,8 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R3-25
      - No bench case had a decided combined metric below 2^17 whose slice pair sums differ in sign, so the top bench could not see a lost carry between the halves of the combiner's row sum (mutant 17 of the top's draw survived every run).
      - medium
-     - Fixed in the bench. A ``faded_slices`` job puts two users on one candidate, heard by opposite slice pairs with opposite data phases, and the generator stops if the pair sums lose their opposite signs.
-     - top bench ``format1`` run (fails on the mutant for ``metric_i`` and for ``metric_q``)
+     - Fixed in the bench. A ``faded_slices`` job puts two users on one candidate, heard by opposite slice pairs with opposite data phases, and the generator stops if the pair sums lose their opposite signs. A second job does the same across the two rows with the negative side stronger, so that every pair sum is small and positive under a negative combined metric, for mutant 18 of the next draw (bit 25 of a pair sum stuck at 1).
+     - top bench ``format1`` run (fails on mutant 17 for ``metric_i`` and ``metric_q``, and on mutant 18 in each of the four pairs)
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open

@@ -495,9 +495,20 @@ def case_faded_slices(rng):
              User(shift=4, cover=1, bits=(0, 0), gains=near + [0j] * 8)]
     plans.append(Plan(0xB6, symbols=4, first_symbol=5, full_array=0, harq_two=1, sequence=11,
                       slot=3, mask=candidate_mask([29]), users=users))
+
+    # each row in turn weaker and on the positive phase, under a small negative metric
+    row = [cmath.rect(2000.0, math.radians(50 * a)) for a in range(16)]
+    weak = [0.8 * g for g in row]
+    quiet = [0j] * 16
+    users = [User(shift=2, cover=0, bits=(0, 0), gains=weak + quiet),
+             User(shift=2, cover=0, bits=(1, 1), gains=quiet + row),
+             User(shift=8, cover=1, bits=(0, 0), gains=quiet + weak),
+             User(shift=8, cover=1, bits=(1, 1), gains=row + quiet)]
+    plans.append(Plan(0xB7, symbols=4, first_symbol=5, full_array=1, harq_two=1, sequence=11,
+                      slot=3, mask=candidate_mask([14, 57]), users=users))
     return ('weak users that each miss one slice, so that the high bits of every slice\'s '
-            'metric decide bits, two jobs whose REs saturate Z, and two users on one candidate '
-            'whose slice pairs cancel to small positive metrics', 0x40, plans)
+            'metric decide bits, two jobs whose REs saturate Z, and two jobs of two users on '
+            'one candidate whose slice pairs cancel to small metrics', 0x40, plans)
 
 
 def case_power_loss_owed(rng):
@@ -724,13 +735,36 @@ def build_case(name, seed, builder, out):
     if name == 'noise_only' and any(r.detections for r in records):
         raise SystemExit('noise_only detects a user')
     if name == 'faded_slices':
-        record = records[-1]
+        tagged = {record.tag: record for record in records}
+        record = tagged[0xB6]
         position = model.Layout(1, record.descriptor.symbols).candidates.index(29)
         sums = [[sum(model.signed(record.stats[k][position] >> low, 32) for k in pair)
                  for pair in ((0, 1), (2, 3))] for low in (32, 64)]
         if len(record.detections) != 1 or not all(0 <= a + b < a < 1 << 17 for a, b in sums):
             raise SystemExit('faded_slices job 0x%02x lost its opposite pair sums: %s'
                              % (record.tag, sums))
+
+        # every pair must be positive and free of a low carry under a negative metric_i
+        record = tagged[0xB7]
+        layout = model.Layout(1, record.descriptor.symbols)
+        covered = set()
+        metrics = []
+        for detection in record.detections:
+            position = layout.candidates.index(detection.candidate)
+            metric = [model.signed(record.stats[k][position] >> 32, 32) for k in range(8)]
+            metrics.append(metric)
+            if detection.pass_number != 1 or (detection.b0, detection.b1) != (1, 1):
+                continue
+            if not -(1 << 25) <= sum(metric) < 0:
+                continue
+            for p in range(4):
+                first, second = metric[2 * p], metric[2 * p + 1]
+                low = (first & 0x1FFFF) + (second & 0x1FFFF)
+                if 0 < first + second < 1 << 25 and low < 1 << 17:
+                    covered.add(p)
+        if len(record.detections) != 2 or covered != {0, 1, 2, 3}:
+            raise SystemExit('faded_slices job 0x%02x lost a positive pair under a negative '
+                             'metric: %s' % (record.tag, metrics))
     cancel_saturations = sum(r.saturations for r in records)
     good = [r for r in records if not r.error]
     raced = [p.descriptor.tag for p in plans if p.loss_race]

@@ -99,6 +99,15 @@ gatesim (24 of 24), constrained, exceptions, sdc and goals.
 With the configuration fixed, ``--only crossings,structure`` on the same database passes
 both (8 of 8 and 7 of 7 items); the rest was not run again.
 
+DRC and LVS ran apart (``--only drc,lvs``, 4 cores). LVS fails after 26 minutes on four
+shorts, all at the detailed route's violations::
+
+    FAIL  lvs          6 of 7 items passed, 1540 s
+            fail shorts: 4 shorts: VDD to VDD_AG to VSS to _07934_, net17903 to net26626 to the
+            inside of u_slice_0, net19227 to net21240, _40076_ to _40080_
+
+DRC had not finished when this record was written.
+
 Flat timing
 -----------
 
