@@ -69,7 +69,7 @@ The RTL is frozen at commit b34cdc8, the fifth round of the top's RTL, with the 
 
 `make signoff` (outside CI, hours) rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks on the final netlists (`make -k signoff` to see every failure).
 
-On clean clones with an empty HOME, `.ci/run` passed on commit d2f1202 in about 30 minutes and on commit 0a378ae in 37 minutes, each on 5 cores beside a detailed route on the other ten, over the 20 minutes aimed at; the top's mutants take most of it, beside the slice's synthesis and placement at 111,000 cells.
+On clean clones with an empty HOME, `.ci/run` passed on commit 0a378ae in 37 minutes on 5 cores, and on commit 796ff42, with coverage added and the arrays mapped in synthesis, in 81 minutes on 3 cores beside a DRC and a detailed route, over the 20 minutes aimed at; the top's mutants take most of it, beside the slice's synthesis and placement at 111,000 cells. Commit 8519e24 changes only a bench case, on which both benches pass.
 
 ## Tools
 
