@@ -205,6 +205,11 @@ clamp check and the floorplan check pass::
     pass  SLVT 6.7% of 56873 cells (at most 28%)
     floorplan check: all passed
 
+The top's scan flush on its final netlist, with the slices stood in by models of the
+chains of pass 3, passes::
+
+    SCAN FLUSH PASS: 300 chains, longest 348 flops, 604 cycles
+
 Flat timing (``scripts/flat_timing.tcl``) ran on every mode at SS and FF and fails, with
 setup -1,138.5 ps and hold -126.3 ps in ``func`` (``runs/top_route_4.rst``). It has not
 yet been seen to pass, since no routed top meets timing. On the placed slice of pass 4
