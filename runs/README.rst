@@ -581,3 +581,23 @@ decided something stands beside this file.
      -
      -
      - top_route_4.rst
+   * - slice-route-10
+     - slice
+     - detailed route and final, pass 4
+     - -16.1
+     - -0.07
+     - 1.6 (SS)
+     - 0
+     - 0
+     - 19,916
+     - slice_route_5.rst
+   * - slice-signoff-4
+     - slice
+     - sign-off, every check (SS, TT, FF, extracted), pass 4
+     - -16.1
+     - -0.07
+     - -10.7
+     -
+     - 0
+     - 16,276 (cells)
+     - slice_route_5.rst

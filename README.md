@@ -4,7 +4,7 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 
 The design is not signed off. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains, and the RTL is frozen (below). Both meet placed timing at SS: the top after its fifth RTL round (+17.3 ps, `runs/top_place_13.rst`) and the slice in its pass 4 (-13.8 ps against the -45 ps allowed, `runs/slice_route_5.rst`). Both levels have a routed database and a GDS, each with a whole `signoff` run:
 
-- The slice of pass 3 passes 22 checks, routing, DRC and LVS among them, and is OPEN on size, register matching to the RTL, IR drop, slack and slew (`runs/slice_route_4.rst`). Pass 4 answers the last four and stands at global route with no overflow.
+- The slice of pass 4 passes 23 checks, routing, DRC, LVS and IR drop (0.249%) among them, and stands OPEN on size, register matching to the RTL (14 of 12,262 registers, from 4,495), slack (setup -16.1 ps, hold -10.7 ps) and slew on 3 pins (`runs/slice_route_5.rst`, run `slice-signoff-4`).
 - The top of the fourth RTL round was routed in 20 passes to 187 violations. Its sign-off run (all checks but DRC, LVS and mutants) fails on setup (-494.9 ps), hold (-143.9 ps), slew, port skew, IR drop and routing, because its global route could take only the channels between the slices (`runs/top_route_4.rst`). Flat timing across the slice boundaries has been run on it. The top of the fifth round stands after its clock tree at -33.1 ps of setup and -62.0 ps of hold.
 
 Each miss stands in `signoff/pending` with its figure and cause.
@@ -25,10 +25,10 @@ Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with
 | Slice cells without buffers (size check) | 84,000 (1.5 x 56,000) | 103,620, not met | `slice-signoff-2` | a4ea4e8 |
 | Top own cells, synthesis (size check) | 54,000 (1.5 x 36,000) | 48,599 | `top-place-11` | 84d22d7 |
 | SLVT share | 28% | slice synthesis 18.6%, top synthesis 10.4% | `slice-place-7`, `top-place-11` | a4ea4e8, 84d22d7 |
-| Slice utilization | 52% | 52.0% at the floorplan, 54% routed; die 192.078 x 192.510 um | `slice-route-9` | 1e36bb3 |
+| Slice utilization | 52% | 52.0% at the floorplan, 54.4% routed; die 192.456 x 192.510 um | `slice-route-10` | df8b2ad |
 | Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -13.8 ps, TNS -0.45 ns (pass 4); -48.7 ps in pass 3 | `slice-place-10`, `runs/slice_route_5.rst` | df8b2ad |
-| Slice routed setup and hold, SS, TT and FF | met | setup -20.5 ps (24 endpoints), hold -3.6 ps at FF (7 endpoints), not met | `slice-signoff-3`, `runs/slice_route_4.rst` | 1e36bb3 |
-| Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass | `slice-signoff-3`, `runs/slice_route_4.rst` | 1e36bb3 |
+| Slice routed setup and hold, SS, TT and FF | met | setup -16.1 ps (13 endpoints), hold -10.7 ps at TT (5 endpoints), not met | `slice-signoff-4`, `runs/slice_route_5.rst` | df8b2ad |
+| Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass | `slice-signoff-4`, `runs/slice_route_5.rst` | df8b2ad |
 | Top placed setup at SS | WNS no worse than -45 ps | +17.3 ps, TNS 0 (fifth RTL round); -155.3 ps in placement 12 | `top-place-16`, `runs/top_place_13.rst` | b34cdc8 |
 | Top after the clock tree | met | setup -33.1 ps, hold -62.0 ps (fifth round, on slice pass 3's views), not met; -118.6 ps and -105.5 ps on the fourth round | `top-cts-16`, `runs/top_place_13.rst` | b34cdc8 |
 | Top global route | no overflow | 14,598, not met: the global router gives the slices' area no capacity on any layer, so every top route takes the channels | `top-groute-12`, `runs/top_route_3.rst` | 0a378ae |
@@ -41,13 +41,13 @@ Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with
 | Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on the fourth round's RTL and on its placed netlists (top placement 12 with the placed slice of pass 3), 3,162 cycles each; fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | 84d22d7, 3201ed2 |
 | Command loop | 14 cycles | 14 with the slice's input register (13 at the pin), no margin, on the fifth round | `make command-loop` | b34cdc8 |
 | Scan chains | 350 flops | slice 34 chains, longest 349 (pass 4); top 28 chains, longest 329 | `slice-place-10`, `top-place-11` | df8b2ad, 84d22d7 |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.367% (VDD), 0.362% (VSS); top 4.30% (VDD), 4.46% (VSS); not met | `slice-signoff-3`, `top-signoff-1` | 1e36bb3, e44fb81 |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.243% (VDD), 0.249% (VSS), met; top 4.30% (VDD), 4.46% (VSS), not met | `slice-signoff-4`, `top-signoff-1` | df8b2ad, e44fb81 |
 
 ## Closed and open
 
-Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, now frozen; the benches of both levels, also on the netlists; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations; placed timing of both levels; the slice's clock tree, clean detailed route, extraction, GDS and views; the top's first detailed route, GDS and sign-off run; flat timing; the clamp, command-loop and power-cycle checks.
+Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, now frozen; the benches of both levels, also on the netlists; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations; placed timing of both levels; the slice's clock tree, clean detailed route, extraction, GDS, views and IR drop; the top's first detailed route, GDS and sign-off run; flat timing; the clamp, command-loop and power-cycle checks.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew, output buffers, IR drop and register matching, which pass 4 answers but has not yet reached sign-off; the top's global route, which can take only the channels between the slices, and with it the routed top's setup, hold, slew, port skew, IR drop and 187 routing violations; the top's DRC and LVS, not yet run; the top of the fifth RTL round, which stands after its clock tree; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12). The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew on 3 pins and register matching of 14 registers; the top's global route, which can take only the channels between the slices, and with it the routed top's setup, hold, slew, port skew, IR drop and 187 routing violations; the top's DRC and LVS, not yet run; the top of the fifth RTL round, which stands after its clock tree; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12). The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
@@ -55,8 +55,8 @@ The RTL is frozen at commit b34cdc8, the fifth round of the top's RTL, with the 
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| `pucch_slice` | 192.078 x 192.510 | 190.998 x 191.430, 0.54 um from each die edge | 52% of the core by cells, taps and SRAMs at the floorplan (scan flops in place) |
-| `pucch_top` | 887.814 x 423.090 | the die | 81% of the core with the slices' outlines counted (`top-place-16`) |
+| `pucch_slice` | 192.456 x 192.510 | 191.376 x 191.430, 0.54 um from each die edge | 52% of the core by cells, taps and SRAMs at the floorplan (scan flops in place), slice pass 4 |
+| `pucch_top` | 887.814 x 423.090 on slices of 192.078 um; about 1.5 um wider on the slice of pass 4, which the next top floorplan confirms | the die | 81% of the core with the slices' outlines counted (`top-place-16`) |
 
 ## Test command
 
