@@ -106,7 +106,22 @@ shorts, all at the detailed route's violations::
             fail shorts: 4 shorts: VDD to VDD_AG to VSS to _07934_, net17903 to net26626 to the
             inside of u_slice_0, net19227 to net21240, _40076_ to _40080_
 
-DRC had not finished when this record was written.
+DRC fails after 3 h 11 min, on 766 of the die's 3,827 windows (sign-off's sample)::
+
+    FAIL  drc          3 of 15 items passed, 11440 s
+      rule/V6.S.1-2-3: 20740 of 'Min. spacing between V6 : 45nm' at (682.59, 224.00) and
+        20737 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect
+        a wider -cut_pitch)
+      rule/M6.W.2: 321 of 'Max. vertical width of M6 : 640nm' at (682.59, 223.64) and 318 more
+      rule/M5.AUX.3: 30 of 'M5 may not bend'; rule/M6.AUX.3: 10; rule/M4.AUX.3: 6
+      spacing rules on M3 to M6, V2 and V5: 2 to 8 each
+
+The V6 and M6 width markers lie in the channels and the spine, where the core grid's
+``add_pdn_connect -layers {M5 M8}`` stacks vias from the M5 straps to the M8 straps with
+the default cut arrays; the slices' grid already connects M6 to M7 with a cut pitch of
+0.078 um. The other markers sit at the detailed route's violations, mostly along the north
+row's lower edge (y = 230 um). The stacked via's cut pitch and landing shapes are the next
+change to the top's grid; it was not tried here.
 
 Flat timing
 -----------

@@ -5,7 +5,7 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains, and the RTL is frozen (below). Both meet placed timing at SS: the top after its fifth RTL round (+17.3 ps, `runs/top_place_13.rst`) and the slice in its pass 4 (-13.8 ps against the -45 ps allowed, `runs/slice_route_5.rst`). Both levels have a routed database and a GDS, each with a whole `signoff` run:
 
 - The slice of pass 4 passes 23 checks, routing, DRC, LVS and IR drop (0.249%) among them, and stands OPEN on size, register matching to the RTL (14 of 12,262 registers, from 4,495), slack (setup -16.1 ps, hold -10.7 ps) and slew on 3 pins (`runs/slice_route_5.rst`, run `slice-signoff-4`).
-- The top of the fourth RTL round was routed in 20 passes to 187 violations. Its sign-off run (all checks but DRC, LVS and mutants) fails on setup (-494.9 ps), hold (-143.9 ps), slew, port skew, IR drop and routing, because its global route could take only the channels between the slices (`runs/top_route_4.rst`). Flat timing across the slice boundaries has been run on it. The top of the fifth round stands after its clock tree at -33.1 ps of setup and -62.0 ps of hold.
+- The top of the fourth RTL round was routed in 20 passes to 187 violations. Its sign-off run (all checks but DRC, LVS and mutants, which ran apart) fails on setup (-494.9 ps), hold (-143.9 ps), slew, port skew, IR drop, routing, DRC and LVS, because its global route could take only the channels between the slices (`runs/top_route_4.rst`). Flat timing across the slice boundaries has been run on it. The top of the fifth round stands after its clock tree at -33.1 ps of setup and -62.0 ps of hold.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
@@ -47,7 +47,7 @@ Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with
 
 Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, now frozen; the benches of both levels, also on the netlists; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations; placed timing of both levels; the slice's clock tree, clean detailed route, extraction, GDS, views and IR drop; the top's first detailed route, GDS and sign-off run; flat timing; the clamp, command-loop and power-cycle checks.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew on 3 pins and register matching of 14 registers; the top's global route, which can take only the channels between the slices, and with it the routed top's setup, hold, slew, port skew, IR drop and 187 routing violations; the top's DRC and LVS, not yet run; the top of the fifth RTL round, which stands after its clock tree; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12). The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew on 3 pins and register matching of 14 registers; the top's global route, which can take only the channels between the slices, and with it the routed top's setup, hold, slew, port skew, IR drop and 187 routing violations; the top's DRC (20,740 V6 spacing markers in the grid's M5-to-M8 via stacks) and LVS (4 shorts at the route's violations); the top of the fifth RTL round, which stands after its clock tree; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12). The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
