@@ -34,9 +34,11 @@ SLICE_SDC = $(sort $(wildcard constraints/pucch_slice_*.sdc))
 TOP_SDC = $(sort $(wildcard constraints/pucch_top_*.sdc))
 # a stage's script is its database's name less the number (4_global_place: global_place.tcl)
 STEP = $(shell echo $* | cut -d_ -f2-)
-# The slice's views from its routed database serve the top's clock tree, routing and
-# sign-off. The top is synthesized and placed on the views of the placed slice, whose
-# outline, pins and blocked layers are the same, so that it need not wait for routing.
+# The slice's views from its routed database serve the top from its floorplan on: the
+# top's database keeps the slice's abstract that its floorplan read, and sign-off compares
+# that with the routed slice's LEF (top route 12 failed macros:lef on the placed one).
+# The top is synthesized on the views of the placed slice, whose ports are the same, so
+# that its synthesis and early checks need no routed slice.
 SLICE_VIEWS = $(SLICE)/pucch_slice.lef $(foreach corner,slow typical fast,$(SLICE)/pucch_slice_$(corner).lib)
 PLACED_VIEWS = $(SLICE)/placed/pucch_slice.lef $(foreach corner,slow typical fast,$(SLICE)/placed/pucch_slice_$(corner).lib)
 
@@ -147,7 +149,7 @@ scan-flush-slice: $(SLICE)/$(SCAN_STAGE).v
 	    --chains $(SLICE)/reports/chains.txt --out $(BUILD)/scan-flush-slice-$(SCAN_STAGE) --threads $(NUM_CORES)
 
 $(TOP)/5_place.v: $(TOP)/5_place.odb
-	ODB=$< NETLIST=$@ SLICE_LEF=$(SLICE)/placed/pucch_slice.lef $(OPENROAD) scripts/write_netlist.tcl > $(TOP)/logs/5_place_netlist.log 2>&1
+	ODB=$< NETLIST=$@ SLICE_LEF=$(SLICE)/pucch_slice.lef $(OPENROAD) scripts/write_netlist.tcl > $(TOP)/logs/5_place_netlist.log 2>&1
 
 $(TOP)/8_final.v: $(TOP)/8_final.odb
 
@@ -202,8 +204,8 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/5_place.odb
 
-$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(PLACED_VIEWS) flow/top/floorplan.tcl flow/pucch_top.upf $(KIT_TCL) $(SCAN_TCL) $(TOP_SDC)
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(SLICE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(SLICE_VIEWS) flow/top/floorplan.tcl flow/pucch_top.upf $(KIT_TCL) $(SCAN_TCL) $(TOP_SDC)
 
 $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/top/pdn.tcl flow/pucch_top.upf $(GRID_TCL)
@@ -214,8 +216,7 @@ $(TOP)/4_global_place.stamp: $(TOP)/3_pdn.odb FORCE
 $(TOP)/5_place.stamp: $(TOP)/4_global_place.odb FORCE
 	@$(STAMP) $@ $< flow/top/place.tcl $(REPORT_TCL) $(TOP_SDC)
 
-$(foreach stage,2_floorplan 3_pdn 4_global_place 5_place,$(TOP)/$(stage).odb): VIEWS = $(SLICE)/placed
-$(foreach stage,6_cts 7_groute 7_route 8_final,$(TOP)/$(stage).odb): VIEWS = $(SLICE)
+$(TOP)/%.odb: VIEWS = $(SLICE)
 
 $(TOP)/%.odb: $(TOP)/%.stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -251,7 +252,7 @@ final-top: $(TOP)/8_final.gds
 
 check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 	LEVEL=slice ODB=$(SLICE)/5_place.odb FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
-	LEVEL=top ODB=$(TOP)/5_place.odb SLICE_LEF=$(SLICE)/placed/pucch_slice.lef $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=top ODB=$(TOP)/5_place.odb SLICE_LEF=$(SLICE)/pucch_slice.lef $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/slice-lanes*
@@ -311,9 +312,9 @@ power-cycle: $(if $(POWER_STAGE),$(TOP)/$(POWER_STAGE).v $(SLICE)/$(POWER_STAGE)
 	$(PIN) python3 scripts/power_cycle.py --start $(POWER_START) $(if $(POWER_STAGE),--netlist $< --slice-netlist $(word 2,$^)) \
 	    --out $(BUILD)/power-cycle$(if $(POWER_STAGE),-$(POWER_STAGE))-$(POWER_START)
 
-# the placed top stands on the placed slice's LEF, the final top on the routed one's
+# the top stands on the routed slice's LEF from its floorplan on
 CLAMP_STAGE ?= 5_place
-CLAMP_LEF = $(if $(filter 5_place,$(CLAMP_STAGE)),$(SLICE)/placed/pucch_slice.lef,$(SLICE)/pucch_slice.lef)
+CLAMP_LEF = $(SLICE)/pucch_slice.lef
 
 clamp-check: $(TOP)/$(CLAMP_STAGE).v $(CLAMP_LEF)
 	NETLIST=$< SLICE_LEF=$(CLAMP_LEF) REPORT=$(TOP)/reports/clamps_$(CLAMP_STAGE).txt \
@@ -356,4 +357,4 @@ own-checks: $(TOP)/8_final.gds
 # signoff's feed points for the top's IR drop, from its power grid
 .PHONY: bumps
 bumps: $(TOP)/3_pdn.odb
-	ODB=$< SLICE_LEF=$(SLICE)/placed/pucch_slice.lef OUT=signoff/pucch_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	ODB=$< SLICE_LEF=$(SLICE)/pucch_slice.lef OUT=signoff/pucch_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl

@@ -20,24 +20,33 @@ set_false_path -setup -to [get_ports scan_out*]
 set_propagated_clock [all_clocks]
 set_kit_parasitics
 
-# signals on M2 to M7; M8 and M9 carry only the supplies
-set top_layer M7
+# Signals are on M2 to M7; M8 and M9 carry only the supplies.
+# The global router closes the routing range's top layer over a macro whose obstructions
+# reach the layer below it (its extendObstructions step), so with M7 on top the slices'
+# M6 obstructions took M7 over all eight slices, and every top route had to pass the
+# channels (top route 3). Routed up to M8 with none of M8's capacity, the router leaves
+# M7 open over the slices: on the tree database of top placement 16, M7's resource went
+# from 2,111,049 to 5,120,983 and the overflow of the first route, before any rounds, on
+# the vertical layers (M3, M5, M7) from 16,410 to 1,195. Detailed routing keeps to M7
+# (route.tcl).
+set top_layer M8
 
 # Every route over a slice is on M7, and every horizontal top route in the spine, the
 # channels or the east block, so the top keeps less in reserve than the slice. With the
 # slice's settings, three rounds left 48,408 of overflow, and these left 15,235.
-set adjustments {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0}
+set adjustments {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0 M8 1.0}
 
-# The remaining overflow stands in the channel between the rows and on about 50 long
-# nets that the router keeps on M3 over the slices; the global route is kept, so that
-# detailed routing and sign-off can run, and the overflow is recorded with the run.
-# Ten rounds, as in the trial, at about 1.5 minutes a round.
+# With M7 open over the slices, ten rounds on the same tree database left 14,138 of
+# overflow (top route 12, with M7 closed: 14,598), all of it horizontal: in the channel between the rows
+# near slices 2 and 6, and on about 150 nets that leave that channel over slice 2's upper
+# edge. The global route is kept, so that detailed routing and sign-off can run, and the
+# overflow is recorded with the run. Ten rounds, at about a minute a round.
 set congestion {-congestion_iterations 10 -allow_congestion}
 
-# No timing repair on the top's global route. Its wires for the nets that overflow take
-# long detours that detailed routing does not keep: setup read -1,007 ps at a slice's
-# job_data, and repair on them ran 20 minutes without finishing a pass (top route 3).
-# Timing is repaired at the tree, on the placement's estimate, and judged by sign-off on
-# the extracted wires.
-set repair_timing_here 0
+# Timing repair on the global route's wires, as at the slice. Top route 3 left it out,
+# since its nets took detours through the channels that detailed routing does not keep
+# (setup -1,007 ps at a slice's job_data, repair unfinished after 20 minutes); with M7
+# open over the slices those nets run straight, and top route 12, repaired on the
+# placement's estimate alone, signed off at -494.9 ps of setup and -143.9 ps of hold.
+set repair_timing_here 1
 source [file join [file dirname [info script]] .. common groute.tcl]

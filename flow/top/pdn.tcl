@@ -22,15 +22,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_AG
 # Rails on M1 and M2 feed M5 straps in the spine, channels and east block, which join the
 # M8 and M9 mesh through stacked vias. The slices' M1 to M6 cut the M5 straps. The mesh
 # carries VDD_AG across the die too, so that the four north slices form one net.
+# Top route 12 dropped 4.30% on VDD and 4.46% on VSS at the clock buffers along the
+# spine's north edge, 15 to 18 um from the nearest M8 strap of their rail, on M5 straps
+# 0.12 um wide and 10.8 um apart. The straps are now 0.216 um wide (the next width the
+# layer allows) and 5.4 um apart, under a third of the resistance per um of spine.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0 -nets {VDD VSS VDD_AG}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0 -nets {VDD VSS VDD_AG}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacked vias from M5 to M8 took the default cut arrays: the full 1.6 um of the M8
+# strap in V6 cuts 34 nm apart and an M6 landing 1.6 um tall, which failed V6.S.1-2-3
+# (20,740 markers) and M6.W.2 (321, at most 640 nm) in top route 12's DRC. Six rows of
+# cuts at 78 nm give a V6 spacing of 46 nm and an M6 landing 422 nm tall.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices

@@ -11,4 +11,7 @@ read_db $build/7_groute.odb
 # the violations fall by a few percent a pass, so the top stops at 20 passes and the
 # violations left stand in the run record and in sign-off's routing check.
 set route_passes 20
+# The global route reached up to M8, with no capacity there, and its layers stay in the
+# database, where detailed routing reads them: signals stay on M2 to M7.
+set_routing_layers -signal M2-M7 -clock M2-M7
 source [file join [file dirname [info script]] .. common route.tcl]
