@@ -260,11 +260,11 @@ set_false_path -setup -to [get_ports scan_out*]
 
 set_propagated_clock [all_clocks]
 
-detailed_placement
+detailed_placement -max_displacement {30 110}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 12
-detailed_placement
+detailed_placement -max_displacement {30 110}
 check_placement -verbose
 
 estimate_parasitics -placement

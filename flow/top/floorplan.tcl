@@ -63,6 +63,26 @@ dict for {index inst} $slices {
     $inst setPlacementStatus FIRM
 }
 
+# No cells in the gaps between the slices of a row. Top placement 16 put 20,789 of its
+# 72,891 cells there (7,285 between slices 2 and 3 alone), up to 190 um from the
+# spine, and nets between two gaps then crossed a slice horizontally, where only M8, which
+# carries the supplies, runs that way: that made most of the global route's overflow. The
+# gaps stay open to routing; the channel west of slice 0 and the east block stay open to
+# cells.
+# Their rows go after the taps (below); the blockages keep global placement out.
+set gaps {}
+for {set k 0} {$k < 3} {incr k} {
+    set x [expr {$south_x + $k * ($slice_width + $channel) + $slice_width}]
+    lappend gaps [list [dbu $x] [dbu $south_y] [dbu [expr {$x + $channel}]] \
+        [dbu [expr {$south_y + $slice_height}]]]
+    set x [expr {$k * ($slice_width + $channel) + $slice_width}]
+    lappend gaps [list [dbu $x] [dbu $north_y] [dbu [expr {$x + $channel}]] \
+        [dbu [expr {$north_y + $slice_height}]]]
+}
+foreach gap $gaps {
+    odb::dbBlockage_create $block {*}$gap
+}
+
 # PLL keep-out: no rows or cells, and no wires on the signal layers
 odb::dbBlockage_create $block 0 0 [dbu $keepout] [dbu $keepout]
 foreach row [$block getRows] {
@@ -138,5 +158,30 @@ foreach row [$block getRows] {
 # taps; rows are cut around the slices
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1 -halo_width_y 1
+
+# The rows in the gaps between a row's slices go, with their taps and end caps, so that
+# no cell can be legalized there (check_placement counts a cell under a blockage as out
+# of its row).
+proc overlaps {box gap} {
+    lassign $gap x0 y0 x1 y1
+    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+set gap_rows 0
+set gap_taps 0
+foreach gap $gaps {
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] $gap]} {
+            odb::dbRow_destroy $row
+            incr gap_rows
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [overlaps [$inst getBBox] $gap]} {
+            odb::dbInst_destroy $inst
+            incr gap_taps
+        }
+    }
+}
+puts "gaps between slices: $gap_rows row segments and $gap_taps taps and end caps removed"
 
 write_db $build/2_floorplan.odb

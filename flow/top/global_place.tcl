@@ -61,7 +61,10 @@ scan_write_chains $chains $slice_chains $build/reports/chains.txt
 puts "top chains: $core_chains of [llength $core_flops] core_clk flops, $axi_chains of [llength $axi_flops] axi_clk flops"
 
 # a legal start for repair, which also proves the slices and taps legal
-detailed_placement
+# The gaps between a row's slices hold no cells, and a cell that global placement leaves
+# in one is up to 96 um from the nearest free row: the default reach (+/- 100 rows) left
+# 34 buffers unplaced (DPL-0036). Every legalization of the top reaches 110 um up and down.
+detailed_placement -max_displacement {30 110}
 check_placement -verbose
 
 write_db $build/4_global_place.odb

@@ -49,4 +49,11 @@ set congestion {-congestion_iterations 10 -allow_congestion}
 # open over the slices those nets run straight, and top route 12, repaired on the
 # placement's estimate alone, signed off at -494.9 ps of setup and -143.9 ps of hold.
 set repair_timing_here 1
+# The legalization after repair, in the script that the slice shares, reaches as far as
+# the top's other stages (global_place.tcl): a repair buffer in a gap between slices is
+# up to 96 um from a free row.
+rename detailed_placement detailed_placement_default
+proc detailed_placement {args} {
+    detailed_placement_default -max_displacement {30 110} {*}$args
+}
 source [file join [file dirname [info script]] .. common groute.tcl]

@@ -22,8 +22,10 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 set_kit_parasitics
 estimate_parasitics -placement
 
-# a buffer on every input but the clocks, then slew, capacitance and fanout
+# a buffer on every port but the clocks, then slew, capacitance and fanout; top sign-off
+# run 1 found scan_out[275] driven by a register with no buffer between
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 
 # placed timing at SS, ideal clocks, the slices by their placed view, in func
@@ -36,7 +38,7 @@ estimate_parasitics -placement
 # by 1.3 ns at this stage and would take the whole repair.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
-detailed_placement
+detailed_placement -max_displacement {30 110}
 optimize_mirroring
 check_placement -verbose
 
