@@ -43,12 +43,23 @@ set adjustments {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0 M8 1.0}
 # overflow is recorded with the run. Ten rounds, at about a minute a round.
 set congestion {-congestion_iterations 10 -allow_congestion}
 
-# Timing repair on the global route's wires, as at the slice. Top route 3 left it out,
-# since its nets took detours through the channels that detailed routing does not keep
-# (setup -1,007 ps at a slice's job_data, repair unfinished after 20 minutes); with M7
-# open over the slices those nets run straight, and top route 12, repaired on the
-# placement's estimate alone, signed off at -494.9 ps of setup and -143.9 ps of hold.
-set repair_timing_here 1
+# No timing repair on the top's global route: on top route 13's global route, setup
+# repair on the worst fifth of 1,511 failing endpoints (-284.8 ps) had not finished its
+# first pass after 50 minutes, single-threaded (top route 3 met the same). Timing is
+# repaired at the tree, on the placement's estimate, and judged by sign-off on the
+# extracted wires.
+set repair_timing_here 0
+
+# Clock nets on M5 to M7. The tree is built and balanced on M5's resistance and
+# capacitance (set_kit_parasitics), but the global router put the clock nets mostly on M2
+# and M3 (about 5,500 and 3,100 um of guides, M5 under 200): on top route 13's first
+# global route the core registers' clock arrivals spread from 46 ps (5% to 95%, at the
+# tree) to 153 ps, and the AXI tree came 125 ps after the core tree instead of 67 ps.
+rename set_routing_layers set_routing_layers_default
+proc set_routing_layers {args} {
+    set_routing_layers_default {*}$args
+    set_routing_layers_default -clock M5-$::top_layer
+}
 # The legalization after repair, in the script that the slice shares, reaches as far as
 # the top's other stages (global_place.tcl): a repair buffer in a gap between slices is
 # up to 96 um from a free row.
