@@ -601,3 +601,43 @@ decided something stands beside this file.
      - 0
      - 16,276 (cells)
      - slice_route_5.rst
+   * - top-signoff-2
+     - top
+     - sign-off, whole (every check, ``--record``), fourth round, route 12
+     - -494.9
+     - -168.8
+     - -143.9
+     -
+     - 766 windows: 20,740 V6.S, 321 M6.W.2, 69 other
+     - 8,192 (cells)
+     - top_route_5.rst
+   * - top-place-17
+     - top
+     - placement, fifth round on slice pass 4, no cells in the gaps between slices
+     - -57.5
+     - -0.81
+     -
+     -
+     -
+     - 304,090
+     - top_route_5.rst
+   * - top-cts-17
+     - top
+     - clock tree, fifth round, slice pass 4 views
+     - -107.9
+     - -4.32
+     - -43.3
+     -
+     -
+     - 304,594
+     - top_route_5.rst
+   * - top-groute-13
+     - top
+     - global route up to M8 (none of its capacity), M7 open over the slices, clocks on M5 to M7, no timing repair
+     - -290.6
+     - -26.4
+     - -124.1
+     - 7,775
+     -
+     -
+     - top_route_5.rst

@@ -11,3 +11,17 @@ pucch_slice,setup_slack_ns,-0.020525
 pucch_slice,synth_cells,111434
 pucch_slice,timed_endpoints,48358
 pucch_slice,wire_length_um,769591
+pucch_top,bench_job_cycles,4122
+pucch_top,cell_area_um2,8192.3
+pucch_top,core_area_um2,375625
+pucch_top,die_area_um2,375625
+pucch_top,excepted_endpoints,1126
+pucch_top,exceptions,16
+pucch_top,hold_slack_ns,-0.143894
+pucch_top,max_delays_ns,2.6664
+pucch_top,period_ns,0.8888
+pucch_top,power_mw,25.5632
+pucch_top,setup_slack_ns,-0.494869
+pucch_top,synth_cells,48599
+pucch_top,timed_endpoints,55984
+pucch_top,wire_length_um,1.19069e+06

@@ -5,7 +5,8 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains, and the RTL is frozen (below). Both meet placed timing at SS: the top after its fifth RTL round (+17.3 ps, `runs/top_place_13.rst`) and the slice in its pass 4 (-13.8 ps against the -45 ps allowed, `runs/slice_route_5.rst`). Both levels have a routed database and a GDS, each with a whole `signoff` run:
 
 - The slice of pass 4 passes 23 checks, routing, DRC, LVS and IR drop (0.249%) among them, and stands OPEN on size, register matching to the RTL (14 of 12,262 registers, from 4,495), slack (setup -16.1 ps, hold -10.7 ps) and slew on 3 pins (`runs/slice_route_5.rst`, run `slice-signoff-4`).
-- The top of the fourth RTL round was routed in 20 passes to 187 violations. Its sign-off run (all checks but DRC, LVS and mutants, which ran apart) fails on setup (-494.9 ps), hold (-143.9 ps), slew, port skew, IR drop, routing, DRC and LVS, because its global route could take only the channels between the slices (`runs/top_route_4.rst`). Flat timing across the slice boundaries has been run on it. The top of the fifth round stands after its clock tree at -33.1 ps of setup and -62.0 ps of hold.
+- The top of the fourth RTL round was routed in 20 passes to 187 violations (`runs/top_route_4.rst`). Its whole sign-off run (`top-signoff-2`, every check with `--record`, `runs/top_route_5.rst`) passes 20 checks, bench, equivalence, gate-level simulation, coverage, mutants and power among them, and stands open on setup (-494.9 ps), hold (-143.9 ps), slew, port skew, IR drop, routing, DRC, LVS, the slice's LEF copy and levels. It failed only on `record`, whose pending row went stale once the run wrote the top's first figures to `runs/signoff.csv`; the row is removed. Flat timing across the slice boundaries has been run on it.
+- The global router closed M7 over the slices, since it closes the routing range's top layer over a macro whose obstructions reach the layer below; that, not the floorplan, sent every top route through the channels. The top of the fifth RTL round is now built on slice pass 4 with a global route up to M8 (none of M8's capacity), no cells in the gaps between slices, a core grid whose stacked vias keep the V6 spacing and M6 width rules, and its clock nets on M5 to M7: its global route left 7,775 of overflow (14,598 before) at -290.6 ps of setup and -124.1 ps of hold (`top-groute-13`, `runs/top_route_5.rst`).
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
@@ -30,24 +31,24 @@ Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with
 | Slice routed setup and hold, SS, TT and FF | met | setup -16.1 ps (13 endpoints), hold -10.7 ps at TT (5 endpoints), not met | `slice-signoff-4`, `runs/slice_route_5.rst` | df8b2ad |
 | Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass | `slice-signoff-4`, `runs/slice_route_5.rst` | df8b2ad |
 | Top placed setup at SS | WNS no worse than -45 ps | +17.3 ps, TNS 0 (fifth RTL round); -155.3 ps in placement 12 | `top-place-16`, `runs/top_place_13.rst` | b34cdc8 |
-| Top after the clock tree | met | setup -33.1 ps, hold -62.0 ps (fifth round, on slice pass 3's views), not met; -118.6 ps and -105.5 ps on the fourth round | `top-cts-16`, `runs/top_place_13.rst` | b34cdc8 |
-| Top global route | no overflow | 14,598, not met: the global router gives the slices' area no capacity on any layer, so every top route takes the channels | `top-groute-12`, `runs/top_route_3.rst` | 0a378ae |
+| Top after the clock tree | met | setup -107.9 ps, hold -43.3 ps (fifth round, slice pass 4's views, no cells between slices), not met; -33.1 ps and -62.0 ps in `top-cts-16` | `top-cts-17`, `runs/top_route_5.rst` | f6525f0 |
+| Top global route | no overflow | 7,775, not met, at the channel between the rows' west end and over slices 0, 4 and 5 (14,598 in `top-groute-12`, with M7 closed over the slices) | `top-groute-13`, `runs/top_route_5.rst` | c6310a5 |
 | Top detailed route | no violation | 187 after 20 passes, not met (fourth round) | `top-route-12`, `runs/top_route_4.rst` | e44fb81 |
-| Top sign-off, every check but DRC, LVS and mutants | SIGNOFF PASS | FAIL: 17 pass; setup -494.9 ps at SS, hold -143.9 ps at FF, slew on 537 pins, port skew 77.3 ps, IR 4.46%, routing; structure and crossings pass after the configuration's fixes | `top-signoff-1`, `runs/top_route_4.rst` | e44fb81 |
+| Top sign-off, whole | SIGNOFF PASS | FAIL on `record` alone (a stale pending row, removed), 20 pass; open: setup -494.9 ps at SS, hold -143.9 ps at FF, slew on 537 pins, port skew 77.3 ps, IR 4.46%, routing, DRC (20,740 V6 spacing markers), LVS (4 shorts), the slice's LEF, levels (fourth round, top route 12) | `top-signoff-2`, `runs/top_route_5.rst` | e44fb81 and this session's configuration |
 | Flat timing across slice boundaries, every mode at SS and FF | met | setup -1,138.5 ps at SS and hold -126.3 ps at FF in `func`, not met; ran on every mode at SS and FF | `top-flat-1`, `runs/top_route_4.rst` | e44fb81 |
-| Top outline | | die and core 887.814 x 423.090 um, 81% with the slices' outlines | `top-place-16` | b34cdc8 |
+| Top outline | | die and core 889.326 x 423.090 um on slice pass 4, 81% with the slices' outlines | `top-place-17` | f6525f0 |
 | Clamp on every north output | all | 564 of 564 on `top-place-11` | `make clamp-check`, `runs/own_checks.rst` | 84d22d7 |
 | Clamps through a mute in each cycle of an unmute | on outside unmuted | 564 enables in each of 3,282 cycles, 44 mute offsets, pass; fails on the original R3-5 release | `make clamp-sequence` | 13b7ddf |
 | Power-cycle simulation (acceptance) | no unknown, results match | passes from a random start on the fourth round's RTL and on its placed netlists (top placement 12 with the placed slice of pass 3), 3,162 cycles each; fails from an unknown start | `make power-cycle`, `runs/own_checks.rst` | 84d22d7, 3201ed2 |
 | Command loop | 14 cycles | 14 with the slice's input register (13 at the pin), no margin, on the fifth round | `make command-loop` | b34cdc8 |
 | Scan chains | 350 flops | slice 34 chains, longest 349 (pass 4); top 28 chains, longest 329 | `slice-place-10`, `top-place-11` | df8b2ad, 84d22d7 |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.243% (VDD), 0.249% (VSS), met; top 4.30% (VDD), 4.46% (VSS), not met | `slice-signoff-4`, `top-signoff-1` | df8b2ad, e44fb81 |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.243% (VDD), 0.249% (VSS), met; top 4.30% (VDD), 4.46% (VSS), not met (top route 12; top route 13 has wider and denser M5 straps, not yet measured) | `slice-signoff-4`, `top-signoff-2` | df8b2ad, e44fb81 |
 
 ## Closed and open
 
-Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, now frozen; the benches of both levels, also on the netlists; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations; placed timing of both levels; the slice's clock tree, clean detailed route, extraction, GDS, views and IR drop; the top's first detailed route, GDS and sign-off run; flat timing; the clamp, command-loop and power-cycle checks.
+Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, now frozen; the benches of both levels, also on the netlists; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations; placed timing of both levels; the slice's clock tree, clean detailed route, extraction, GDS, views and IR drop; the top's first detailed route, GDS and whole sign-off run; flat timing; the clamp, command-loop and power-cycle checks.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew on 3 pins and register matching of 14 registers; the top's global route, which can take only the channels between the slices, and with it the routed top's setup, hold, slew, port skew, IR drop and 187 routing violations; the top's DRC (20,740 V6 spacing markers in the grid's M5-to-M8 via stacks) and LVS (4 shorts at the route's violations); the top of the fifth RTL round, which stands after its clock tree; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12). The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's size, setup, hold, slew on 3 pins and register matching of 14 registers; the routed top of the fourth round, whose global route could take only the channels, with its setup, hold, slew, port skew, IR drop, 187 routing violations, DRC (20,740 V6 spacing markers in the grid's M5-to-M8 via stacks) and LVS (4 shorts at the route's violations); the top of the fifth RTL round (top route 13), whose global route leaves 7,775 of overflow and whose clock tree is balanced on a wire model that gives 200 ps more insertion delay than its global route's clock wires, and whose detailed route, final stage and sign-off are next; the top bench's run time; the per-candidate channel estimates, which the slice forms from the stored reference bins instead of writing them to its estimate SRAMs (design review R3-4); a mute that completes while `pwr_ag_good` is still high (R3-23); the four-state checks from an unknown start, which fail on a reset that synthesis folds into a flop's feedback (R3-12). The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
@@ -56,7 +57,7 @@ The RTL is frozen at commit b34cdc8, the fifth round of the top's RTL, with the 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
 | `pucch_slice` | 192.456 x 192.510 | 191.376 x 191.430, 0.54 um from each die edge | 52% of the core by cells, taps and SRAMs at the floorplan (scan flops in place), slice pass 4 |
-| `pucch_top` | 887.814 x 423.090 on slices of 192.078 um; about 1.5 um wider on the slice of pass 4, which the next top floorplan confirms | the die | 81% of the core with the slices' outlines counted (`top-place-16`) |
+| `pucch_top` | 889.326 x 423.090 on the slices of pass 4 (887.814 on those of pass 3) | the die | 81% of the core with the slices' outlines counted (`top-place-17`) |
 
 ## Test command
 
@@ -69,7 +70,7 @@ The RTL is frozen at commit b34cdc8, the fifth round of the top's RTL, with the 
 
 `make signoff` (outside CI, hours) rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks on the final netlists (`make -k signoff` to see every failure).
 
-On clean clones with an empty HOME, `.ci/run` passed on commit 0a378ae in 37 minutes on 5 cores, and on commit 796ff42, with coverage added and the arrays mapped in synthesis, in 81 minutes on 3 cores beside a DRC and a detailed route, over the 20 minutes aimed at; the top's mutants take most of it, beside the slice's synthesis and placement at 111,000 cells. Commit 8519e24 changes only a bench case, on which both benches pass.
+On clean clones with an empty HOME, `.ci/run` passed on commit 0a378ae in 37 minutes on 5 cores, and on commit 796ff42, with coverage added and the arrays mapped in synthesis, in 81 minutes on 3 cores beside a DRC and a detailed route, over the 20 minutes aimed at; the top's mutants take most of it, beside the slice's synthesis and placement at 111,000 cells. Commit 8519e24 changes only a bench case, on which both benches pass. On commit f6525f0 it passed in 31 minutes on 7 cores beside the top's global route.
 
 ## Tools
 
