@@ -641,3 +641,23 @@ decided something stands beside this file.
      -
      -
      - top_route_5.rst
+   * - top-route-13
+     - top
+     - detailed route (10 passes) and final stage, fifth round on slice pass 4
+     - -404.1
+     - -39.0
+     - -162.4
+     - 7,775
+     - 1,415
+     - 304,697
+     - top_route_5.rst
+   * - top-signoff-3
+     - top
+     - sign-off, partial (timing, clocks, electrical, IR, LVS, routing and eight more; no DRC), top route 13
+     - -404.1
+     - -41.2
+     - -162.4
+     -
+     - 266 shorts
+     -
+     - top_route_5.rst

@@ -1,5 +1,5 @@
 Top route 13: M7 over the slices, the round-5 top on slice pass 4, and whole sign-off run 2
-==========================================================================================
+===========================================================================================
 
 This record covers two pieces of work of one session:
 
@@ -183,5 +183,108 @@ inputs side by side.
 Detailed route
 ~~~~~~~~~~~~~~
 
-Started on the global route of top-groute-13 with 11 threads, 20 passes at most; first
-pass at 10,389 violations when 30% done. Its outcome is added below when it ends.
+A first start with 11 threads and 20 passes was stopped after its initial pass (20 min,
+38,654 violations), so that the route could end within the session: ten passes on 15
+threads (``flow/top/route.tcl``) took 1 h 08 min, at a peak of 14.3 GB. Violations after
+the initial pass and each of the ten::
+
+    38654 13156 6477 3109 2607 2251 2104 2000 1880 1654 1415
+
+(top route 12: 40,311 and then 8,031 4,469 1,655 1,343 1,133 1,039 992 900 797 after ten
+passes). Of the 1,415 left, 1,062 are shorts, 130 cut spacing, 123 metal spacing and 83
+end-of-line keep-out; 956 lie on M6, 155 on M5 and 118 on V6. 756 lie on the south
+slices' outlines or over them, and 481 name a slice itself: wires on M6 along the
+slices' upper edges and across them, where the global route, short of horizontal room
+at the west end of the channel between the rows, left guides over the slices
+(``The overflow left`` above). The violations of route 12 lay in the spine and along the
+north row's lower edge.
+
+Final stage and GDS
+~~~~~~~~~~~~~~~~~~~
+
+The final stage (``flow/top/final.tcl``) reads -404.1 ps of setup (TNS -39.0 ns) and
+-162.4 ps of hold at SS, 304,697 um2 (81%). The GDS merges the top's routing with slice
+pass 4's GDS; the picture is ``runs/pictures/pucch_top_routed_13.png``, with M7 now
+running over the south slices.
+
+Sign-off, partial (top-signoff-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pucch_top.toml -D slice=build/flow15/slice -D top=build/flow15/top
+--only slack,clocks,electrical,ir,macros,grid,parasitics,corners,lvs,routing,levels,placement,structure,crossings
+-j 15 --out build/signoff-top-13``, without ``--record``. DRC (1.5 hours at the top), the
+benches, coverage, mutants, equivalence and power were left out for time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Top route 13 (top-signoff-3)
+     - Top route 12 (top-signoff-2)
+   * - slack
+     - setup -404.1 ps at SS (777 endpoints, TNS -41.2 ns), -149.4 ps at TT (5
+       endpoints); hold -162.4 ps at SS, -138.8 ps at FF (344 to 650 endpoints)
+     - setup -494.9 ps at SS (1,935 endpoints, TNS -168.8 ns); hold -143.9 ps at FF
+   * - worst paths
+     - setup: ``u_power_control.clamp_q[0]`` through slice 4's clamped ``job_ready``
+       into ``u_descriptor_queue.job_ready_q[4]``; hold: ``u_axi_regs.offset_high``
+       into ``u_descriptor_queue.fetched_row`` (the tree's imbalance above)
+     - setup: ``south_word`` into the slices' ``job_data``; hold: the combiner's scan
+       inputs
+   * - electrical
+     - slew over 320 ps on 293 pins at SS (worst 764.8 ps), capacitance on 18 pins; the
+       port buffers pass
+     - 537 pins, 41 pins, ``scan_out[275]`` without a buffer
+   * - clocks
+     - 17 of 24: port skew 85.4 ps on one register of 1,056
+       (``u_result_queue.u_valid_sync.flag``), clock slew 80.3 ps on 2 pins at TT;
+       ``axi_clk``'s port skew passes
+     - 9 of 24: port skew 77.3 ps (213 registers) and 104.7 ps on ``axi_clk``
+   * - ir
+     - VDD 6.07%, VDD_AG 5.42%, VSS 9.51%, worst at the centres of slices 0, 4 and 1
+     - VDD 4.30%, VSS 4.46% at the spine's clock buffers; VDD_AG passed
+   * - lvs
+     - 8 shorts, at the detailed route's violations
+     - 4 shorts
+   * - macros
+     - the database's slice LEF now equals the routed slice's; the pending row for it
+       covers nothing and is removed
+     - 12 differences
+   * - routing
+     - 4 of 32 items, 266 shorts by sign-off's count; 1,350 M6 short markers, most
+       between top signals and the slices' M6 supply straps along and inside slice 0's
+       east edge
+     - 18 of 22 items, 49 shorts
+
+``grid``, ``parasitics``, ``corners``, ``placement``, ``structure`` and ``crossings``
+pass. ``levels`` is open: the slice's own run (slice-signoff-4) stands as FAIL in its
+report, from the two pending rows that were stale then and are removed since. The
+verdict::
+
+    SIGNOFF FAIL pucch_top (not signed off): 6 passed; failed: macros; open: routing, ir,
+    lvs, slack, clocks, electrical, levels; not run: lock, design, bench, coverage,
+    mutants, gatesim, size, equiv, rtl, frozen, antenna, power, drc, sdc, constrained,
+    exceptions, rebuilt, goals, faults, record
+
+``macros`` failed only on its pending row, which is removed. The drop moved from the spine's clock buffers into the slices, and grew on all
+three nets, although the grid over the slices (M7 straps, their vias and the M8 and M9
+mesh) is unchanged apart from the slice it lands on (pass 4 instead of pass 3) and the
+spine's straps are denser. Why was not looked into in this session.
+
+What the next run needs
+-----------------------
+
+* Horizontal room at the west end of the channel between the rows, or fewer nets there:
+  the overflow left guides over the slices, and the detailed route's shorts follow them.
+  The scan nets of the north slices and the north row's inputs share that end.
+* A clock tree built on the wire model of the layers its nets take (M5 to M7), so that
+  its balance holds on the routed wires.
+* The IR drop inside the slices (9.51% on VSS), which rose from top route 12 on a grid
+  over the slices that did not change.
+* Hold repair after the tree does not reach the top's global route: a hold-only repair
+  on top-groute-13's wires (in its own folder) had not finished a pass after 36 minutes.
+* An ECO stage on the routed database for the violations left, and a DRC run.
+* Flat timing, the scan flush and the clamp check on top route 13, which were not run in
+  this session (they ran on top route 12, ``runs/top_route_4.rst`` and
+  ``runs/own_checks.rst``).
