@@ -110,10 +110,8 @@ module ingest_stage #(
   end
 
   // beats still owed to dispatched jobs
-  // After a loss of VDD_AG the beats owed to the lost jobs are taken and dropped, so the
-  // port stays on a job boundary for the next unmute. drop stays high until the next
-  // unmute completes, so a grant that arrives after the loss is owed as well. Owed beats
-  // come before granted ones.
+  // While drop is high, every granted beat not yet taken becomes owed, and owed beats are
+  // taken and dropped. Owed beats come before granted ones.
   always_comb begin
     allowance_now = allowance + (credit_q ? {1'b0, credit_beats} : 11'd0) - {10'd0, taken};
     owed_now = owed - {10'd0, accepted && !taken};

@@ -16,7 +16,6 @@ module power_control (
   input  logic       full_in_flight,
   output logic       full_dispatch_ok,
   output logic       north_open,
-  output logic       north_lost,
   output logic       power_loss,
 
   // north row
@@ -159,20 +158,10 @@ module power_control (
       good_seen_low <= 1'b0;
       full_dispatch_ok <= 1'b0;
       north_open <= 1'b0;
-      north_lost <= 1'b0;
     end else begin
       state <= state_next;
       full_dispatch_ok <= state_next == UNMUTED;
       north_open <= state_next == UNMUTED || state_next == DRAIN;
-
-      // From a loss until the next unmute completes, every beat granted to the north
-      // ports is owed and dropped, also the grant of a job dispatched in the cycle of the
-      // loss, which reaches the ports a few cycles later.
-      if (power_loss) begin
-        north_lost <= 1'b1;
-      end else if (state_next == UNMUTED) begin
-        north_lost <= 1'b0;
-      end
       if (!power_good) begin
         good_seen_low <= 1'b1;
       end

@@ -84,7 +84,6 @@ module pucch_top (
   // power
   logic         full_dispatch_ok;
   logic         north_open;
-  logic         north_lost;
   logic         power_loss;
   logic [3:0]   clamp_n;
   logic [3:0]   north_clk;
@@ -275,7 +274,6 @@ module pucch_top (
     .full_in_flight   (full_in_flight),
     .full_dispatch_ok (full_dispatch_ok),
     .north_open       (north_open),
-    .north_lost       (north_lost),
     .power_loss       (power_loss),
     .clamp_n          (clamp_n),
     .north_clk        (north_clk),
@@ -355,8 +353,12 @@ module pucch_top (
     end
 
     assign lane_rst_n = k < 4 ? lane_core_rst_n[k] : north_rst_n[k % 4];
+    // A closed north port takes and drops every beat granted to it and not yet taken, so
+    // that it stays on a job boundary. A descriptor error can still hold its whole grant at
+    // the way down of a mute, because its end-of-job word leaves right after dispatch, and
+    // so can the jobs lost with VDD_AG, one dispatched in the cycle of the loss included.
     assign lane_open = k < 4 ? 1'b1 : north_open;
-    assign lane_drop = k < 4 ? 1'b0 : north_lost;
+    assign lane_drop = k < 4 ? 1'b0 : !north_open;
 
     // each port's re_ready gate has a reset synchronizer of its own beside the pins
     reset_sync u_port_reset_sync (
