@@ -69,6 +69,7 @@ module axi_regs (
 
   logic        core_in_reset;
   logic        power_lost;
+  logic [2:0]  data_reset_n;
 
   // write channel state
   logic        aw_ready_q;
@@ -183,16 +184,6 @@ module axi_regs (
       enable <= 1'b0;
       mute_toggle <= 1'b0;
       unmute_toggle <= 1'b0;
-      threshold <= 8'h40;
-      noise_floor <= 32'd0;
-      table_toggle <= 1'b0;
-      last_write_slot <= 5'd0;
-      last_write_high <= 1'b0;
-      last_write_data <= 32'd0;
-      for (int s = 0; s < SLOTS; s++) begin
-        offset_low[s] <= 32'd0;
-        offset_high[s] <= 24'd0;
-      end
     end else if (commit) begin
       if (aw_word == WORD_CONTROL && w_strb[0]) begin
         enable <= w_data[0];
@@ -203,6 +194,31 @@ module axi_regs (
       if (aw_word == WORD_CONTROL && w_strb[1] && w_data[9] && !w_data[8]) begin
         unmute_toggle <= !unmute_toggle;
       end
+    end
+  end
+
+  // The values that a descriptor copies clear on the fourth edge in reset. An AXI reset
+  // closes desc_ready only through enable, so the core can still accept a descriptor on
+  // the clk edge after the first edge in reset and reads its offset row two cycles later.
+  // The third stage covers an enable that takes the reset an edge after the first stage
+  // does. A write that meets the first edge in reset is still dropped.
+  always_ff @(posedge axi_aclk) begin
+    data_reset_n <= {data_reset_n[1:0], axi_rst_n};
+  end
+
+  always_ff @(posedge axi_aclk) begin
+    if (!data_reset_n[2]) begin
+      threshold <= 8'h40;
+      noise_floor <= 32'd0;
+      table_toggle <= 1'b0;
+      last_write_slot <= 5'd0;
+      last_write_high <= 1'b0;
+      last_write_data <= 32'd0;
+      for (int s = 0; s < SLOTS; s++) begin
+        offset_low[s] <= 32'd0;
+        offset_high[s] <= 24'd0;
+      end
+    end else if (commit && axi_rst_n) begin
       if (aw_word == WORD_THRESHOLD && w_strb[0]) begin
         threshold <= w_data[7:0];
       end

@@ -11,10 +11,8 @@ module descriptor_queue (
   input  logic         desc_valid,
   output logic         desc_ready,
   input  logic         port_rst_n,
-  input  logic         port_axi_rst_n,
 
   // register file, axi_aclk domain
-  input  logic         axi_rst_n,
   input  logic         enable,
   input  logic         enable_next,
   input  logic [7:0]   threshold,
@@ -163,13 +161,15 @@ module descriptor_queue (
   logic [4:0]   staged_end;
 
   // port handshake
-  // desc_ready comes from a register of its own, gated by synchronizer copies of its own,
-  // and ready_q, which holds the same value, serves the logic behind the port. The
-  // synchronized resets close the port from the moment they assert, and each copy
-  // asserts together with the reset that clears offered_q. desc_valid enters a register
-  // with no logic before it, and the accept is formed from that register and offered_q a
-  // cycle later, because the port's input budget leaves little more than the wire.
-  assign desc_ready = port_ready && port_rst_n && port_axi_rst_n;
+  // desc_ready comes from a register of its own, and ready_q, which takes the same next
+  // state, counts the accept, so the pin and the queue agree on every edge. The only gate
+  // on the pin is a synchronizer copy of the core reset, which also clears the queue. An
+  // AXI reset leaves the queue running and closes the port through CONTROL.enable on a clk
+  // edge, because a gate that closed between edges let the source and the queue disagree
+  // on a transfer. desc_valid enters a register with no logic before it, and the accept is
+  // formed from that register and offered_q a cycle later, because the port's input budget
+  // leaves little more than the wire.
+  assign desc_ready = port_ready && port_rst_n;
   assign staged = valid_q && offered_q;
 
   always_ff @(posedge clk) begin
@@ -234,7 +234,10 @@ module descriptor_queue (
   // registers alone and desc_valid reaches only staged. A dispatched entry is freed here
   // a cycle late. ready_q takes CONTROL.enable both as it stands and as the next
   // axi_aclk edge leaves it, so the port closes a cycle before a clearing write lands
-  // and opens a cycle after a setting one.
+  // and opens a cycle after a setting one. An AXI reset clears enable without that
+  // notice, so a descriptor can still be accepted on the clk edge after the register
+  // file's first edge in reset, and the register file keeps the values that it copies
+  // until that descriptor's offset row has been read.
   assign occupancy_now = occupancy - {2'd0, dispatched} + {2'd0, staged};
   assign write_pointer_now = write_pointer + {1'b0, staged};
   assign ready_next = !ready_q && occupancy_now < 3'(DEPTH) && enable && enable_next;
@@ -255,7 +258,7 @@ module descriptor_queue (
       for (int i = 0; i < DEPTH; i++) begin
         sample[i] <= ready_next && write_pointer_now == 2'(i);
       end
-      offered_q <= ready_q && axi_rst_n;
+      offered_q <= ready_q;
     end
   end
 

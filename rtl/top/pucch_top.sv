@@ -62,7 +62,6 @@ module pucch_top (
   logic         axi_rst_n;
   logic         core_rst_axi_n;
   logic         desc_rst_n;
-  logic         desc_axi_rst_n;
   logic         axi_port_rst_n;
   logic         core_rst_axi_port_n;
   logic [7:0]   lane_core_rst_n;
@@ -192,17 +191,12 @@ module pucch_top (
   // Copies of the synchronizers for the handshake gates of the descriptor and AXI ports,
   // each loading only its gates, so that it can stand by the pins. A copy asserts with its
   // reset input and releases within an edge of the domain's own synchronizer, while the
-  // port's ready or valid register is still low from the reset.
+  // port's ready or valid register is still low from the reset. The descriptor port is
+  // gated only by the core reset, which also clears the queue behind it.
   reset_sync u_desc_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (desc_rst_n)
-  );
-
-  reset_sync u_desc_axi_reset_sync (
-    .clk       (axi_aclk),
-    .rst_in_n  (axi_aresetn),
-    .rst_out_n (desc_axi_rst_n)
   );
 
   reset_sync u_axi_port_reset_sync (
@@ -296,8 +290,6 @@ module pucch_top (
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .port_rst_n        (desc_rst_n),
-    .port_axi_rst_n    (desc_axi_rst_n),
-    .axi_rst_n         (axi_rst_n),
     .enable            (enable),
     .enable_next       (enable_next),
     .threshold         (threshold),
