@@ -29,7 +29,6 @@ module axi_regs (
 
   // core domain state, read as it stands
   input  logic        core_rst_n,
-  input  logic        port_core_rst_n,
   input  logic [1:0]  power_state,
   input  logic        power_good,
   input  logic        unmute_pending,
@@ -105,11 +104,12 @@ module axi_regs (
   logic [4:0]  read_table_slot;
 
   // handshake outputs
-  // The gates take copies of the synchronizers that load nothing else, so that the
-  // copies can stand by the pins. A core reset that asserts between edges closes a
-  // CONTROL write at once.
-  assign s_axi_awready = aw_ready_q && port_rst_n && !(incoming_control && !port_core_rst_n);
-  assign s_axi_wready = w_ready_q && port_rst_n && !(aw_control && !port_core_rst_n);
+  // The gates take a copy of the synchronizer that loads nothing else, so that the copy
+  // can stand by the pins. A core reset holds CONTROL writes off only through the ready
+  // registers, because the register file does not reset with the core, and a gate that
+  // closed between edges let the master and the write channel disagree on a transfer.
+  assign s_axi_awready = aw_ready_q && port_rst_n;
+  assign s_axi_wready = w_ready_q && port_rst_n;
   assign s_axi_bvalid = b_valid_q && port_rst_n;
   assign s_axi_arready = ar_ready_q && port_rst_n;
   assign s_axi_rvalid = r_valid_q && port_rst_n;

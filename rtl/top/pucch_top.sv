@@ -63,7 +63,6 @@ module pucch_top (
   logic         core_rst_axi_n;
   logic         desc_rst_n;
   logic         axi_port_rst_n;
-  logic         core_rst_axi_port_n;
   logic [7:0]   lane_core_rst_n;
 
   // register file
@@ -180,8 +179,8 @@ module pucch_top (
     .rst_out_n (axi_rst_n)
   );
 
-  // core reset in the AXI domain, asserted with rst_n, so that CONTROL
-  // writes stop at once
+  // core reset in the AXI domain, asserted with rst_n, so that no CONTROL write is taken
+  // after the first axi_aclk edge in reset
   reset_sync u_core_reset_axi_sync (
     .clk       (axi_aclk),
     .rst_in_n  (rst_n),
@@ -191,8 +190,8 @@ module pucch_top (
   // Copies of the synchronizers for the handshake gates of the descriptor and AXI ports,
   // each loading only its gates, so that it can stand by the pins. A copy asserts with its
   // reset input and releases within an edge of the domain's own synchronizer, while the
-  // port's ready or valid register is still low from the reset. The descriptor port is
-  // gated only by the core reset, which also clears the queue behind it.
+  // port's ready or valid register is still low from the reset. Each port is gated only
+  // by the reset that also clears the logic behind it.
   reset_sync u_desc_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
@@ -203,12 +202,6 @@ module pucch_top (
     .clk       (axi_aclk),
     .rst_in_n  (axi_aresetn),
     .rst_out_n (axi_port_rst_n)
-  );
-
-  reset_sync u_core_reset_axi_port_sync (
-    .clk       (axi_aclk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_axi_port_n)
   );
 
   // register file
@@ -234,7 +227,6 @@ module pucch_top (
     .s_axi_rvalid     (s_axi_rvalid),
     .s_axi_rready     (s_axi_rready),
     .core_rst_n       (core_rst_axi_n),
-    .port_core_rst_n  (core_rst_axi_port_n),
     .power_state      (power_state),
     .power_good       (power_good),
     .unmute_pending   (unmute_pending),
