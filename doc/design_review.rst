@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading it against the requirements before design work (rows DR), and again after those fixes (rows R2). Rows SP are faults found while the specification was written, rows OP are weaknesses suspected in the first review that cannot be settled on paper, and rows R3 are faults and weaknesses found while the trial netlist was reworked for size and timing. Rows R3-27 to R3-30 were found by working cases through the changes that write the estimates to the estimate store, widen the scan ports and stage the power-down. Row R3-31 was found by the power-cycle simulation from an unknown start, rows R3-32 to R3-35 by reading the interface against the RTL, row R3-36 by placed timing, and row R3-37 by sign-off's ``rtl`` check on the slice. The other suspected weaknesses are settled in the Design specification.
+The plan was reviewed by reading it against the requirements before design work (rows DR), and again after those fixes (rows R2). Rows SP are faults found while the specification was written, rows OP are weaknesses suspected in the first review that cannot be settled on paper, and rows R3 are faults and weaknesses found while the trial netlist was reworked for size and timing. Rows R3-27 to R3-30 were found by working cases through the changes that write the estimates to the estimate store, widen the scan ports and stage the power-down. Row R3-31 was found by the power-cycle simulation from an unknown start, rows R3-32 to R3-35 by reading the interface against the RTL, row R3-36 by placed timing, row R3-37 by sign-off's ``rtl`` check on the slice, row R3-38 by working a mute with a descriptor error's north beats outstanding through the RTL, and row R3-39 by searching the other ports for the fault of R3-34. The other suspected weaknesses are settled in the Design specification.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R2-5
      - A reset of one domain alone broke the other: ``desc_ready`` was gated only by the core reset, the noise floor was read live, and an unmute written during a core reset was lost.
      - high
-     - ``desc_ready`` gated by ``CONTROL.enable`` and by the synchronized AXI reset, the noise floor copied at descriptor accept, and ``CONTROL`` writes held while the core is in reset.
+     - ``desc_ready`` gated by ``CONTROL.enable``, which the AXI reset clears (R3-34), the noise floor copied at descriptor accept, and ``CONTROL`` writes held while the core is in reset.
      - ``+test=resets``, ``+test=axi``
    * - R2-6
      - After a core reset an unmute can act on the supply-good level left from before the reset.
@@ -115,12 +115,12 @@ The plan was reviewed by reading it against the requirements before design work 
    * - SP-5
      - ``desc_ready``, or the core's detection of a command, gated directly by the asynchronously asserted AXI reset changes between ``clk`` edges, where the descriptor queue's or the sequencer's registers can go metastable.
      - medium
-     - Not removed. ``desc_ready`` and the command detection are ANDed with the synchronized AXI reset, the same gating that DR-5 applies to every port handshake, because gating through ``CONTROL.enable`` alone left ``desc_ready`` high for two ``clk`` edges into an AXI reset. The exposure is that of DR-5 and stays open.
-     - ``+test=resets`` with the AXI reset in each cycle of a descriptor transfer and of a command
+     - Closed. ``desc_ready`` comes from registers only and closes through ``CONTROL.enable`` on the ``clk`` edge after the register file's first edge in reset, and the queue counts its accepts from a copy of the same register (R3-34). The command detection keeps the synchronized AXI reset, which must stop the toggles' return to 0 from issuing a command. The toggles change only on ``axi_aclk`` edges, so only a command written on the edge just before the reset falls can meet the gate as it changes, in one register that is read a cycle later. That command acts or is dropped, and both outcomes are allowed (Interface, Where requests meet).
+     - ``+test=resets`` with the AXI reset in each cycle of a descriptor transfer and of a command, and ``make descriptor-reset`` (R3-34)
    * - SP-6
      - A ``CONTROL`` write accepted as ``rst_n`` falls, before the register file sees the core reset through a two-stage synchronizer, acts on a core in reset.
      - low
-     - The register file takes the core reset through a reset synchronizer of its own on ``axi_aclk``, which asserts with ``rst_n``, and the ``CONTROL`` write handshakes are gated by it, so no ``CONTROL`` write is accepted once ``rst_n`` is low.
+     - The register file takes the core reset through a reset synchronizer of its own on ``axi_aclk``, which asserts with ``rst_n``, and the ready registers of the ``CONTROL`` write handshakes take it, so no ``CONTROL`` write is accepted after the first ``axi_aclk`` edge in reset. A command in a write accepted on that edge lands while the core is in reset and is not acted on (R3-39).
      - ``+test=resets`` with a ``CONTROL`` write in each cycle around the fall of ``rst_n`` (failed before the change, passes after)
    * - SP-7
      - ``STATUS`` read 0x1 (unmuting) after reset, while the block is muted.
@@ -310,13 +310,13 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R3-33
      - An AXI reset whose first ``axi_aclk`` edge falls before the second ``clk`` edge after a descriptor's accept gives that job an all-zero offset row. The queue reads the row two cycles after the accept and its correction undoes only one table write, so the rule that an AXI reset never changes an accepted job does not hold in this window.
      - low
-     - Open. The table could keep its contents through an AXI reset, or the queue could read the row before the reset reaches the table. Not changed in this round, because the window is two core cycles at an AXI reset, which software issues only with the block idle.
-     - none yet
+     - Closed. ``THRESHOLD``, ``NOISE_FLOOR`` and the offset table, with the record of the last table write, clear on the fourth ``axi_aclk`` edge in reset, from three registers in series behind the register file's synchronized reset, and the rest of the register file on the first. The last descriptor that an AXI reset lets in is accepted on the ``clk`` edge after the first (R3-34), so its row is read at least an edge before the table clears, also when ``CONTROL.enable`` takes the reset an edge later than the first of those registers. Every accepted job keeps the values from before the reset.
+     - none yet. ``make descriptor-reset`` counts the descriptors at the pins and in the queue but does not read their copies
    * - R3-34
      - ``desc_ready``'s AXI gate and the accept register ``offered_q`` take ``axi_aresetn`` through two synchronizers of their own. A descriptor offered as the reset falls can be counted by the source and not by the queue, or the reverse.
      - low
-     - Open. One synchronized copy should gate both. The constraints bound the pin to 1,777.6 ps, and software asserts the AXI reset with the port idle.
-     - none yet
+     - Closed. ``desc_ready`` is its ready register gated only by the core reset, and ``offered_q`` counts the accept from a second register with the same next state. The AXI reset reaches that next state only through ``CONTROL.enable``, which the register file clears on its first edge in reset, so the port closes on the following ``clk`` edge and the pin and the queue take one decision on every edge. A shared synchronizer copy would still have left the edge at which the source samples the pin apart from the one at which the queue samples its copy. ``u_desc_axi_reset_sync`` is removed, and ``offered_q`` no longer samples the AXI reset.
+     - ``make descriptor-reset``, 540 trials of the descriptor queue, register file and reset synchronizers with each path of ``axi_aresetn`` delayed on its own, which disagree in 244 trials before the change and in none after
    * - R3-35
      - A core reset turns the clamps on, stops the north clocks and lowers ``pwr_ag_req`` on the same ``clk`` edge, so the staged order of R3-24 (clamps an edge ahead of the request) holds only for the sequencer's own way down.
      - low
@@ -332,6 +332,16 @@ The plan was reviewed by reading it against the requirements before design work 
      - medium
      - Closed. The 16 bits are taken out of the RTL. ``last_word`` holds bits 7:2 and a job ends on the word whose index is those bits followed by two ones. ``h_product`` holds sum bits 35:3 and ``fold_sum`` bits 29:2, and the adds that read them take the missing bits as zero. Yosys proves each of the three units equivalent to its seventh-round version, with the old ``last_word`` bits 1:0 at their constant value.
      - the slice's bench, coverage and mutants (run ``signoff-slice-r8``, 13 of 13 bench items, 99.7% of lines and 99.4% of branches, 26 of 30 and 16 of 20 control mutants caught), the top bench (12 of 12 runs), and the ``rtl`` check on the next slice pass, which has not run yet
+   * - R3-38
+     - A mute whose way down is decided while the north ports still owe a 32-antenna descriptor error's beats. The error's end-of-job word leaves right after its dispatch, so the mute need not wait for them. The north resets cleared slices 4 to 7 and the north relays, but the ports' counts of granted beats reset only with the core and kept the error's grant. After the next unmute the north ports forwarded the error's 96 beats a port to the freshly reset slices as the first beats of the next 32-antenna job, whose words came from them (first detection candidate 63 with E = 3,272,886, against candidate 70 with E = 1,124,942 from its own REs), and every later job on the north row was shifted.
+     - high
+     - Closed. A north port drops while it is closed, so from every way down until the next unmute completes, every beat still granted to it is owed and taken and dropped, as after a loss. The separate drop register of the loss is removed.
+     - top bench run ``mute``, case ``mute_error`` (fails on the RTL before the change, passes after)
+   * - R3-39
+     - ``s_axi_awready`` and ``s_axi_wready`` were closed between ``axi_aclk`` edges by a synchronizer copy of the core reset while a ``CONTROL`` address or data was offered, although the register file does not reset with the core. With ``rst_n`` falling just before an edge, the master could count the transfer and the write channel not, so the write hung until an AXI reset, or the reverse, so the master offered it again. This is the fault of R3-34 at another port.
+     - medium
+     - Closed. Both readies come from their registers, gated only by the AXI reset, and the core reset holds ``CONTROL`` writes off through their next states. An address or data whose ready was already high is then taken on the first ``axi_aclk`` edge in reset, and its command lands while the core is in reset and is not acted on (SP-6). ``u_core_reset_axi_port_sync`` is removed.
+     - the top bench's check of ``CONTROL`` writes at a core reset, which allows the first ``axi_aclk`` edge in reset. No run yet places a ``CONTROL`` write in each cycle around the fall of ``rst_n``
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open

@@ -107,7 +107,7 @@ Top ports
      - ``clk``, ``axi_aclk`` (bits 355 to 350)
      - scan chains, 41 for each slice (slice k on bits 41k+40 to 41k) and 28 for the top (bits 355 to 328, the last six shifting ``axi_aclk`` flip-flops). The ``scan_out`` bits of slices 4 to 7 pass their clamps. ``scan_out`` is tied low in the RTL and stitched in the layout
 
-Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer, in which a beat moves on a rising edge where both are high. A valid, once raised, is held with its data until the transfer. Every handshake output (``re_ready``, ``desc_ready``, ``res_valid`` and the AXI ready and valid outputs) is low from the moment its domain's reset input falls until the logic behind the port has left reset, so no transfer completes while that logic is in reset. ``desc_ready`` is also low while ``axi_aresetn`` is asserted.
+Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer, in which a beat moves on a rising edge where both are high. A valid, once raised, is held with its data until the transfer. Every handshake output (``re_ready``, ``desc_ready``, ``res_valid`` and the AXI ready and valid outputs) is low from the moment its domain's reset input falls until the logic behind the port has left reset, so no transfer completes while that logic is in reset. A reset of the other domain leaves the logic behind a port running and closes the port only on a clock edge, so that the block and the other side of the port always count the same transfers. This holds for ``desc_ready`` at an AXI reset and for writes to ``CONTROL`` at a core reset (Resets).
 
 .. list-table:: Port rates
    :header-rows: 1
@@ -209,7 +209,7 @@ Each slice has its own ingest port. A job's beats on port k are the REs of anten
 
 When a job is dispatched, each of its ports is granted the job's 48n beats, and a port is ready only while it holds granted beats that it has not yet taken. Beats offered before their job is dispatched wait. The ports run independently, and a port may run up to a whole job ahead of another, because dispatch keeps two jobs in the slices at most.
 
-The north ports (4 to 7) take beats only of 32-antenna jobs. While the block mutes, they still take the beats of the 32-antenna jobs dispatched before the mute command. After a loss of ``VDD_AG`` they take and drop the beats still owed to the 32-antenna jobs dispatched before the loss or in its cycle, and every beat granted to them until the next unmute completes, so that every port stays on a job boundary. Owed beats come before newly granted ones. Apart from these beats, ``re_ready`` is low on the north ports while the block is muted, muting or unmuting.
+The north ports (4 to 7) take beats only of 32-antenna jobs. While the block mutes, they still take the beats of the 32-antenna jobs dispatched before the mute command. From the way down of a mute, and from a loss of ``VDD_AG``, until the next unmute completes, they take and drop every beat still granted to them, so that every port stays on a job boundary. At the way down of a mute these are the beats that a 32-antenna descriptor error still owes, because its end-of-job word leaves right after its dispatch, and after a loss they are the beats of the 32-antenna jobs dispatched before the loss or in its cycle. Owed beats come before newly granted ones. Apart from these beats, ``re_ready`` is low on the north ports while the block is muted, muting or unmuting.
 
 Results
 -------
@@ -386,7 +386,7 @@ A command written to ``CONTROL`` on the ``axi_aclk`` edge that follows ``clk`` e
 
 To unmute, software writes ``CONTROL.unmute``. The command is pending (``STATUS`` bit 4) until the sequencer leaves the muted state. On the edge on which the unmute ends, the north ingest ports open and 32-antenna dispatch resumes, and the clamps open an edge later. The first 32-antenna job is the first one dispatched after that. Its dispatch also waits for the north slices' ``job_ready``, which reaches the descriptor queue through the clamps and three registers, so it follows the clamps' release.
 
-To mute, software writes ``CONTROL.mute``. No 32-antenna job is dispatched from the edge on which the sequencer acts on the command, and the last 32-antenna job is the last one whose dispatch was decided in the cycle before that edge or earlier. 32-antenna descriptors still in the queue wait for the next unmute. A 32-antenna job counts as ended when the ranker loads its end-of-job word into its output register, and the sequencer decides the way down three edges after the last such load. The mute does not wait for the result port. With the port free, the last 32-antenna job's end-of-job word is offered on ``res_data`` four edges before ``pwr_ag_req`` falls. The north ports are closed from that decision on. The mute completes when the synchronized ``pwr_ag_good`` is seen low, no earlier than the fourth edge after ``pwr_ag_req`` falls.
+To mute, software writes ``CONTROL.mute``. No 32-antenna job is dispatched from the edge on which the sequencer acts on the command, and the last 32-antenna job is the last one whose dispatch was decided in the cycle before that edge or earlier. 32-antenna descriptors still in the queue wait for the next unmute. A 32-antenna job counts as ended when the ranker loads its end-of-job word into its output register, and the sequencer decides the way down three edges after the last such load. The mute does not wait for the result port. With the port free, the last 32-antenna job's end-of-job word is offered on ``res_data`` four edges before ``pwr_ag_req`` falls. From that decision on the north ports are closed, and they take and drop the beats still granted to them (RE ingest). The mute completes when the synchronized ``pwr_ag_good`` is seen low, no earlier than the fourth edge after ``pwr_ag_req`` falls.
 
 A fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high and has seen the supply good (unmuting after ``pwr_ag_good`` was seen high, unmuted, or muting before the clamps turn on) is a loss of ``VDD_AG``. On the next edge the block is muted and the clamp register is set, and the clamps, the north clocks and the north resets follow an edge later, with ``pwr_ag_req`` falling an edge after them. ``STATUS.power_lost`` is set. The 32-antenna jobs already dispatched, including one dispatched in the cycle of the loss, are finished by slices 0 to 3 with ``power_lost`` in their end-of-job word and without a noise update, and their north beats are taken and dropped (RE ingest). A pending unmute stays pending and acts once the synchronized ``pwr_ag_good`` has been seen low.
 
@@ -411,9 +411,9 @@ Resets
 
 Both resets assert without a clock, and both clocks must run while they are asserted.
 
-From the moment ``rst_n`` falls, ``re_ready``, ``desc_ready`` and ``res_valid`` are low, the register file takes no address or data of a write to ``CONTROL``, and ``STATUS`` bit 5 is set. The core clears on the first ``clk`` edge in reset, the ingest lanes, their dispatch grants, the result port's data register (``res_data``) and the top's logic beside the north row on the second, and slices 0 to 3 by the third. The core leaves reset on the second ``clk`` edge after ``rst_n`` rises, and the ingest lanes and the result port's data register an edge later. ``desc_ready`` can rise on the third edge after ``rst_n`` rises, and ``re_ready`` only once a new job has been dispatched. The register file sees the end of the core reset on the second ``axi_aclk`` edge after ``rst_n`` rises, when bit 5 falls and writes to ``CONTROL`` are taken again. A core reset alone leaves the register file as it was, ``STATUS.power_lost`` included, and every other AXI transfer during it completes normally. A command written to ``CONTROL`` whose address and data were taken before ``rst_n`` fell still completes, but the core takes no command while it is in reset, so the block is muted after the reset either way.
+From the moment ``rst_n`` falls, ``re_ready``, ``desc_ready`` and ``res_valid`` are low and ``STATUS`` bit 5 is set. The register file keeps running, so it holds writes to ``CONTROL`` off on its clock edges. A ``CONTROL`` address or data whose ready was already high can still be taken on the first ``axi_aclk`` edge after ``rst_n`` falls, and none is taken after that edge until the register file sees the end of the reset. The core clears on the first ``clk`` edge in reset, the ingest lanes, their dispatch grants, the result port's data register (``res_data``) and the top's logic beside the north row on the second, and slices 0 to 3 by the third. The core leaves reset on the second ``clk`` edge after ``rst_n`` rises, and the ingest lanes and the result port's data register an edge later. ``desc_ready`` can rise on the third edge after ``rst_n`` rises, and ``re_ready`` only once a new job has been dispatched. The register file sees the end of the core reset on the second ``axi_aclk`` edge after ``rst_n`` rises, when bit 5 falls and writes to ``CONTROL`` are taken again. A core reset alone leaves the register file as it was, ``STATUS.power_lost`` included, and every other AXI transfer during it completes normally. A write to ``CONTROL`` whose address and data were both taken by that first ``axi_aclk`` edge still completes, but the core takes no command while it is in reset, so the block is muted after the reset either way.
 
-From the moment ``axi_aresetn`` falls, the AXI ready and valid outputs and ``desc_ready`` are low. On the first ``axi_aclk`` edge in reset the registers take their reset values, which also clears ``CONTROL.enable`` and ``STATUS.power_lost`` and issues no command. The register file leaves reset on the second ``axi_aclk`` edge after ``axi_aresetn`` rises, and ``s_axi_arready`` rises an edge later. An AXI reset alone leaves every accepted job, queued or running, the power state, a pending unmute and the noise estimate as they were. ``desc_ready`` stays low until software sets ``CONTROL.enable`` again.
+From the moment ``axi_aresetn`` falls, the AXI ready and valid outputs are low. On the first ``axi_aclk`` edge in reset ``CONTROL``, ``STATUS.power_lost`` and the AXI channels take their reset values, and no command is issued. ``THRESHOLD``, ``NOISE_FLOOR`` and the offset table take theirs on the fourth ``axi_aclk`` edge in reset. The descriptor queue keeps running, and ``desc_ready`` falls through the clearing of ``CONTROL.enable``. It can still be high in the ``clk`` cycle in which the register file's first edge in reset falls, so a descriptor can be accepted on the ``clk`` edge that ends that cycle, and the queue counts it. Every descriptor accepted before or at an AXI reset copies ``THRESHOLD``, ``NOISE_FLOOR`` and its offset row as they stood before the reset. ``desc_ready`` then stays low until software sets ``CONTROL.enable`` again. The register file leaves reset on the second ``axi_aclk`` edge after ``axi_aresetn`` rises, and ``s_axi_arready`` rises an edge later. An AXI reset alone leaves every accepted job, queued or running, the power state, a pending unmute and the noise estimate as they were.
 
 Where requests meet
 -------------------
@@ -428,14 +428,16 @@ Edges are rising edges. An ``axi_aclk`` edge falls 0 to 100 ps after a ``clk`` e
      - Outcome
    * - descriptor offered while four accepted descriptors wait for dispatch
      - ``desc_ready`` stays low and the descriptor waits
-   * - descriptor offered while ``CONTROL.enable`` is clear or either reset is asserted
+   * - descriptor offered while ``CONTROL.enable`` is clear or ``rst_n`` is asserted
      - ``desc_ready`` is low and the descriptor waits
    * - write clearing ``CONTROL.enable`` while a descriptor is offered
      - ``desc_ready`` falls on the ``clk`` edge one cycle before the ``axi_aclk`` edge of the write, so that ``clk`` edge is the last on which a descriptor can be accepted. A write setting the bit raises ``desc_ready`` on the ``clk`` edge after the ``axi_aclk`` edge of the write
    * - write to ``THRESHOLD``, ``NOISE_FLOOR`` or the offset table as a descriptor is accepted
      - the job takes the registers as they stood at its accepting ``clk`` edge, so a write on the ``axi_aclk`` edge that follows that ``clk`` edge acts only on later descriptors. The offset row is read two cycles after the accept, and a table write landing in between is undone in the job's copy
-   * - ``axi_aresetn`` asserted just after a descriptor is accepted
-     - the job keeps the ``THRESHOLD`` and ``NOISE_FLOOR`` of its accepting edge. If the register file's first edge in reset comes before the second ``clk`` edge after the accept, the job's offset row reads as the reset table, all offsets 0
+   * - ``axi_aresetn`` asserted while a descriptor is offered or just after one is accepted
+     - a descriptor offered up to the ``clk`` edge after the register file's first edge in reset can be accepted, and the queue counts the same descriptors as the source. Each runs with the register values from before the reset (Resets)
+   * - ``axi_aresetn`` asserted just after a command is written to ``CONTROL``
+     - a command written on the ``axi_aclk`` edge that follows ``clk`` edge C acts if ``axi_aresetn`` falls after ``clk`` edge C+1. If the reset falls between that ``axi_aclk`` edge and C+1, the command either acts or is dropped
    * - AXI write and read in flight together, at any addresses
      - a read whose address is taken before the edge that raises ``s_axi_bvalid`` returns the value before the write, and one taken on that edge or later returns the written value. The write's effect waits a cycle when it meets the cycle in which a read takes its value
    * - write data offered before its address
@@ -443,7 +445,7 @@ Edges are rising edges. An ``axi_aclk`` edge falls 0 to 100 ps after a ``clk`` e
    * - second write address while a write is in flight
      - it waits until the first write's response has been taken
    * - write to ``CONTROL`` while the core is in reset
-     - its address, or its data if the address was taken before the reset, waits until the register file sees the end of the reset. A write whose address and data were both taken earlier completes, its ``enable`` bit is written, and a command in it is not acted on if it lands while the core is in reset
+     - its address, or its data if the address was taken by the first ``axi_aclk`` edge after ``rst_n`` falls, waits until the register file sees the end of the reset. A write whose address and data were both taken by that edge completes, its ``enable`` bit is written, and a command in it is not acted on if it lands while the core is in reset
    * - ``mute`` and ``unmute`` written together
      - neither command is issued. ``enable`` is written
    * - loss of ``VDD_AG`` and a write clearing ``STATUS.power_lost``

@@ -49,7 +49,7 @@ Top
    * - Unit
      - Function
    * - ``ingest_stage``
-     - two entries next to the pins of each ingest port, whose free entry samples the port on every edge, and counts of the beats granted to the port by dispatch and of the beats owed to jobs lost with ``VDD_AG``, from which ``re_ready`` is formed in registers. ``re_valid`` enters one register, and each beat is counted from it a cycle later
+     - two entries next to the pins of each ingest port, whose free entry samples the port on every edge, and counts of the beats granted to the port by dispatch and of the beats owed while a north port is closed, which it takes and drops, from which ``re_ready`` is formed in registers. ``re_valid`` enters one register, and each beat is counted from it a cycle later
    * - ``ingest_relay``
      - two entries whose ready towards the port is a registered room flag. Each of ports 4 to 7 has two in series, one beside its port stage on the spine and one beside the slice pins in the channel, so that the lane crosses the south row between registers
    * - ``descriptor_queue``
@@ -367,19 +367,19 @@ Resets
    * - Reset
      - Implementation and minimum length
    * - ``rst_n``
-     - A reset synchronizer on ``clk`` asserts its output at once and releases it on the second edge after ``rst_n`` rises. The top's flip-flops clear on the first ``clk`` edge in reset, except the top's logic beside the north row (through the registered ``north_rst_n``), each ingest lane with its dispatch grant, and the result port's data register, which clear on the second. An ingest lane takes its reset from a register of its own (``lane_core_rst_n``) placed beside the lane, so it also leaves reset an edge after the rest of the core, while nothing has yet been dispatched to it. The result port's data register does the same by the pins (``data_rst_n``), and leaves reset while the queue's ``word_ready`` is still low, so it takes no word earlier than before. The south slices clear by the third edge (the top's slice reset register, then the slice's input register). The register file sees the core reset through a synchronizer on ``axi_aclk`` that also asserts at once, so writes to ``CONTROL`` stop as ``rst_n`` falls, and it sees the release two ``axi_aclk`` edges after ``rst_n`` rises. The minimum length of 8 ``clk`` cycles holds the three edges of the deepest clearing path with margin.
+     - A reset synchronizer on ``clk`` asserts its output at once and releases it on the second edge after ``rst_n`` rises. The top's flip-flops clear on the first ``clk`` edge in reset, except the top's logic beside the north row (through the registered ``north_rst_n``), each ingest lane with its dispatch grant, and the result port's data register, which clear on the second. An ingest lane takes its reset from a register of its own (``lane_core_rst_n``) placed beside the lane, so it also leaves reset an edge after the rest of the core, while nothing has yet been dispatched to it. The result port's data register does the same by the pins (``data_rst_n``), and leaves reset while the queue's ``word_ready`` is still low, so it takes no word earlier than before. The south slices clear by the third edge (the top's slice reset register, then the slice's input register). The register file sees the core reset through a synchronizer on ``axi_aclk`` that also asserts at once, so no write to ``CONTROL`` is taken after the first ``axi_aclk`` edge in reset, and it sees the release two ``axi_aclk`` edges after ``rst_n`` rises. The minimum length of 8 ``clk`` cycles holds the three edges of the deepest clearing path with margin.
    * - ``axi_aresetn``
-     - A reset synchronizer on ``axi_aclk`` asserts its output at once and releases it on the second edge after ``axi_aresetn`` rises. The register file, the AXI channels and ``CONTROL.enable`` clear on the first ``axi_aclk`` edge in reset. The minimum length of 4 ``axi_aclk`` cycles covers that edge and the release with margin.
+     - A reset synchronizer on ``axi_aclk`` asserts its output at once and releases it on the second edge after ``axi_aresetn`` rises. The AXI channels, ``CONTROL`` and ``STATUS.power_lost`` clear on the first ``axi_aclk`` edge in reset, and ``THRESHOLD``, ``NOISE_FLOOR`` and the offset table on the fourth. The minimum length of 4 ``axi_aclk`` cycles covers the fourth edge, because the synchronizer holds its output for two edges after ``axi_aresetn`` rises, and the release.
 
-Every handshake output of a port is gated by its own domain's synchronized reset, which asserts without a clock, so no transfer completes from the moment a reset input falls (Interface, Top ports). Each port takes that reset from a copy of the reset synchronizer placed beside its pins, which asserts with the same input and releases on the same edge as the domain's own. ``res_valid`` is instead the output stage of a reset synchronizer of its own (``handshake_flag``), cleared by ``rst_n`` and loaded from the result queue's next state, so the port comes straight from a register that the placer can put at the pin.
+Every handshake output of a port is gated by its own domain's synchronized reset, which asserts without a clock, so no transfer completes from the moment a reset input falls (Interface, Top ports). Each port takes that reset from a copy of the reset synchronizer placed beside its pins, which asserts with the same input and releases on the same edge as the domain's own. A port is gated only by the reset that also clears the logic behind it. The other domain's reset reaches a port's ready only through a register. A gate that closed the pin between edges could let the source and the logic behind the port, which sample the ready at different points, disagree on a transfer. ``res_valid`` is instead the output stage of a reset synchronizer of its own (``handshake_flag``), cleared by ``rst_n`` and loaded from the result queue's next state, so the port comes straight from a register that the placer can put at the pin.
 
 A register whose next state reads its own output must take its reset through a gate that synthesis keeps. Otherwise synthesis can fold the reset into the logic that reads the output, and a four-state simulation of the netlist from an unknown start then holds the register unknown through reset, although silicon resets it. The ingest stage's ledger registers (the allowance, the owed count, the dropping flag and both copies of the ready) therefore take their reset through kit AND2 cells with a keep attribute, behind the wrapper ``reset_gate``.
 
-A core reset alone clears every job, the descriptor and result queues, the noise estimate, the pending unmute and the power sequencer, which returns to muted with the clamps on and ``pwr_ag_req`` low from the first ``clk`` edge in reset. Unlike the sequencer's way down, a core reset switches the clamp, clock-enable and request registers on the same edge. The north slices' clocks stop at that edge, so they keep their state unclocked and are reset during the next unmute. The register file keeps its contents, ``STATUS.power_lost`` included, and keeps serving reads and writes, except that writes to ``CONTROL`` wait while it sees the core in reset. The core's registered copies of the command toggles have no reset and follow the toggles during the reset, while the command detection is held clear, so a command issued then acts neither during nor after it. A ``CONTROL`` write whose address and data were taken before ``rst_n`` fell may therefore act or be discarded, and the block is muted after the reset either way.
+A core reset alone clears every job, the descriptor and result queues, the noise estimate, the pending unmute and the power sequencer, which returns to muted with the clamps on and ``pwr_ag_req`` low from the first ``clk`` edge in reset. Unlike the sequencer's way down, a core reset switches the clamp, clock-enable and request registers on the same edge. The north slices' clocks stop at that edge, so they keep their state unclocked and are reset during the next unmute. The register file keeps its contents, ``STATUS.power_lost`` included, and keeps serving reads and writes, except that writes to ``CONTROL`` wait while it sees the core in reset. Its write channel holds them off through the ready registers alone, so a ``CONTROL`` address or data whose ready was already high is still taken on the first ``axi_aclk`` edge in reset. The core's registered copies of the command toggles have no reset and follow the toggles during the reset, while the command detection is held clear, so a command issued then acts neither during nor after it. A ``CONTROL`` write whose address and data were taken by the first ``axi_aclk`` edge in reset may therefore act or be discarded, and the block is muted after the reset either way.
 
 The queue entries load their descriptor's fields on every edge while they are free, but their error flag a cycle after the accept and their offset row three cycles after it, and only then. The copy of the head entry, which the job word is formed from, reads every entry in turn as the head pointer passes it. The core reset therefore clears each entry's error flag and offset row. Without that, an entry that no descriptor had written since power-up loaded unknown values into the head copy in a four-state simulation from an unknown start (``make power-cycle``, ``u_descriptor_queue.head_error`` and ``head_row``).
 
-An AXI reset alone clears the register file, ``STATUS.power_lost`` and ``CONTROL.enable``. It reaches the core in three places, each through a synchronizer output that asserts with ``axi_aresetn``. A copy of the synchronizer beside the descriptor pins gates ``desc_ready``, the queue's accept register (``offered_q``) counts no accept while the AXI domain is in reset, and the command detection of ``power_control`` counts no command then, so the toggles returning to 0 issue none. Every descriptor accepted before ``axi_aresetn`` fell keeps the ``THRESHOLD`` and ``NOISE_FLOOR`` of its accepting edge. Its offset row is read two ``clk`` cycles after the accept, so a descriptor accepted within about a cycle before the register file's first edge in reset takes the reset table (Interface, Where requests meet). Accepted jobs, the power state and the noise estimate live in the core and do not change.
+An AXI reset alone clears the register file, ``STATUS.power_lost`` and ``CONTROL.enable``. The core sees it only through the registers of the register file, and through the command detection of ``power_control``, which counts no command while the synchronized AXI reset is asserted, so the toggles returning to 0 issue none. The descriptor port has no AXI reset gate. ``desc_ready`` and the queue's accept register (``offered_q``) are two copies of one ready register, whose next state takes ``CONTROL.enable``, so the clearing of the bit closes the port on the ``clk`` edge after the register file's first edge in reset and the source and the queue count the same descriptors. A descriptor accepted on that edge reads its offset row two ``clk`` cycles later. ``THRESHOLD``, ``NOISE_FLOOR`` and the offset table therefore clear three ``axi_aclk`` edges after the rest of the register file, from three registers in series behind its synchronized reset, so every accepted descriptor copies them as they stood before the reset. The third register covers an ``enable`` that takes the reset an edge later than the first register does. Accepted jobs, the power state and the noise estimate live in the core and do not change.
 
 Modes
 -----
@@ -434,9 +434,9 @@ The sequencer has four states, which ``STATUS`` shows.
      - dispatches no further 32-antenna job and, once every dispatched 32-antenna job has ended, turns the clamps on, stops the north clocks and asserts the north resets (clearing the top's north ingest stages) on one edge, and lowers ``pwr_ag_req`` a cycle later
      - muted on the first edge, from the fourth after ``pwr_ag_req`` falls, that follows a cycle with the synchronized ``pwr_ag_good`` low, or at once on a loss before the clamps turn on
 
-The 16 reset cycles cover the reset path into the slice, three registers, with margin. The 16 cycles after release let every north output settle at its reset value before the clamps open. On the way down, the copies of the clamp, clock-enable and reset registers beside the slices switch an edge ahead of the ``pwr_ag_req`` register, so the clamps are on before the regulator can see the request fall. The mute reads the synchronized ``pwr_ag_good`` no earlier than in the cycle before the fourth edge after the request falls, which is the pin as sampled on the second edge after the fall. A supply-good that the regulator raised just before the fall has passed both synchronizer stages by then, with a cycle to spare for a late resolution, and the mute waits for the fall that follows it. The sequencer holds a count of five cycles from its decision to reach that point. A 32-antenna job counts as ended, for muting, when the ranker loads its end-of-job word into its output register, without waiting for the result port.
+The 16 reset cycles cover the reset path into the slice, three registers, with margin. The 16 cycles after release let every north output settle at its reset value before the clamps open. On the way down, the copies of the clamp, clock-enable and reset registers beside the slices switch an edge ahead of the ``pwr_ag_req`` register, so the clamps are on before the regulator can see the request fall. The mute reads the synchronized ``pwr_ag_good`` no earlier than in the cycle before the fourth edge after the request falls, which is the pin as sampled on the second edge after the fall. A supply-good that the regulator raised just before the fall has passed both synchronizer stages by then, with a cycle to spare for a late resolution, and the mute waits for the fall that follows it. The sequencer holds a count of five cycles from its decision to reach that point. A 32-antenna job counts as ended, for muting, when the ranker loads its end-of-job word into its output register, without waiting for the result port. A descriptor error's end-of-job word leaves right after its dispatch, so at the way down the north ports can still hold all of its grant. The north resets clear the north relays and skid buffers, but not the ports' counts of granted beats, which reset only with the core. A north port therefore drops while it is closed (its drop is the inverse of ``north_open``). It turns every beat still granted to it into owed beats and takes and drops them, from every way down until the next unmute completes, so beats left from before a mute never reach a freshly reset slice.
 
-A loss of ``VDD_AG`` is a fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high and has seen the supply good, which covers unmuted, unmuting after the good signal rose, and muting before the clamps turn on. The synchronizer output sets the clamp register directly, and the copies beside the slices follow a cycle later, so the clamps are on within five ``clk`` cycles of the fall at the pin. The sequencer stops the north clocks and asserts the north resets on the same edge as the clamp register, lowers ``pwr_ag_req`` a cycle after the copies, sets ``STATUS.power_lost`` and enters muted. A pending unmute stays pending and acts once the synchronized ``pwr_ag_good`` has been low. The jobs already in the slices are finished by slices 0 to 3 with ``power_lost`` in their end-of-job word and without a noise update, and the north ports take and drop the beats still owed to them, so that the first 32-antenna job after the next unmute starts on a job boundary on every port. A job dispatched in the cycle of the loss is one of them. Its grant reaches the ports a few cycles after the loss, so the ports drop every beat granted to them from the loss until the next unmute completes. The outcomes of commands that meet a state change, and of a loss that meets the clearing of ``STATUS.power_lost``, are given in Interface, Where requests meet.
+A loss of ``VDD_AG`` is a fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high and has seen the supply good, which covers unmuted, unmuting after the good signal rose, and muting before the clamps turn on. The synchronizer output sets the clamp register directly, and the copies beside the slices follow a cycle later, so the clamps are on within five ``clk`` cycles of the fall at the pin. The sequencer stops the north clocks and asserts the north resets on the same edge as the clamp register, lowers ``pwr_ag_req`` a cycle after the copies, sets ``STATUS.power_lost`` and enters muted. A pending unmute stays pending and acts once the synchronized ``pwr_ag_good`` has been low. The jobs already in the slices are finished by slices 0 to 3 with ``power_lost`` in their end-of-job word and without a noise update, and the north ports take and drop the beats still owed to them, so that the first 32-antenna job after the next unmute starts on a job boundary on every port. A job dispatched in the cycle of the loss is one of them. Its grant reaches the ports a few cycles after the loss, while they are closed, so they drop its beats too. The outcomes of commands that meet a state change, and of a loss that meets the clearing of ``STATUS.power_lost``, are given in Interface, Where requests meet.
 
 Scan
 ----
