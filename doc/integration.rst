@@ -151,7 +151,7 @@ Power sequence
 
 ``pwr_ag_req`` asks for ``VDD_AG``, and ``pwr_ag_good`` reports it in range. They form a four-phase handshake. The regulator raises ``pwr_ag_good`` only while ``pwr_ag_req`` is high and once the rail is in range, and lowers it after ``pwr_ag_req`` falls, when the rail leaves its range. ``pwr_ag_good`` passes a two-stage synchronizer on ``clk``, so the sequencer of ``u_power_control`` sees it two edges after the pin. The steps below count ``clk`` edges.
 
-To unmute, the sequencer raises ``pwr_ag_req`` only after the synchronized ``pwr_ag_good`` has been seen low since the last core reset, and then waits for ``pwr_ag_good`` without a time limit. From the edge G on which it sees ``pwr_ag_good`` high, it runs in this order:
+To unmute, the sequencer raises ``pwr_ag_req`` only after the synchronized ``pwr_ag_good`` has been seen low since the last core reset, and then waits for ``pwr_ag_good`` without a time limit. For an unmute written on the ``axi_aclk`` edge that follows ``clk`` edge C, the command is pending from C+2, the sequencer leaves muted on the first later edge on which the other conditions of the muted state (Interface, Power sequence) hold (C+3 at the earliest), and ``pwr_ag_req`` rises an edge after that (C+4 at the earliest). From the edge G on which it sees ``pwr_ag_good`` high, it runs in this order:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ To mute, the sequencer first lets every dispatched 32-antenna job end. On the fi
 
 The clamps, clocks and resets therefore switch one edge ahead of the request, so the clamps are on before the regulator can see the request fall. A ``pwr_ag_good`` that the regulator raised just before the request fell has passed the synchronizer by W+4, and the mute then waits for the fall that follows it.
 
-A fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high and has seen the supply good (unmuting after G, unmuted, or muting before W) is a loss of ``VDD_AG``. The synchronizer output sets the sequencer's clamp register, and the copies beside the slices follow an edge later, so the clamps are on within five ``clk`` cycles (4.4 ns) of the fall at the pin. The north clocks stop and the north resets assert with the clamps, ``pwr_ag_req`` falls one edge after them, and ``STATUS.power_lost`` is set.
+A fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high and has seen the supply good (unmuting after G, unmuted, or muting) is a loss of ``VDD_AG``. While muting, a low that the sequencer sees on the edge on which it would decide the way down, or earlier, is a loss, and one seen after that edge is not a loss but the end of the mute. The synchronizer output sets the sequencer's clamp register, and the copies beside the slices follow an edge later, so the clamps are on within five ``clk`` cycles (4.4 ns) of the fall at the pin. The north clocks stop and the north resets assert with the clamps, ``pwr_ag_req`` falls one edge after them, and ``STATUS.power_lost`` is set.
 
 The regulator must meet these rules:
 
@@ -199,7 +199,7 @@ The regulator must meet these rules:
 
 A low of ``pwr_ag_req`` can last a single ``clk`` cycle, when an unmute is pending at a loss, and a high can be as short when a mute follows an unmute closely. The regulator may miss such a pulse, because the block waits for ``pwr_ag_good`` in either case. After a core reset ``pwr_ag_req`` is low, and while ``test_mode`` is high it is held high.
 
-Software mutes by writing ``CONTROL.mute`` and waits for ``STATUS`` to show the block muted. It unmutes by writing ``CONTROL.unmute`` and waits for ``STATUS`` to show it unmuted. The scheduler should send 32-antenna descriptors only while the block is unmuted, because the descriptor queue is in order and a 32-antenna descriptor at its head holds every descriptor behind it until an unmute. After ``STATUS.power_lost`` is seen, the end-of-job words that carry ``power_lost`` show which jobs were affected, and an unmute can be written once the regulator has recovered.
+Software mutes by writing ``CONTROL.mute`` and waits for ``STATUS`` to show the block muted. The result port must keep taking words meanwhile, because the mute waits for the last 32-antenna job's end-of-job word to be loaded behind the words ahead of it. It unmutes by writing ``CONTROL.unmute`` and waits for ``STATUS`` to show it unmuted. The scheduler should send 32-antenna descriptors only while the block is unmuted, because the descriptor queue is in order and a 32-antenna descriptor at its head holds every descriptor behind it until an unmute. After ``STATUS.power_lost`` is seen, the end-of-job words that carry ``power_lost`` show which jobs were affected. An unmute after a loss acts on ``pwr_ag_good`` as it stands, because the loss was the low that an unmute waits for. A regulator that raised ``pwr_ag_good`` again while ``pwr_ag_req`` was still high lowers it after ``pwr_ag_req`` falls, and an unmute written before that fall can start on the raised level. The fall is then a new loss, which sets ``STATUS.power_lost`` again and leaves the block muted. Software therefore writes the unmute after a loss only once a read of ``STATUS`` that follows the one showing ``power_lost`` returns bit 2 as 0.
 
 Resets
 ------

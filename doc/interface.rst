@@ -116,13 +116,13 @@ Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer, in which 
    * - Port
      - Largest rate
    * - RE ingest
-     - one beat a cycle on each port, with at most one idle cycle after the last beat of a job
+     - one beat a cycle on each port, except for a pause of up to four cycles in each job, after its second beat on ports 0 to 3 and after its sixth on ports 4 to 7
    * - descriptors
      - one descriptor every two cycles, because ``desc_ready`` is never high in two consecutive cycles
    * - results
      - one word every two cycles, because ``res_valid`` is low for at least one cycle after every transfer
    * - AXI4-Lite
-     - one write and one read in flight at a time. ``s_axi_awready`` and ``s_axi_wready`` rise one edge after their valid at the earliest and stay high for one cycle. ``s_axi_arready`` is high while no read is in flight and falls on the edge that takes an address
+     - one write and one read in flight at a time. ``s_axi_awready`` and ``s_axi_wready`` rise one edge after their valid at the earliest and stay high for one cycle. ``s_axi_arready`` rises on the edge after the one that transfers a read's data, and falls on the edge that takes an address
 
 Descriptor
 ----------
@@ -245,13 +245,13 @@ Detection word:
      - bit 42 is b0 and bit 43 is b1. Format 1 with one bit sets only b0
    * - 41
      - ``sr``
-     - positive scheduling request (format 0)
+     - positive scheduling request in format 0, zero in format 1
    * - 40:37
      - ``owner``
-     - initial shift m0 of the user that sent the detected shift (format 0)
+     - initial shift m0 of the user that sent the detected shift in format 0, zero in format 1
    * - 36
      - ``unowned``
-     - in format 0, no payload type of the descriptor covers the detected shift, and ``harq``, ``sr`` and ``owner`` are then zero
+     - in format 0, no payload type of the descriptor covers the detected shift, and ``harq``, ``sr`` and ``owner`` are then zero. Zero in format 1
    * - 35
      -
      - zero
@@ -294,14 +294,14 @@ End-of-job word:
      - zero
    * - 31:0
      - ``noise``
-     - noise per antenna and despread symbol that the job's threshold used
+     - noise per antenna and despread symbol that the job's threshold used. A descriptor error forms no threshold and returns max(nu, F_J) as any job does (Job processing and number formats, Combining, noise and threshold)
 
 A 32-antenna job that is in the slices when ``VDD_AG`` is lost (Power sequence) is finished by slices 0 to 3 alone. Its end-of-job word has ``power_lost`` set, its detection words after the loss are made from slices 0 to 3 and are not specified further, and it does not update the noise estimate.
 
 Registers
 ---------
 
-The register file sits in the ``axi_aclk`` domain at 12-bit byte addresses, decoded on bits 11 to 2. Reads of unlisted addresses return zero, writes to them are ignored, and every access is answered with OKAY. ``s_axi_wstrb`` is honoured byte by byte. A write takes effect on the ``axi_aclk`` edge that raises ``s_axi_bvalid``, and a read returns the register as it stands in the cycle after its address is taken.
+The register file sits in the ``axi_aclk`` domain at 12-bit byte addresses, decoded on bits 11 to 2. Unlisted addresses and bits read as 0 and ignore writes, and every access is answered with OKAY. ``s_axi_wstrb`` is honoured byte by byte. A write takes effect on the ``axi_aclk`` edge that raises ``s_axi_bvalid``, and a read returns the register as it stands in the cycle after its address is taken.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +351,9 @@ The register file sits in the ``axi_aclk`` domain at 12-bit byte addresses, deco
      - ``OFFSET_HI[s]``
      - RW
      - 0 (AXI)
-     - slot s, offsets of symbols 8 to 13 at bits 4(l-8)+3 to 4(l-8). Bits 31:24 are ignored and read as 0
+     - slot s, offsets of symbols 8 to 13 at bits 4(l-8)+3 to 4(l-8)
 
-``CONTROL.enable`` needs byte 0 of ``s_axi_wstrb``, the two commands byte 1, ``THRESHOLD`` and the clearing of ``STATUS.power_lost`` byte 0. An offset of 12 to 15 is taken minus 12. ``axi_aresetn`` resets the register file. It changes neither the power state, nor the clamps, nor the noise estimate, nor any accepted job, because those live in the core domain.
+``CONTROL.enable`` needs byte 0 of ``s_axi_wstrb``, the two commands byte 1, ``THRESHOLD`` and the clearing of ``STATUS.power_lost`` byte 0. An offset reads back as written, 12 to 15 included, and a job takes an offset of 12 to 15 minus 12. ``axi_aresetn`` resets the register file. It changes neither the power state, nor the clamps, nor the noise estimate, nor any accepted job, because those live in the core domain.
 
 The AXI4-Lite slave takes a write's data only after its address, so a master that offers the data first waits with ``s_axi_wvalid`` high. The next write address is taken only after the previous write's response has been taken. A read may be in flight beside a write.
 
@@ -380,15 +380,15 @@ Slices 4 to 7 run on ``VDD_AG``, which the board regulator removes while the blo
      - muting on a mute command, muted on a loss
    * - muting (3)
      - dispatches no further 32-antenna job, lets every dispatched one end, then turns the clamps on, stops the north clocks, asserts the north resets and lowers ``pwr_ag_req``, and waits for the synchronized ``pwr_ag_good`` to be low
-     - muted, on that low or on a loss before the clamps turn on
+     - muted, on that low or on a loss
 
 A command written to ``CONTROL`` on the ``axi_aclk`` edge that follows ``clk`` edge C is taken in the cycle after edge C+1, and the sequencer acts on it at edge C+2. The clock edges of each step at the pins of the block, counted from the edge on which the sequencer sees the synchronized ``pwr_ag_good`` high (unmute) or decides the way down (mute), are given in Integration notes, Power sequence.
 
 To unmute, software writes ``CONTROL.unmute``. The command is pending (``STATUS`` bit 4) until the sequencer leaves the muted state. On the edge on which the unmute ends, the north ingest ports open and 32-antenna dispatch resumes, and the clamps open an edge later. The first 32-antenna job is the first one dispatched after that. Its dispatch also waits for the north slices' ``job_ready``, which reaches the descriptor queue through the clamps and three registers, so it follows the clamps' release.
 
-To mute, software writes ``CONTROL.mute``. No 32-antenna job is dispatched from the edge on which the sequencer acts on the command, and the last 32-antenna job is the last one whose dispatch was decided in the cycle before that edge or earlier. 32-antenna descriptors still in the queue wait for the next unmute. A 32-antenna job counts as ended when the ranker loads its end-of-job word into its output register, and the sequencer decides the way down three edges after the last such load. The mute does not wait for the result port. With the port free, the last 32-antenna job's end-of-job word is offered on ``res_data`` four edges before ``pwr_ag_req`` falls. The north ports are closed from that decision on. The mute completes when the synchronized ``pwr_ag_good`` is seen low, no earlier than the fourth edge after ``pwr_ag_req`` falls.
+To mute, software writes ``CONTROL.mute``. No 32-antenna job is dispatched from the edge on which the sequencer acts on the command, and the last 32-antenna job is the last one whose dispatch was decided in the cycle before that edge or earlier. 32-antenna descriptors still in the queue wait for the next unmute. A 32-antenna job counts as ended when the ranker loads its end-of-job word into its output register, and the sequencer decides the way down three edges after the last such load. The ranker loads a word only while its output register is empty, and that register empties only into the result port's data register, so a held result port delays the load once both hold a word. The mute does not wait for the end-of-job word to leave the block. With the port free, the last 32-antenna job's end-of-job word is offered on ``res_data`` four edges before ``pwr_ag_req`` falls. The north ports are closed from that decision on. The mute completes when the synchronized ``pwr_ag_good`` is seen low, no earlier than the fourth edge after ``pwr_ag_req`` falls.
 
-A fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high and has seen the supply good (unmuting after ``pwr_ag_good`` was seen high, unmuted, or muting before the clamps turn on) is a loss of ``VDD_AG``. On the next edge the block is muted and the clamp register is set, and the clamps, the north clocks and the north resets follow an edge later, with ``pwr_ag_req`` falling an edge after them. ``STATUS.power_lost`` is set. The 32-antenna jobs already dispatched, including one dispatched in the cycle of the loss, are finished by slices 0 to 3 with ``power_lost`` in their end-of-job word and without a noise update, and their north beats are taken and dropped (RE ingest). A pending unmute stays pending and acts once the synchronized ``pwr_ag_good`` has been seen low.
+A fall of the synchronized ``pwr_ag_good`` while the sequencer holds ``pwr_ag_req`` high and has seen the supply good (unmuting after ``pwr_ag_good`` was seen high, unmuted, or muting) is a loss of ``VDD_AG``. While muting, a low that the sequencer sees on the edge on which it would decide the way down, or earlier, is a loss, and one seen after that edge is not a loss but the end of the mute. On the edge after the fall the block is muted and the clamp register is set, and the clamps, the north clocks and the north resets follow an edge later, with ``pwr_ag_req`` falling an edge after them. ``STATUS.power_lost`` is set. The 32-antenna jobs already dispatched, including one dispatched in the cycle of the loss, are finished by slices 0 to 3 with ``power_lost`` in their end-of-job word and without a noise update, and their north beats are taken and dropped (RE ingest). A pending unmute stays pending and acts once the synchronized ``pwr_ag_good`` has been seen low.
 
 On a core reset the clamps turn on, the north clocks stop and ``pwr_ag_req`` falls, all on the first ``clk`` edge in reset. The north slices then keep their state, unclocked and clamped, and are reset during the next unmute.
 
@@ -411,7 +411,7 @@ Resets
 
 Both resets assert without a clock, and both clocks must run while they are asserted.
 
-From the moment ``rst_n`` falls, ``re_ready``, ``desc_ready`` and ``res_valid`` are low, the register file takes no address or data of a write to ``CONTROL``, and ``STATUS`` bit 5 is set. The core clears on the first ``clk`` edge in reset, the ingest lanes, their dispatch grants, the result port's data register (``res_data``) and the top's logic beside the north row on the second, and slices 0 to 3 by the third. The core leaves reset on the second ``clk`` edge after ``rst_n`` rises, and the ingest lanes and the result port's data register an edge later. ``desc_ready`` can rise on the third edge after ``rst_n`` rises, and ``re_ready`` only once a new job has been dispatched. The register file sees the end of the core reset on the second ``axi_aclk`` edge after ``rst_n`` rises, when bit 5 falls and writes to ``CONTROL`` are taken again. A core reset alone leaves the register file as it was, ``STATUS.power_lost`` included, and every other AXI transfer during it completes normally. A command written to ``CONTROL`` whose address and data were taken before ``rst_n`` fell still completes, but the core takes no command while it is in reset, so the block is muted after the reset either way.
+From the moment ``rst_n`` falls, ``re_ready``, ``desc_ready`` and ``res_valid`` are low, the register file takes no address or data of a write to ``CONTROL``, and ``STATUS`` bit 5 is set. The core clears on the first ``clk`` edge in reset, the ingest lanes, their dispatch grants, the result port's data register (``res_data``) and the top's logic beside the north row on the second, and slices 0 to 3 by the third. The core leaves reset on the second ``clk`` edge after ``rst_n`` rises, and the ingest lanes and the result port's data register an edge later. ``desc_ready`` can rise on the third edge after ``rst_n`` rises, and ``re_ready`` only once a new job has been dispatched. The register file sees the end of the core reset on the second ``axi_aclk`` edge after ``rst_n`` rises, when bit 5 falls and writes to ``CONTROL`` are taken again. A core reset alone leaves the register file as it was, ``STATUS.power_lost`` included, and every other AXI transfer during it completes normally. A loss that the sequencer sees on the last ``clk`` edge before ``rst_n`` falls may leave ``STATUS.power_lost`` clear. A command written to ``CONTROL`` whose address and data were taken before ``rst_n`` fell still completes, but the core takes no command while it is in reset, so the block is muted after the reset either way.
 
 From the moment ``axi_aresetn`` falls, the AXI ready and valid outputs and ``desc_ready`` are low. On the first ``axi_aclk`` edge in reset the registers take their reset values, which also clears ``CONTROL.enable`` and ``STATUS.power_lost`` and issues no command. The register file leaves reset on the second ``axi_aclk`` edge after ``axi_aresetn`` rises, and ``s_axi_arready`` rises an edge later. An AXI reset alone leaves every accepted job, queued or running, the power state, a pending unmute and the noise estimate as they were. ``desc_ready`` stays low until software sets ``CONTROL.enable`` again.
 
@@ -512,6 +512,8 @@ Slice ports
    * - ``scan_en``, ``scan_in[40:0]``, ``scan_out[40:0]``
      - in, in, out
      - scan. ``scan_out`` is tied low in the RTL and stitched in the layout
+
+A slice takes the beats of an accepted job also while it processes the previous one. A job's statistics follow its last beat and the previous job's ``done`` command, a ``skip`` job sends none, and a command may come in any cycle after the pass's last statistic.
 
 ``job_data`` holds the cyclic-shift offset of job symbol j (0 to 13) at bits 4j+3 to 4j, taken from the slot's row at ``first_symbol + j`` and reduced below 12 (zero past the last symbol and for a descriptor error), the symbol count at bits 59:56 (clamped to 1 to 14), the format at bit 60, the base sequence at bits 65:61 and ``skip`` at bit 66, which marks a descriptor error whose beats the slice takes and drops.
 
