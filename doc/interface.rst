@@ -116,7 +116,7 @@ Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer, in which 
    * - Port
      - Largest rate
    * - RE ingest
-     - one beat a cycle on each port, except for a pause of up to four cycles in each job, after its second beat on ports 0 to 3 and after its sixth on ports 4 to 7
+     - one beat a cycle on each port, with up to four idle cycles among the first seven beats of each job
    * - descriptors
      - one descriptor every two cycles, because ``desc_ready`` is never high in two consecutive cycles
    * - results
