@@ -62,9 +62,7 @@ module pucch_top (
   logic         axi_rst_n;
   logic         core_rst_axi_n;
   logic         desc_rst_n;
-  logic         desc_axi_rst_n;
   logic         axi_port_rst_n;
-  logic         core_rst_axi_port_n;
   logic [7:0]   lane_core_rst_n;
 
   // register file
@@ -84,7 +82,6 @@ module pucch_top (
   // power
   logic         full_dispatch_ok;
   logic         north_open;
-  logic         north_lost;
   logic         power_loss;
   logic [3:0]   clamp_n;
   logic [3:0]   north_clk;
@@ -182,8 +179,8 @@ module pucch_top (
     .rst_out_n (axi_rst_n)
   );
 
-  // core reset in the AXI domain, asserted with rst_n, so that CONTROL
-  // writes stop at once
+  // core reset in the AXI domain, asserted with rst_n, so that no CONTROL write is taken
+  // after the first axi_aclk edge in reset
   reset_sync u_core_reset_axi_sync (
     .clk       (axi_aclk),
     .rst_in_n  (rst_n),
@@ -193,29 +190,18 @@ module pucch_top (
   // Copies of the synchronizers for the handshake gates of the descriptor and AXI ports,
   // each loading only its gates, so that it can stand by the pins. A copy asserts with its
   // reset input and releases within an edge of the domain's own synchronizer, while the
-  // port's ready or valid register is still low from the reset.
+  // port's ready or valid register is still low from the reset. Each port is gated only
+  // by the reset that also clears the logic behind it.
   reset_sync u_desc_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (desc_rst_n)
   );
 
-  reset_sync u_desc_axi_reset_sync (
-    .clk       (axi_aclk),
-    .rst_in_n  (axi_aresetn),
-    .rst_out_n (desc_axi_rst_n)
-  );
-
   reset_sync u_axi_port_reset_sync (
     .clk       (axi_aclk),
     .rst_in_n  (axi_aresetn),
     .rst_out_n (axi_port_rst_n)
-  );
-
-  reset_sync u_core_reset_axi_port_sync (
-    .clk       (axi_aclk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_axi_port_n)
   );
 
   // register file
@@ -241,7 +227,6 @@ module pucch_top (
     .s_axi_rvalid     (s_axi_rvalid),
     .s_axi_rready     (s_axi_rready),
     .core_rst_n       (core_rst_axi_n),
-    .port_core_rst_n  (core_rst_axi_port_n),
     .power_state      (power_state),
     .power_good       (power_good),
     .unmute_pending   (unmute_pending),
@@ -275,7 +260,6 @@ module pucch_top (
     .full_in_flight   (full_in_flight),
     .full_dispatch_ok (full_dispatch_ok),
     .north_open       (north_open),
-    .north_lost       (north_lost),
     .power_loss       (power_loss),
     .clamp_n          (clamp_n),
     .north_clk        (north_clk),
@@ -298,8 +282,6 @@ module pucch_top (
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .port_rst_n        (desc_rst_n),
-    .port_axi_rst_n    (desc_axi_rst_n),
-    .axi_rst_n         (axi_rst_n),
     .enable            (enable),
     .enable_next       (enable_next),
     .threshold         (threshold),
@@ -355,8 +337,12 @@ module pucch_top (
     end
 
     assign lane_rst_n = k < 4 ? lane_core_rst_n[k] : north_rst_n[k % 4];
+    // A closed north port takes and drops every beat granted to it and not yet taken, so
+    // that it stays on a job boundary. A descriptor error can still hold its whole grant at
+    // the way down of a mute, because its end-of-job word leaves right after dispatch, and
+    // so can the jobs lost with VDD_AG, one dispatched in the cycle of the loss included.
     assign lane_open = k < 4 ? 1'b1 : north_open;
-    assign lane_drop = k < 4 ? 1'b0 : north_lost;
+    assign lane_drop = k < 4 ? 1'b0 : !north_open;
 
     // each port's re_ready gate has a reset synchronizer of its own beside the pins
     reset_sync u_port_reset_sync (
