@@ -65,7 +65,7 @@ class User:
 class Plan:
     def __init__(self, tag, fmt=1, symbols=14, first_symbol=0, sequence=0, slot=0,
                  full_array=1, harq_two=1, mask=0, users=(), sigma=NOISE_SIGMA,
-                 power_lost=False, loss_race=False):
+                 power_lost=False, loss_race=False, mute_owed=False):
         self.descriptor = model.Descriptor(
             mask=mask, format=fmt, first_symbol=first_symbol, symbols=symbols,
             sequence=sequence, slot=slot, tag=tag, full_array=full_array, harq_two=harq_two)
@@ -73,6 +73,7 @@ class Plan:
         self.sigma = sigma
         self.power_lost = power_lost
         self.loss_race = loss_race
+        self.mute_owed = mute_owed
 
 
 def format0_mask(payloads):
@@ -541,6 +542,24 @@ def case_power_loss_race(rng):
             'last, from its descriptor accept to past its dispatch', 0x40, plans)
 
 
+def case_mute_error(rng):
+    # The north sources hold the error's beats until the block has muted, so every north
+    # port still owes all of them at the way down and offers them only while muted.
+    owners = [3 * rng.randrange(4) + r for r in range(3)]
+    users = [User(owner=m, payload=2, bits=(rng.randrange(2), rng.randrange(2)),
+                  snr_db=rng.uniform(3, 9), timing=rng.uniform(-0.03, 0.03))
+             for m in owners]
+    plans = [
+        Plan(0x2F, fmt=0, symbols=2, first_symbol=4, full_array=1, harq_two=0, sequence=31,
+             slot=rng.randrange(20), mask=format0_mask([(0, 2)]), mute_owed=True),
+        Plan(0x30, fmt=0, symbols=2, first_symbol=rng.randrange(13), full_array=1, harq_two=0,
+             sequence=rng.randrange(30), slot=rng.randrange(20),
+             mask=format0_mask([(m, 2) for m in owners]), users=users),
+    ]
+    return ('a 32-antenna descriptor error whose north beats are all owed when a mute '
+            'completes, then a 32-antenna format 0 job after the unmute', 0x40, plans)
+
+
 def case_power_cycle(rng):
     # one-symbol format 0 jobs with two one-bit users keep the netlist simulation short
     plans = []
@@ -627,6 +646,7 @@ CASES = (
     ('strong_users', 1013, case_strong_users),
     ('base_sequences', 1014, case_base_sequences),
     ('power_cycle', 1015, case_power_cycle),
+    ('mute_error', 1016, case_mute_error),
 )
 
 
@@ -770,6 +790,7 @@ def build_case(name, seed, builder, out):
     cancel_saturations = sum(r.saturations for r in records)
     good = [r for r in records if not r.error]
     raced = [p.descriptor.tag for p in plans if p.loss_race]
+    owed = [p.descriptor.tag for p in plans if p.mute_owed]
     info = [
         ('name', name),
         ('description', description),
@@ -783,7 +804,8 @@ def build_case(name, seed, builder, out):
         ('jobs_power_lost', len(lost)),
         ('power_lost_tags', ','.join('0x%02x' % t for t in sorted(lost))),
         ('power_lost_jobs', ','.join(str(i) for i, r in enumerate(records) if r.tag in lost)),
-    ] + ([('loss_race_tags', ','.join('0x%02x' % t for t in raced))] if raced else []) + [
+    ] + ([('loss_race_tags', ','.join('0x%02x' % t for t in raced))] if raced else []) + (
+        [('mute_owed_tags', ','.join('0x%02x' % t for t in owed))] if owed else []) + [
         ('tags', ','.join('0x%02x' % r.tag for r in records)),
         ('threshold', '0x%02x' % threshold),
         ('noise_floor', floor),

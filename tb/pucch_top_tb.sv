@@ -181,12 +181,14 @@ module pucch_top_tb;
   logic [7:0] job_tag [MAX_JOBS];
   bit job_lost [MAX_JOBS];
   bit job_raced [MAX_JOBS];
+  bit job_mute_owed [MAX_JOBS];
   int job_first_word [MAX_JOBS];
   int job_end_word [MAX_JOBS];
   int word_job [MAX_WORDS];
   int port_start [8][MAX_JOBS+1];
   int lost_tags [$];
   int raced_tags [$];
+  int mute_owed_tags [$];
 
   function automatic bit data_line(input string line);
     for (int i = 0; i < line.len(); i++) begin
@@ -237,7 +239,7 @@ module pucch_top_tb;
     return text.atoi();
   endfunction
 
-  // power_lost_tags = 5, 0x07 and loss_race_tags = 0xc0, 0xc1 in case.txt
+  // power_lost_tags = 5, 0x07, loss_race_tags = 0xc0, 0xc1 and mute_owed_tags = 0x2f in case.txt
   task automatic read_case_notes(input string path);
     int handle;
     string line;
@@ -259,14 +261,16 @@ module pucch_top_tb;
       for (int i = 0; i < line.len(); i++) if (equals < 0 && line.getc(i) == "=") equals = i;
       if (equals <= 0) continue;
       key = trimmed(line.substr(0, equals - 1));
-      if ((key != "power_lost_tags" && key != "loss_race_tags") || equals == line.len() - 1) continue;
+      if ((key != "power_lost_tags" && key != "loss_race_tags" && key != "mute_owed_tags") || equals == line.len() - 1)
+        continue;
       value = {line.substr(equals + 1, line.len() - 1), ","};
       start = 0;
       for (int i = 0; i < value.len(); i++) begin
         if (value.getc(i) == ",") begin
           if (i > start && trimmed(value.substr(start, i - 1)).len() > 0) begin
             if (key == "power_lost_tags") lost_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
-            else raced_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
+            else if (key == "loss_race_tags") raced_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
+            else mute_owed_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
           end
           start = i + 1;
         end
@@ -284,6 +288,7 @@ module pucch_top_tb;
     loaded_case++;
     lost_tags.delete();
     raced_tags.delete();
+    mute_owed_tags.delete();
     folder = {"tests/cases/", case_name, "/"};
 
     count_lines({folder, "regs.hex"}, lines);
@@ -323,6 +328,8 @@ module pucch_top_tb;
       foreach (lost_tags[i]) if (lost_tags[i] == int'(job_tag[j])) job_lost[j] = 1'b1;
       job_raced[j] = 1'b0;
       foreach (raced_tags[i]) if (raced_tags[i] == int'(job_tag[j])) job_raced[j] = 1'b1;
+      job_mute_owed[j] = 1'b0;
+      foreach (mute_owed_tags[i]) if (mute_owed_tags[i] == int'(job_tag[j])) job_mute_owed[j] = 1'b1;
       for (int k = 0; k < 8; k++)
         port_start[k][j + 1] = port_start[k][j] + ((k < 4 || job_full[j]) ? job_beats[j] : 0);
     end
@@ -1177,6 +1184,60 @@ module pucch_top_tb;
     drain();
   endtask
 
+  // A 32-antenna job whose north beats are all still owed when the mute goes down, which a
+  // descriptor error allows, because its end-of-job word needs none of its beats. The north
+  // sources hold those beats until the block reads muted, then offer them. None of them may
+  // reach a slice as the REs of the next 32-antenna job, which runs after the unmute.
+  task automatic run_mute_owed();
+    int owed_beats;
+    longint start;
+    logic [31:0] status;
+    if (job_count < 2 || !job_mute_owed[0] || !job_full[0] || !job_full[1])
+      fail_now("the owed mute case must open with a 32-antenna job with owed beats, followed by another 32-antenna job");
+    owed_beats = port_start[4][1];
+
+    // north sources held from the reset on, since a raised valid stays until its transfer
+    port_hold = 8'hf0;
+    power_on_reset();
+    write_case_registers();
+    power_up();
+    start_traffic(1);
+    start = cycle;
+    for (int k = 0; k < 4; k++)
+      while (beat_sent[k] < port_start[k][1]) begin
+        @(posedge clk);
+        if (cycle - start > 20000) fail_now($sformatf("port %0d did not take the beats of job 0", k));
+      end
+    wait_jobs(1, 20000);
+    for (int k = 4; k < 8; k++) begin
+      if (beat_sent[k] != 0) fail_now($sformatf("port %0d took %0d beats of job 0 before the mute", k, beat_sent[k]));
+      owed_until[k] = port_start[k][1];
+    end
+
+    // A mute that waits for the owed beats would never complete while they are held, so
+    // the sources give up waiting for it after 2,000 cycles.
+    axi_write(ADDRESS_CONTROL, ENABLE | MUTE);
+    start = cycle;
+    do read_status(status);
+    while (status[1:0] != 2'(MUTED) && cycle - start < 2000);
+    $display("mute with owed beats: STATUS %h %0d cycles after the mute, then %0d beats offered on each north port",
+             status, cycle - start, owed_beats);
+    port_hold = '0;
+    wait_power_state(MUTED, 4000);
+    start = cycle;
+    for (int k = 4; k < 8; k++)
+      while (beat_sent[k] < owed_beats && cycle - start < 400) @(posedge clk);
+    $display("mute with owed beats: north ports took %0d %0d %0d %0d of them while muted",
+             beat_sent[4], beat_sent[5], beat_sent[6], beat_sent[7]);
+
+    axi_write(ADDRESS_CONTROL, ENABLE | UNMUTE);
+    start_traffic(job_count);
+    wait_power_state(UNMUTED, 40000);
+    wait_jobs(job_count, 40000);
+    drain();
+    owed_until = '{default: 0};
+  endtask
+
   // A mute is complete only once the synchronized pwr_ag_good has been low after the request
   // fell, which the synchronizer shows two cycles after the pin.
   task automatic check_muted_read(input logic [31:0] status, input int offset);
@@ -2028,7 +2089,7 @@ module pucch_top_tb;
       "format1": cases = '{"format1_all", "format1_none", "faded_slices"};
       "many_users": cases = '{"many_users"};
       "backpressure": cases = '{"mixed_lengths", "workload"};
-      "mute": cases = '{"mute_mix"};
+      "mute": cases = '{"mute_mix", "mute_error"};
       "power_loss": cases = '{"power_loss", "power_loss_owed", "power_loss_race"};
       "resets": cases = '{"mixed_lengths"};
       "axi": cases = '{"format0"};
@@ -2050,7 +2111,10 @@ module pucch_top_tb;
       case (test_name)
         "workload": run_workload();
         "backpressure": run_backpressure();
-        "mute": run_mute();
+        "mute": begin
+          if (mute_owed_tags.size() > 0) run_mute_owed();
+          else run_mute();
+        end
         "power_loss": run_power_loss();
         "resets": run_resets();
         "axi": run_axi();
