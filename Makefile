@@ -307,8 +307,9 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/slice-lanes*
 
-# continuous integration: the benches, coverage and mutants of both levels beside the slice flow
-# through global placement, then the early constraint checks of both levels
+# continuous integration: the benches, coverage and mutants of both levels and the descriptor
+# port's AXI reset bench, beside the slice flow through global placement, then the early
+# constraint checks of both levels
 
 SIGNOFF_CI := build/signoff
 
@@ -320,6 +321,7 @@ ci:
 ci-function:
 	signoff run signoff/pucch_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/ci-slice
 	signoff run signoff/pucch_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/ci-top
+	$(MAKE) descriptor-reset
 
 ci-flow: ci-slice
 	signoff run signoff/pucch_slice.toml --early $(SLICE)/4_global_place.odb -j 4 --out $(SIGNOFF_CI)/early-slice
@@ -329,7 +331,7 @@ ci-flow: ci-slice
 
 # command loop, reset state and clamps
 
-.PHONY: command-loop clamp-sequence reset-check-slice reset-check-top power-cycle clamp-check
+.PHONY: command-loop clamp-sequence reset-check-slice reset-check-top descriptor-reset power-cycle clamp-check
 
 command-loop:
 	$(PIN) python3 scripts/command_loop.py --out $(BUILD)/command-loop --threads $(NUM_CORES)
@@ -351,6 +353,22 @@ reset-check-slice: $(if $(RESET_STAGE),$(SLICE)/$(RESET_STAGE).v)
 reset-check-top: $(if $(RESET_STAGE),$(TOP)/$(RESET_STAGE).v $(SLICE)/$(RESET_STAGE).v)
 	$(PIN) python3 scripts/reset_check.py --level top --start $(RESET_START) \
 	    $(if $(RESET_STAGE),--netlist $< --slice-netlist $(word 2,$^)) --out $(BUILD)/reset-top$(if $(RESET_STAGE),-$(RESET_STAGE))
+
+# The descriptor port against the queue at an AXI reset. The bench delays axi_aresetn to the
+# port's synchronizer and to the register file's by different amounts, which a zero-delay
+# simulation of the whole top cannot do.
+DESCRIPTOR_RESET ?= $(BUILD)/descriptor-reset
+
+descriptor-reset:
+	@mkdir -p $(DESCRIPTOR_RESET)
+	$(PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 2 \
+	    --top-module descriptor_reset_tb -o sim --Mdir $(DESCRIPTOR_RESET)/obj tb/descriptor_reset_tb.sv \
+	    $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(RTL_DIR)/top/axi_regs.sv $(RTL_DIR)/top/descriptor_queue.sv \
+	    > $(DESCRIPTOR_RESET)/build.log 2>&1 || \
+	    { tail -20 $(DESCRIPTOR_RESET)/build.log; echo "DESCRIPTOR RESET FAIL: the bench did not build"; exit 1; }
+	$(PIN) $(DESCRIPTOR_RESET)/obj/sim | tee $(DESCRIPTOR_RESET)/run.log
+	grep -q '^DESCRIPTOR RESET PASS$$' $(DESCRIPTOR_RESET)/run.log || \
+	    { echo "DESCRIPTOR RESET FAIL: no pass verdict in $(DESCRIPTOR_RESET)/run.log"; exit 1; }
 
 # the acceptance's power cycle on the RTL, or on a stage's netlists (POWER_STAGE=5_place),
 # from an unknown start, or from a random one (POWER_START=random)
