@@ -18,18 +18,16 @@ module descriptor_reset_tb;
   logic axi_aclk = 1'b0;
   logic rst_n = 1'b0;
 
-  // axi_aresetn as its two paths from the pin deliver it, to the descriptor port's
-  // synchronizer and to the register file's
+  // axi_aresetn as its two paths from the pin deliver it, to the AXI port's synchronizer
+  // and to the register file's
   logic port_reset_n = 1'b0;
   logic register_reset_n = 1'b0;
 
   logic core_rst_n;
   logic desc_rst_n;
   logic axi_rst_n;
-  logic desc_axi_rst_n;
   logic axi_port_rst_n;
   logic core_rst_axi_n;
-  logic core_rst_axi_port_n;
   logic [7:0] lane_core_rst_n;
 
   logic [127:0] desc_data = '0;
@@ -96,9 +94,7 @@ module descriptor_reset_tb;
   reset_sync u_axi_reset_sync (.clk(axi_aclk), .rst_in_n(register_reset_n), .rst_out_n(axi_rst_n));
   reset_sync u_core_reset_axi_sync (.clk(axi_aclk), .rst_in_n(rst_n), .rst_out_n(core_rst_axi_n));
   reset_sync u_desc_reset_sync (.clk(clk), .rst_in_n(rst_n), .rst_out_n(desc_rst_n));
-  reset_sync u_desc_axi_reset_sync (.clk(axi_aclk), .rst_in_n(port_reset_n), .rst_out_n(desc_axi_rst_n));
-  reset_sync u_axi_port_reset_sync (.clk(axi_aclk), .rst_in_n(register_reset_n), .rst_out_n(axi_port_rst_n));
-  reset_sync u_core_reset_axi_port_sync (.clk(axi_aclk), .rst_in_n(rst_n), .rst_out_n(core_rst_axi_port_n));
+  reset_sync u_axi_port_reset_sync (.clk(axi_aclk), .rst_in_n(port_reset_n), .rst_out_n(axi_port_rst_n));
 
   always_ff @(posedge clk) begin
     lane_core_rst_n <= {8{core_rst_n}};
@@ -111,7 +107,6 @@ module descriptor_reset_tb;
     .s_axi_arvalid    (1'b0),
     .s_axi_rready     (1'b0),
     .core_rst_n       (core_rst_axi_n),
-    .port_core_rst_n  (core_rst_axi_port_n),
     .power_state      (2'd0),
     .power_good       (1'b0),
     .unmute_pending   (1'b0),
@@ -125,7 +120,6 @@ module descriptor_reset_tb;
     .rst_n            (core_rst_n),
     .north_rst_n      (4'h0),
     .port_rst_n       (desc_rst_n),
-    .port_axi_rst_n   (desc_axi_rst_n),
     .job_ready        (8'h0f),
     .full_dispatch_ok (1'b0),
     .grant_rst_n      (lane_core_rst_n),
@@ -312,8 +306,8 @@ module descriptor_reset_tb;
     path_n = 1'b1;
   endtask
 
-  // One trial: the descriptor port's path sees axi_aresetn fall offset ps after an
-  // accepting edge, and the register file's path skew ps after that. desc_ready is high
+  // One trial: the port path sees axi_aresetn fall offset ps after an accepting edge, and
+  // the register file's path skew ps after that. desc_ready is high
   // in every other cycle while the queue has room, so the edge four cycles after the first
   // cycle of desc_ready is known in advance to accept the second descriptor. Both paths
   // keep their delays when the reset ends.
