@@ -650,7 +650,11 @@ module pucch_top_tb;
   logic [33:0] r_held = '0;
 
   realtime core_reset_fall = 0;
-  always @(negedge rst_n) core_reset_fall = $realtime;
+  int core_reset_axi_edges = 0;
+  always @(negedge rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_axi_edges = 0;
+  end
 
   always @(posedge axi_aclk) begin
     bit aw_take;
@@ -671,13 +675,19 @@ module pucch_top_tb;
       r_taken = 0;
       write_address_held = 1'b0;
       write_data_held = 1'b0;
-      enable_state = 0;
+      // the register file's first edge in reset clears enable, so desc_ready may still be
+      // high until the clk edge after it
+      if (enable_state == 1 || (enable_state == 2 && enable_off_cycle > cycle + 1)) begin
+        enable_state = 2;
+        enable_off_cycle = cycle + 1;
+      end
       b_waiting = 1'b0;
       r_waiting = 1'b0;
     end else if (checks_on) begin
-      if (!rst_n && aw_take && s_axi_awaddr == ADDRESS_CONTROL)
+      // a CONTROL address or data whose ready was already high may still go on the first edge
+      if (!rst_n && core_reset_axi_edges > 0 && aw_take && s_axi_awaddr == ADDRESS_CONTROL)
         fail($sformatf("a write to CONTROL was accepted during a core reset, %0.3f ns after rst_n fell", $realtime - core_reset_fall));
-      if (!rst_n && w_take && master_writing && master_write_address == ADDRESS_CONTROL)
+      if (!rst_n && core_reset_axi_edges > 0 && w_take && master_writing && master_write_address == ADDRESS_CONTROL)
         fail($sformatf("write data for CONTROL was accepted during a core reset, %0.3f ns after rst_n fell", $realtime - core_reset_fall));
       if (aw_take && aw_accepted > b_taken && !b_take)
         fail("a second write address was accepted while a write was in flight");
@@ -726,6 +736,7 @@ module pucch_top_tb;
         end
       end
     end
+    if (!rst_n) core_reset_axi_edges++;
   end
 
   // mute during an unmute
@@ -760,7 +771,6 @@ module pucch_top_tb;
     if (checks_on && !rst_n && (re_ready != 8'd0 || desc_ready || res_valid))
       fail($sformatf("core handshake output high during rst_n (re_ready %b, desc_ready %0d, res_valid %0d)",
                      re_ready, desc_ready, res_valid));
-    if (checks_on && !axi_aresetn && desc_ready) fail("desc_ready high during axi_aresetn");
     if (checks_on && (enable_state == 0 || (enable_state == 2 && cycle >= enable_off_cycle)) && desc_ready)
       fail("desc_ready high while CONTROL.enable is clear");
   end
