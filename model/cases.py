@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -65,7 +66,7 @@ class User:
 class Plan:
     def __init__(self, tag, fmt=1, symbols=14, first_symbol=0, sequence=0, slot=0,
                  full_array=1, harq_two=1, mask=0, users=(), sigma=NOISE_SIGMA,
-                 power_lost=False, loss_race=False, mute_owed=False):
+                 power_lost=False, loss_race=False, mute_owed=False, axi_reset=False):
         self.descriptor = model.Descriptor(
             mask=mask, format=fmt, first_symbol=first_symbol, symbols=symbols,
             sequence=sequence, slot=slot, tag=tag, full_array=full_array, harq_two=harq_two)
@@ -74,6 +75,7 @@ class Plan:
         self.power_lost = power_lost
         self.loss_race = loss_race
         self.mute_owed = mute_owed
+        self.axi_reset = axi_reset
 
 
 def format0_mask(payloads):
@@ -560,6 +562,21 @@ def case_mute_error(rng):
             'completes, then a 32-antenna format 0 job after the unmute', 0x40, plans)
 
 
+def case_reset_copies(rng):
+    # The weakest user sits between the limits of THRESHOLD and of its reset value,
+    # NOISE_FLOOR sets the limit, and the offset row moves every user's shift, so each value
+    # that an AXI reset clears changes the job's words.
+    owners = rng.sample(range(12), 3)
+    users = [User(owner=m, payload=1, bits=(rng.randrange(2), 0), snr_db=snr,
+                  timing=rng.uniform(-0.03, 0.03))
+             for m, snr in zip(owners, (9.0, 6.0, -6.0))]
+    plans = [Plan(0x90, fmt=0, symbols=1, first_symbol=rng.randrange(14), full_array=0,
+                  harq_two=0, sequence=rng.randrange(30), slot=rng.randrange(20),
+                  mask=format0_mask([(m, 1) for m in owners]), users=users, axi_reset=True)]
+    return ('a 16-antenna format 0 job offered at an AXI reset, whose words differ under the '
+            'reset values of THRESHOLD, NOISE_FLOOR and its offset row', 0x58, plans)
+
+
 def case_power_cycle(rng):
     # one-symbol format 0 jobs with two one-bit users keep the netlist simulation short
     plans = []
@@ -647,6 +664,7 @@ CASES = (
     ('base_sequences', 1014, case_base_sequences),
     ('power_cycle', 1015, case_power_cycle),
     ('mute_error', 1016, case_mute_error),
+    ('reset_copies', 1017, case_reset_copies),
 )
 
 
@@ -707,6 +725,25 @@ def score(plans, records):
     return figures
 
 
+def check_reset_copies(plan, beats, registers):
+    """A job offered at an AXI reset must change its words under each value that the reset clears."""
+    word = plan.descriptor.encode()
+    slot = plan.descriptor.slot
+    cleared = model.Registers()
+    expected = model.Detector(registers).run_job(word, beats).results
+    for name in ('THRESHOLD', 'NOISE_FLOOR', 'offset row'):
+        variant = copy.deepcopy(registers)
+        if name == 'THRESHOLD':
+            variant.threshold = cleared.threshold
+        elif name == 'NOISE_FLOOR':
+            variant.noise_floor = cleared.noise_floor
+        else:
+            variant.offset_words[2 * slot:2 * slot + 2] = cleared.offset_words[2 * slot:2 * slot + 2]
+        if model.Detector(variant).run_job(word, beats).results == expected:
+            raise SystemExit('job 0x%02x gives the same words with %s at its reset value'
+                             % (plan.descriptor.tag, name))
+
+
 def build_case(name, seed, builder, out):
     rng = random.Random(seed)
     registers = model.Registers()
@@ -726,6 +763,8 @@ def build_case(name, seed, builder, out):
         for k, port in enumerate(beats):
             ports[k].extend(port)
         records.append(detector.run_job(plan.descriptor.encode(), beats, plan.power_lost))
+        if plan.axi_reset:
+            check_reset_copies(plan, beats, registers)
 
     folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
@@ -791,6 +830,7 @@ def build_case(name, seed, builder, out):
     good = [r for r in records if not r.error]
     raced = [p.descriptor.tag for p in plans if p.loss_race]
     owed = [p.descriptor.tag for p in plans if p.mute_owed]
+    offered_at_reset = [p.descriptor.tag for p in plans if p.axi_reset]
     info = [
         ('name', name),
         ('description', description),
@@ -805,7 +845,9 @@ def build_case(name, seed, builder, out):
         ('power_lost_tags', ','.join('0x%02x' % t for t in sorted(lost))),
         ('power_lost_jobs', ','.join(str(i) for i, r in enumerate(records) if r.tag in lost)),
     ] + ([('loss_race_tags', ','.join('0x%02x' % t for t in raced))] if raced else []) + (
-        [('mute_owed_tags', ','.join('0x%02x' % t for t in owed))] if owed else []) + [
+        [('mute_owed_tags', ','.join('0x%02x' % t for t in owed))] if owed else []) + (
+        [('axi_reset_tags', ','.join('0x%02x' % t for t in offered_at_reset))]
+        if offered_at_reset else []) + [
         ('tags', ','.join('0x%02x' % r.tag for r in records)),
         ('threshold', '0x%02x' % threshold),
         ('noise_floor', floor),

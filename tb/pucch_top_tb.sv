@@ -189,6 +189,7 @@ module pucch_top_tb;
   int lost_tags [$];
   int raced_tags [$];
   int mute_owed_tags [$];
+  int axi_reset_tags [$];
 
   function automatic bit data_line(input string line);
     for (int i = 0; i < line.len(); i++) begin
@@ -239,7 +240,8 @@ module pucch_top_tb;
     return text.atoi();
   endfunction
 
-  // power_lost_tags = 5, 0x07, loss_race_tags = 0xc0, 0xc1 and mute_owed_tags = 0x2f in case.txt
+  // power_lost_tags = 5, 0x07, loss_race_tags = 0xc0, 0xc1, mute_owed_tags = 0x2f and
+  // axi_reset_tags = 0x90 in case.txt
   task automatic read_case_notes(input string path);
     int handle;
     string line;
@@ -261,7 +263,8 @@ module pucch_top_tb;
       for (int i = 0; i < line.len(); i++) if (equals < 0 && line.getc(i) == "=") equals = i;
       if (equals <= 0) continue;
       key = trimmed(line.substr(0, equals - 1));
-      if ((key != "power_lost_tags" && key != "loss_race_tags" && key != "mute_owed_tags") || equals == line.len() - 1)
+      if ((key != "power_lost_tags" && key != "loss_race_tags" && key != "mute_owed_tags" && key != "axi_reset_tags")
+          || equals == line.len() - 1)
         continue;
       value = {line.substr(equals + 1, line.len() - 1), ","};
       start = 0;
@@ -270,7 +273,8 @@ module pucch_top_tb;
           if (i > start && trimmed(value.substr(start, i - 1)).len() > 0) begin
             if (key == "power_lost_tags") lost_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
             else if (key == "loss_race_tags") raced_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
-            else mute_owed_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
+            else if (key == "mute_owed_tags") mute_owed_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
+            else axi_reset_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
           end
           start = i + 1;
         end
@@ -289,6 +293,7 @@ module pucch_top_tb;
     lost_tags.delete();
     raced_tags.delete();
     mute_owed_tags.delete();
+    axi_reset_tags.delete();
     folder = {"tests/cases/", case_name, "/"};
 
     count_lines({folder, "regs.hex"}, lines);
@@ -950,9 +955,16 @@ module pucch_top_tb;
   endtask
 
   // bring-up
-  task automatic write_case_registers();
-    for (int i = 0; i < register_count; i++)
-      axi_write(register_list[2 * i][11:0], register_list[2 * i + 1]);
+  // Given a slot, the offset table is written only for that slot.
+  task automatic write_case_registers(input int slot = -1);
+    for (int i = 0; i < register_count; i++) begin
+      logic [11:0] address;
+      address = register_list[2 * i][11:0];
+      if (slot >= 0 && address >= ADDRESS_OFFSETS && address < ADDRESS_OFFSETS + 12'd160
+          && int'((address - ADDRESS_OFFSETS) / 8) != slot)
+        continue;
+      axi_write(address, register_list[2 * i + 1]);
+    end
   endtask
 
   // both resets at their minimum lengths, from whatever state the design powered up in
@@ -2048,6 +2060,101 @@ module pucch_top_tb;
     drain(4);
   endtask
 
+  // A descriptor offered around an AXI reset, whose register file's first edge in reset meets
+  // each clk cycle from two cycles before the accepting edge to three after it. Whether the
+  // descriptor is accepted before desc_ready falls or waits for CONTROL.enable, its job must
+  // run with the case's registers, since software writes them again after the reset.
+  task automatic run_reset_copies();
+    int slot;
+    int near_reset;
+    bit taken;
+    power_on_reset();
+    write_case_registers();
+    if (job_count != 1 || job_full[0] || axi_reset_tags.size() != 1 || axi_reset_tags[0] != int'(job_tag[0]))
+      fail_now("the AXI reset case must hold one 16-antenna job, offered at the reset");
+    slot = int'(descriptor_list[0][102:98]);
+    near_reset = 0;
+    for (int offset = -2; offset <= 3; offset++) begin
+      reset_copy_trial(offset, slot, taken);
+      if (taken && (offset == 1 || offset == 2)) near_reset++;
+    end
+    if (near_reset == 0)
+      fail("no descriptor was accepted one or two clk edges before the register file's first edge in reset");
+  endtask
+
+  // A core reset with the queue empty restarts the case and sets the phase of desc_ready's
+  // alternate cycles, so that the accepting edge E has an axi_aclk edge 40 ps after it for
+  // an even offset. axi_aresetn then falls 20 ps before the axi_aclk edge offset cycles after E.
+  task automatic reset_copy_trial(input int offset, input int slot, output bit taken);
+    bit aligned;
+    bit found;
+    realtime accept_time;
+    realtime fall_time;
+    realtime first_edge_time;
+    longint start;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 2 && !found; attempt++) begin
+      start_traffic(0);
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.5);
+      end while (axi_aclk != ((offset % 2 != 0) ^ (attempt == 1)));
+      core_reset(0.5);
+      start = cycle;
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.5);
+        if (cycle - start > 100) fail_now("desc_ready did not rise after a core reset with CONTROL.enable set");
+      end while (!desc_ready);
+      aligned = !axi_aclk;
+      found = aligned == (offset % 2 == 0);
+    end
+    if (!found) fail_now("no core reset gave the accepting edge the phase of axi_aclk that the trial needs");
+
+    // desc_ready is high in every other cycle, so a descriptor raised on the fifth edge
+    // from now is accepted on the seventh
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(period_ns * 0.5);
+        start_traffic(1);
+      end
+      begin
+        repeat (7) @(posedge clk);
+        accept_time = $realtime;
+        #0.1;
+        taken = desc_sent == 1;
+      end
+      begin
+        repeat (7 + offset) @(posedge clk);
+        #(axi_skew_ns - 0.02);
+        fall_time = $realtime;
+        axi_aresetn = 1'b0;
+        @(posedge axi_aclk);
+        first_edge_time = $realtime;
+        #(period_ns * 8.0 - (first_edge_time - fall_time));
+        axi_aresetn = 1'b1;
+      end
+    join
+    $display("AXI reset with its first axi_aclk edge %0d clk cycles after the accepting edge: the descriptor %0s",
+             offset, taken ? "was accepted on that edge" : "waited for CONTROL.enable");
+    if (first_edge_time - accept_time < period_ns * offset || first_edge_time - accept_time > period_ns * offset + 0.1)
+      fail_now($sformatf("the register file's first edge in reset came %0.3f ns after the accepting edge", first_edge_time - accept_time));
+
+    // reads return the reset values, and software writes the case's values again
+    expect_register(ADDRESS_THRESHOLD, 32'h40, 32'hFF);
+    expect_register(ADDRESS_NOISE_FLOOR, 32'h0);
+    expect_register(ADDRESS_OFFSETS + 12'(8 * slot), 32'h0);
+    expect_register(ADDRESS_OFFSETS + 12'(8 * slot + 4), 32'h0, 32'h00FF_FFFF);
+    write_case_registers(slot);
+
+    // the next trial's core reset clears a job that lost words, so the sweep goes on
+    start = cycle;
+    while (jobs_done < 1 && cycle - start < 4000) @(posedge clk);
+    if (jobs_done < 1) fail($sformatf("the job of the trial with offset %0d did not finish", offset));
+    else drain(1);
+  endtask
+
   function automatic logic [31:0] threshold_of_case();
     logic [31:0] value;
     value = 32'h40;
@@ -2101,7 +2208,7 @@ module pucch_top_tb;
       "backpressure": cases = '{"mixed_lengths", "workload"};
       "mute": cases = '{"mute_mix", "mute_error"};
       "power_loss": cases = '{"power_loss", "power_loss_owed", "power_loss_race"};
-      "resets": cases = '{"mixed_lengths"};
+      "resets": cases = '{"mixed_lengths", "reset_copies"};
       "axi": cases = '{"format0"};
       "noise": cases = '{"noise_only"};
       "desc_error": cases = '{"desc_error"};
@@ -2126,7 +2233,10 @@ module pucch_top_tb;
           else run_mute();
         end
         "power_loss": run_power_loss();
-        "resets": run_resets();
+        "resets": begin
+          if (axi_reset_tags.size() > 0) run_reset_copies();
+          else run_resets();
+        end
         "axi": run_axi();
         "command_race": run_command_race();
         "noise": begin
