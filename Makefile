@@ -307,9 +307,9 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/slice-lanes*
 
-# continuous integration: the benches, coverage and mutants of both levels and the descriptor
-# port's AXI reset bench, beside the slice flow through global placement, then the early
-# constraint checks of both levels
+# continuous integration: the benches, coverage and mutants of both levels and the benches of
+# the descriptor port at an AXI reset and of CONTROL writes at a core reset, beside the slice
+# flow through global placement, then the early constraint checks of both levels
 
 SIGNOFF_CI := build/signoff
 
@@ -322,6 +322,7 @@ ci-function:
 	signoff run signoff/pucch_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/ci-slice
 	signoff run signoff/pucch_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/ci-top
 	$(MAKE) descriptor-reset
+	$(MAKE) control-reset
 
 ci-flow: ci-slice
 	signoff run signoff/pucch_slice.toml --early $(SLICE)/4_global_place.odb -j 4 --out $(SIGNOFF_CI)/early-slice
@@ -331,7 +332,8 @@ ci-flow: ci-slice
 
 # command loop, reset state and clamps
 
-.PHONY: command-loop clamp-sequence reset-check-slice reset-check-top descriptor-reset power-cycle clamp-check
+.PHONY: command-loop clamp-sequence reset-check-slice reset-check-top descriptor-reset control-reset power-cycle \
+        clamp-check
 
 command-loop:
 	$(PIN) python3 scripts/command_loop.py --out $(BUILD)/command-loop --threads $(NUM_CORES)
@@ -369,6 +371,22 @@ descriptor-reset:
 	$(PIN) $(DESCRIPTOR_RESET)/obj/sim | tee $(DESCRIPTOR_RESET)/run.log
 	grep -q '^DESCRIPTOR RESET PASS$$' $(DESCRIPTOR_RESET)/run.log || \
 	    { echo "DESCRIPTOR RESET FAIL: no pass verdict in $(DESCRIPTOR_RESET)/run.log"; exit 1; }
+
+# CONTROL writes against the register file at a core reset. The bench's master sees the write
+# channel's readies through the port's output budget, and the paths of rst_n into the register
+# file are delayed on their own, which a zero-delay simulation of the whole top cannot do.
+CONTROL_RESET ?= $(BUILD)/control-reset
+
+control-reset:
+	@mkdir -p $(CONTROL_RESET)
+	$(PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 2 \
+	    --top-module control_reset_tb -o sim --Mdir $(CONTROL_RESET)/obj tb/control_reset_tb.sv \
+	    $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(RTL_DIR)/top/axi_regs.sv \
+	    > $(CONTROL_RESET)/build.log 2>&1 || \
+	    { tail -20 $(CONTROL_RESET)/build.log; echo "CONTROL RESET FAIL: the bench did not build"; exit 1; }
+	$(PIN) $(CONTROL_RESET)/obj/sim | tee $(CONTROL_RESET)/run.log
+	grep -q '^CONTROL RESET PASS$$' $(CONTROL_RESET)/run.log || \
+	    { echo "CONTROL RESET FAIL: no pass verdict in $(CONTROL_RESET)/run.log"; exit 1; }
 
 # the acceptance's power cycle on the RTL, or on a stage's netlists (POWER_STAGE=5_place),
 # from an unknown start, or from a random one (POWER_START=random)
