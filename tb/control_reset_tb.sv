@@ -8,26 +8,18 @@ module control_reset_tb;
   localparam int RESET_PS = 8 * 889;
   localparam int FIRST_OFFSET_PS = 0;
   localparam int LAST_OFFSET_PS = 6 * PERIOD_PS;
-  localparam int OFFSET_STEP_PS = 100;
-  localparam int SKEWS = 5;
-  localparam int REGISTER_DELAY_PS [SKEWS] = '{0, 0, 0, 400, 888};
-  localparam int PORT_DELAY_PS [SKEWS] = '{0, 400, 888, 0, 0};
+  localparam int OFFSET_STEP_PS = 50;
   localparam int WRITES_AFTER_RESET = 3;
   localparam int WAIT_LIMIT = 64;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
 
   logic axi_aclk = 1'b0;
   logic axi_aresetn = 1'b0;
-
-  // rst_n as its two paths from the pin deliver it, to the register file's core reset
-  // synchronizer and to the copy that gates the write channel's readies
-  logic register_core_n = 1'b0;
-  logic port_core_n = 1'b0;
+  logic rst_n = 1'b0;
 
   logic axi_rst_n;
   logic axi_port_rst_n;
   logic core_rst_axi_n;
-  logic core_rst_axi_port_n;
 
   logic [11:0] s_axi_awaddr = '0;
   logic s_axi_awvalid = 1'b0;
@@ -46,9 +38,8 @@ module control_reset_tb;
 
   // synchronizers as the top places them
   reset_sync u_axi_reset_sync (.clk(axi_aclk), .rst_in_n(axi_aresetn), .rst_out_n(axi_rst_n));
-  reset_sync u_core_reset_axi_sync (.clk(axi_aclk), .rst_in_n(register_core_n), .rst_out_n(core_rst_axi_n));
+  reset_sync u_core_reset_axi_sync (.clk(axi_aclk), .rst_in_n(rst_n), .rst_out_n(core_rst_axi_n));
   reset_sync u_axi_port_reset_sync (.clk(axi_aclk), .rst_in_n(axi_aresetn), .rst_out_n(axi_port_rst_n));
-  reset_sync u_core_reset_axi_port_sync (.clk(axi_aclk), .rst_in_n(port_core_n), .rst_out_n(core_rst_axi_port_n));
 
   // Ports of the same name connect by name. The read channel, the core-domain status and
   // the copies for the descriptor queue are tied off or left open.
@@ -63,7 +54,6 @@ module control_reset_tb;
     .s_axi_rvalid     (),
     .s_axi_rready     (1'b0),
     .core_rst_n       (core_rst_axi_n),
-    .port_core_rst_n  (core_rst_axi_port_n),
     .power_state      (2'd0),
     .power_good       (1'b0),
     .unmute_pending   (1'b0),
@@ -201,26 +191,26 @@ module control_reset_tb;
     steps(4);
   endtask
 
-  int paths_released = 0;
+  bit reset_released = 1'b0;
 
-  task automatic reset_path(ref logic path_n, input realtime fall);
+  task automatic core_reset(input realtime fall);
     #(fall - $realtime);
-    path_n = 1'b0;
+    rst_n = 1'b0;
     #(RESET_PS * 1ps);
-    path_n = 1'b1;
-    paths_released++;
+    rst_n = 1'b1;
+    reset_released = 1'b1;
   endtask
 
-  // One trial: writes start on the master's edge W, and rst_n falls offset ps after W. Each
-  // path delivers it, and its end, after a delay of its own within the pin's bound of
-  // 888.8 ps. The master writes on until a few writes have completed after the reset.
+  // One trial: writes start on the master's edge W, and rst_n falls offset ps after W, at
+  // the register file's only synchronizer of the core reset. The master writes on until a
+  // few writes have completed after the reset.
   int trials = 0;
   int failed_trials = 0;
   int hung_trials = 0;
   int early_trials = 0;
   int total_completed = 0;
 
-  task automatic trial(input int offset_ps, input int skew);
+  task automatic trial(input int offset_ps);
     realtime start_edge;
     int errors_before;
     int completed_at_release;
@@ -230,17 +220,15 @@ module control_reset_tb;
     errors_before = error_count;
     commits_before = commits;
     completed_before = completed;
-    trial_name = $sformatf("rst_n %0d ps after the first write's edge, %0d ps to the register file, %0d ps to the port",
-                           offset_ps, REGISTER_DELAY_PS[skew], PORT_DELAY_PS[skew]);
+    trial_name = $sformatf("rst_n %0d ps after the first write's edge", offset_ps);
     early_takes = 0;
-    paths_released = 0;
+    reset_released = 1'b0;
     writing = 1'b1;
     start_edge = $realtime + (PERIOD_PS - DRIVE_PS) * 1ps;
     fork
-      reset_path(register_core_n, start_edge + (offset_ps + REGISTER_DELAY_PS[skew]) * 1ps);
-      reset_path(port_core_n, start_edge + (offset_ps + PORT_DELAY_PS[skew]) * 1ps);
+      core_reset(start_edge + offset_ps * 1ps);
     join_none
-    while (paths_released < 2 || !core_rst_axi_n || !core_rst_axi_port_n) step();
+    while (!reset_released || !core_rst_axi_n) step();
 
     completed_at_release = completed;
     hung = 1'b0;
@@ -277,16 +265,14 @@ module control_reset_tb;
     #(HALF_PS * 1ps);
     #(4 * PERIOD_PS * 1ps);
     axi_aresetn = 1'b1;
-    register_core_n = 1'b1;
-    port_core_n = 1'b1;
+    rst_n = 1'b1;
     @(posedge axi_aclk);
     #(DRIVE_PS * 1ps);
     steps(4);
     last_mute = mute_toggle;
     last_unmute = unmute_toggle;
 
-    for (int offset = FIRST_OFFSET_PS; offset <= LAST_OFFSET_PS; offset += OFFSET_STEP_PS)
-      for (int s = 0; s < SKEWS; s++) trial(offset, s);
+    for (int offset = FIRST_OFFSET_PS; offset <= LAST_OFFSET_PS; offset += OFFSET_STEP_PS) trial(offset);
     trial_name = "end";
 
     $display("CONTROL writes at a core reset: %0d trials, %0d with a difference, %0d with a write hung",
