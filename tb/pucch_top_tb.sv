@@ -181,12 +181,15 @@ module pucch_top_tb;
   logic [7:0] job_tag [MAX_JOBS];
   bit job_lost [MAX_JOBS];
   bit job_raced [MAX_JOBS];
+  bit job_mute_owed [MAX_JOBS];
   int job_first_word [MAX_JOBS];
   int job_end_word [MAX_JOBS];
   int word_job [MAX_WORDS];
   int port_start [8][MAX_JOBS+1];
   int lost_tags [$];
   int raced_tags [$];
+  int mute_owed_tags [$];
+  int axi_reset_tags [$];
 
   function automatic bit data_line(input string line);
     for (int i = 0; i < line.len(); i++) begin
@@ -237,7 +240,8 @@ module pucch_top_tb;
     return text.atoi();
   endfunction
 
-  // power_lost_tags = 5, 0x07 and loss_race_tags = 0xc0, 0xc1 in case.txt
+  // power_lost_tags = 5, 0x07, loss_race_tags = 0xc0, 0xc1, mute_owed_tags = 0x2f and
+  // axi_reset_tags = 0x90 in case.txt
   task automatic read_case_notes(input string path);
     int handle;
     string line;
@@ -259,14 +263,18 @@ module pucch_top_tb;
       for (int i = 0; i < line.len(); i++) if (equals < 0 && line.getc(i) == "=") equals = i;
       if (equals <= 0) continue;
       key = trimmed(line.substr(0, equals - 1));
-      if ((key != "power_lost_tags" && key != "loss_race_tags") || equals == line.len() - 1) continue;
+      if ((key != "power_lost_tags" && key != "loss_race_tags" && key != "mute_owed_tags" && key != "axi_reset_tags")
+          || equals == line.len() - 1)
+        continue;
       value = {line.substr(equals + 1, line.len() - 1), ","};
       start = 0;
       for (int i = 0; i < value.len(); i++) begin
         if (value.getc(i) == ",") begin
           if (i > start && trimmed(value.substr(start, i - 1)).len() > 0) begin
             if (key == "power_lost_tags") lost_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
-            else raced_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
+            else if (key == "loss_race_tags") raced_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
+            else if (key == "mute_owed_tags") mute_owed_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
+            else axi_reset_tags.push_back(parse_number(trimmed(value.substr(start, i - 1))));
           end
           start = i + 1;
         end
@@ -284,6 +292,8 @@ module pucch_top_tb;
     loaded_case++;
     lost_tags.delete();
     raced_tags.delete();
+    mute_owed_tags.delete();
+    axi_reset_tags.delete();
     folder = {"tests/cases/", case_name, "/"};
 
     count_lines({folder, "regs.hex"}, lines);
@@ -323,6 +333,8 @@ module pucch_top_tb;
       foreach (lost_tags[i]) if (lost_tags[i] == int'(job_tag[j])) job_lost[j] = 1'b1;
       job_raced[j] = 1'b0;
       foreach (raced_tags[i]) if (raced_tags[i] == int'(job_tag[j])) job_raced[j] = 1'b1;
+      job_mute_owed[j] = 1'b0;
+      foreach (mute_owed_tags[i]) if (mute_owed_tags[i] == int'(job_tag[j])) job_mute_owed[j] = 1'b1;
       for (int k = 0; k < 8; k++)
         port_start[k][j + 1] = port_start[k][j] + ((k < 4 || job_full[j]) ? job_beats[j] : 0);
     end
@@ -643,7 +655,11 @@ module pucch_top_tb;
   logic [33:0] r_held = '0;
 
   realtime core_reset_fall = 0;
-  always @(negedge rst_n) core_reset_fall = $realtime;
+  int core_reset_axi_edges = 0;
+  always @(negedge rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_axi_edges = 0;
+  end
 
   always @(posedge axi_aclk) begin
     bit aw_take;
@@ -664,13 +680,19 @@ module pucch_top_tb;
       r_taken = 0;
       write_address_held = 1'b0;
       write_data_held = 1'b0;
-      enable_state = 0;
+      // the register file's first edge in reset clears enable, so desc_ready may still be
+      // high until the clk edge after it
+      if (enable_state == 1 || (enable_state == 2 && enable_off_cycle > cycle + 1)) begin
+        enable_state = 2;
+        enable_off_cycle = cycle + 1;
+      end
       b_waiting = 1'b0;
       r_waiting = 1'b0;
     end else if (checks_on) begin
-      if (!rst_n && aw_take && s_axi_awaddr == ADDRESS_CONTROL)
+      // a CONTROL address or data whose ready was already high may still go on the first edge
+      if (!rst_n && core_reset_axi_edges > 0 && aw_take && s_axi_awaddr == ADDRESS_CONTROL)
         fail($sformatf("a write to CONTROL was accepted during a core reset, %0.3f ns after rst_n fell", $realtime - core_reset_fall));
-      if (!rst_n && w_take && master_writing && master_write_address == ADDRESS_CONTROL)
+      if (!rst_n && core_reset_axi_edges > 0 && w_take && master_writing && master_write_address == ADDRESS_CONTROL)
         fail($sformatf("write data for CONTROL was accepted during a core reset, %0.3f ns after rst_n fell", $realtime - core_reset_fall));
       if (aw_take && aw_accepted > b_taken && !b_take)
         fail("a second write address was accepted while a write was in flight");
@@ -719,6 +741,7 @@ module pucch_top_tb;
         end
       end
     end
+    if (!rst_n) core_reset_axi_edges++;
   end
 
   // mute during an unmute
@@ -753,7 +776,6 @@ module pucch_top_tb;
     if (checks_on && !rst_n && (re_ready != 8'd0 || desc_ready || res_valid))
       fail($sformatf("core handshake output high during rst_n (re_ready %b, desc_ready %0d, res_valid %0d)",
                      re_ready, desc_ready, res_valid));
-    if (checks_on && !axi_aresetn && desc_ready) fail("desc_ready high during axi_aresetn");
     if (checks_on && (enable_state == 0 || (enable_state == 2 && cycle >= enable_off_cycle)) && desc_ready)
       fail("desc_ready high while CONTROL.enable is clear");
   end
@@ -933,9 +955,16 @@ module pucch_top_tb;
   endtask
 
   // bring-up
-  task automatic write_case_registers();
-    for (int i = 0; i < register_count; i++)
-      axi_write(register_list[2 * i][11:0], register_list[2 * i + 1]);
+  // Given a slot, the offset table is written only for that slot.
+  task automatic write_case_registers(input int slot = -1);
+    for (int i = 0; i < register_count; i++) begin
+      logic [11:0] address;
+      address = register_list[2 * i][11:0];
+      if (slot >= 0 && address >= ADDRESS_OFFSETS && address < ADDRESS_OFFSETS + 12'd160
+          && int'((address - ADDRESS_OFFSETS) / 8) != slot)
+        continue;
+      axi_write(address, register_list[2 * i + 1]);
+    end
   endtask
 
   // both resets at their minimum lengths, from whatever state the design powered up in
@@ -1175,6 +1204,60 @@ module pucch_top_tb;
     read_status(status);
     if (status[4]) fail($sformatf("unmute still pending after it completed: STATUS %h", status));
     drain();
+  endtask
+
+  // A 32-antenna job whose north beats are all still owed when the mute goes down, which a
+  // descriptor error allows, because its end-of-job word needs none of its beats. The north
+  // sources hold those beats until the block reads muted, then offer them. None of them may
+  // reach a slice as the REs of the next 32-antenna job, which runs after the unmute.
+  task automatic run_mute_owed();
+    int owed_beats;
+    longint start;
+    logic [31:0] status;
+    if (job_count < 2 || !job_mute_owed[0] || !job_full[0] || !job_full[1])
+      fail_now("the owed mute case must open with a 32-antenna job with owed beats, followed by another 32-antenna job");
+    owed_beats = port_start[4][1];
+
+    // north sources held from the reset on, since a raised valid stays until its transfer
+    port_hold = 8'hf0;
+    power_on_reset();
+    write_case_registers();
+    power_up();
+    start_traffic(1);
+    start = cycle;
+    for (int k = 0; k < 4; k++)
+      while (beat_sent[k] < port_start[k][1]) begin
+        @(posedge clk);
+        if (cycle - start > 20000) fail_now($sformatf("port %0d did not take the beats of job 0", k));
+      end
+    wait_jobs(1, 20000);
+    for (int k = 4; k < 8; k++) begin
+      if (beat_sent[k] != 0) fail_now($sformatf("port %0d took %0d beats of job 0 before the mute", k, beat_sent[k]));
+      owed_until[k] = port_start[k][1];
+    end
+
+    // A mute that waits for the owed beats would never complete while they are held, so
+    // the sources give up waiting for it after 2,000 cycles.
+    axi_write(ADDRESS_CONTROL, ENABLE | MUTE);
+    start = cycle;
+    do read_status(status);
+    while (status[1:0] != 2'(MUTED) && cycle - start < 2000);
+    $display("mute with owed beats: STATUS %h %0d cycles after the mute, then %0d beats offered on each north port",
+             status, cycle - start, owed_beats);
+    port_hold = '0;
+    wait_power_state(MUTED, 4000);
+    start = cycle;
+    for (int k = 4; k < 8; k++)
+      while (beat_sent[k] < owed_beats && cycle - start < 400) @(posedge clk);
+    $display("mute with owed beats: north ports took %0d %0d %0d %0d of them while muted",
+             beat_sent[4], beat_sent[5], beat_sent[6], beat_sent[7]);
+
+    axi_write(ADDRESS_CONTROL, ENABLE | UNMUTE);
+    start_traffic(job_count);
+    wait_power_state(UNMUTED, 40000);
+    wait_jobs(job_count, 40000);
+    drain();
+    owed_until = '{default: 0};
   endtask
 
   // A mute is complete only once the synchronized pwr_ag_good has been low after the request
@@ -1977,6 +2060,101 @@ module pucch_top_tb;
     drain(4);
   endtask
 
+  // A descriptor offered around an AXI reset, whose register file's first edge in reset meets
+  // each clk cycle from two cycles before the accepting edge to three after it. Whether the
+  // descriptor is accepted before desc_ready falls or waits for CONTROL.enable, its job must
+  // run with the case's registers, since software writes them again after the reset.
+  task automatic run_reset_copies();
+    int slot;
+    int near_reset;
+    bit taken;
+    power_on_reset();
+    write_case_registers();
+    if (job_count != 1 || job_full[0] || axi_reset_tags.size() != 1 || axi_reset_tags[0] != int'(job_tag[0]))
+      fail_now("the AXI reset case must hold one 16-antenna job, offered at the reset");
+    slot = int'(descriptor_list[0][102:98]);
+    near_reset = 0;
+    for (int offset = -2; offset <= 3; offset++) begin
+      reset_copy_trial(offset, slot, taken);
+      if (taken && (offset == 1 || offset == 2)) near_reset++;
+    end
+    if (near_reset == 0)
+      fail("no descriptor was accepted one or two clk edges before the register file's first edge in reset");
+  endtask
+
+  // A core reset with the queue empty restarts the case and sets the phase of desc_ready's
+  // alternate cycles, so that the accepting edge E has an axi_aclk edge 40 ps after it for
+  // an even offset. axi_aresetn then falls 20 ps before the axi_aclk edge offset cycles after E.
+  task automatic reset_copy_trial(input int offset, input int slot, output bit taken);
+    bit aligned;
+    bit found;
+    realtime accept_time;
+    realtime fall_time;
+    realtime first_edge_time;
+    longint start;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 2 && !found; attempt++) begin
+      start_traffic(0);
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.5);
+      end while (axi_aclk != ((offset % 2 != 0) ^ (attempt == 1)));
+      core_reset(0.5);
+      start = cycle;
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.5);
+        if (cycle - start > 100) fail_now("desc_ready did not rise after a core reset with CONTROL.enable set");
+      end while (!desc_ready);
+      aligned = !axi_aclk;
+      found = aligned == (offset % 2 == 0);
+    end
+    if (!found) fail_now("no core reset gave the accepting edge the phase of axi_aclk that the trial needs");
+
+    // desc_ready is high in every other cycle, so a descriptor raised on the fifth edge
+    // from now is accepted on the seventh
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(period_ns * 0.5);
+        start_traffic(1);
+      end
+      begin
+        repeat (7) @(posedge clk);
+        accept_time = $realtime;
+        #0.1;
+        taken = desc_sent == 1;
+      end
+      begin
+        repeat (7 + offset) @(posedge clk);
+        #(axi_skew_ns - 0.02);
+        fall_time = $realtime;
+        axi_aresetn = 1'b0;
+        @(posedge axi_aclk);
+        first_edge_time = $realtime;
+        #(period_ns * 8.0 - (first_edge_time - fall_time));
+        axi_aresetn = 1'b1;
+      end
+    join
+    $display("AXI reset with its first axi_aclk edge %0d clk cycles after the accepting edge: the descriptor %0s",
+             offset, taken ? "was accepted on that edge" : "waited for CONTROL.enable");
+    if (first_edge_time - accept_time < period_ns * offset || first_edge_time - accept_time > period_ns * offset + 0.1)
+      fail_now($sformatf("the register file's first edge in reset came %0.3f ns after the accepting edge", first_edge_time - accept_time));
+
+    // reads return the reset values, and software writes the case's values again
+    expect_register(ADDRESS_THRESHOLD, 32'h40, 32'hFF);
+    expect_register(ADDRESS_NOISE_FLOOR, 32'h0);
+    expect_register(ADDRESS_OFFSETS + 12'(8 * slot), 32'h0);
+    expect_register(ADDRESS_OFFSETS + 12'(8 * slot + 4), 32'h0, 32'h00FF_FFFF);
+    write_case_registers(slot);
+
+    // the next trial's core reset clears a job that lost words, so the sweep goes on
+    start = cycle;
+    while (jobs_done < 1 && cycle - start < 4000) @(posedge clk);
+    if (jobs_done < 1) fail($sformatf("the job of the trial with offset %0d did not finish", offset));
+    else drain(1);
+  endtask
+
   function automatic logic [31:0] threshold_of_case();
     logic [31:0] value;
     value = 32'h40;
@@ -2028,9 +2206,9 @@ module pucch_top_tb;
       "format1": cases = '{"format1_all", "format1_none", "faded_slices"};
       "many_users": cases = '{"many_users"};
       "backpressure": cases = '{"mixed_lengths", "workload"};
-      "mute": cases = '{"mute_mix"};
+      "mute": cases = '{"mute_mix", "mute_error"};
       "power_loss": cases = '{"power_loss", "power_loss_owed", "power_loss_race"};
-      "resets": cases = '{"mixed_lengths"};
+      "resets": cases = '{"mixed_lengths", "reset_copies"};
       "axi": cases = '{"format0"};
       "noise": cases = '{"noise_only"};
       "desc_error": cases = '{"desc_error"};
@@ -2050,9 +2228,15 @@ module pucch_top_tb;
       case (test_name)
         "workload": run_workload();
         "backpressure": run_backpressure();
-        "mute": run_mute();
+        "mute": begin
+          if (mute_owed_tags.size() > 0) run_mute_owed();
+          else run_mute();
+        end
         "power_loss": run_power_loss();
-        "resets": run_resets();
+        "resets": begin
+          if (axi_reset_tags.size() > 0) run_reset_copies();
+          else run_resets();
+        end
         "axi": run_axi();
         "command_race": run_command_race();
         "noise": begin
