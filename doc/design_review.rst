@@ -311,7 +311,7 @@ The plan was reviewed by reading it against the requirements before design work 
      - An AXI reset whose first ``axi_aclk`` edge falls before the second ``clk`` edge after a descriptor's accept gives that job an all-zero offset row. The queue reads the row two cycles after the accept and its correction undoes only one table write, so the rule that an AXI reset never changes an accepted job does not hold in this window.
      - low
      - Closed. ``THRESHOLD``, ``NOISE_FLOOR`` and the offset table, with the record of the last table write, clear on the fourth ``axi_aclk`` edge in reset, from three registers in series behind the register file's synchronized reset, and the rest of the register file on the first. The last descriptor that an AXI reset lets in is accepted on the ``clk`` edge after the first (R3-34), so its row is read at least an edge before the table clears, also when ``CONTROL.enable`` takes the reset an edge later than the first of those registers. Every accepted job keeps the values from before the reset.
-     - none yet. ``make descriptor-reset`` counts the descriptors at the pins and in the queue but does not read their copies
+     - top bench run ``resets``, case ``reset_copies`` (fails on the RTL before the change, passes after)
    * - R3-34
      - ``desc_ready``'s AXI gate and the accept register ``offered_q`` take ``axi_aresetn`` through two synchronizers of their own. A descriptor offered as the reset falls can be counted by the source and not by the queue, or the reverse.
      - low
@@ -341,7 +341,7 @@ The plan was reviewed by reading it against the requirements before design work 
      - ``s_axi_awready`` and ``s_axi_wready`` were closed between ``axi_aclk`` edges by a synchronizer copy of the core reset while a ``CONTROL`` address or data was offered, although the register file does not reset with the core. With ``rst_n`` falling just before an edge, the master could count the transfer and the write channel not, so the write hung until an AXI reset, or the reverse, so the master offered it again. This is the fault of R3-34 at another port.
      - medium
      - Closed. Both readies come from their registers, gated only by the AXI reset, and the core reset holds ``CONTROL`` writes off through their next states. An address or data whose ready was already high is then taken on the first ``axi_aclk`` edge in reset, and its command lands while the core is in reset and is not acted on (SP-6). ``u_core_reset_axi_port_sync`` is removed.
-     - the top bench's check of ``CONTROL`` writes at a core reset, which allows the first ``axi_aclk`` edge in reset. No run yet places a ``CONTROL`` write in each cycle around the fall of ``rst_n``
+     - ``make control-reset``, back-to-back ``CONTROL`` writes with ``rst_n`` falling from 0 to 10,668 ps after the first write's edge, in which 80 of 535 trials hung before the change and none of 214 after. Only the hung write can show in that simulation, because the pin and the write channel's count are one net there
    * - OP-1
      - Scan flip-flops may reach 7,000 a slice and 5,100 to 6,800 in the top, against 6,300 and 5,040 at 315 a chain. The correlator's 48 accumulators (3,072 flip-flops) and the despreader's store of 14 words (1,792) alone come to about 4,900 a slice.
      - open
