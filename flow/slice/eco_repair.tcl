@@ -11,10 +11,11 @@ read_constraints constraints/pucch_slice_flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M2-M6
 
-# Margins against sign-off, which times each corner alone on its own extraction, and
-# against flat timing, which reads a block's hold 4 to 6 ps worse than the block alone.
-set slew_margin 10
-set cap_margin 10
+# Slew and capacitance are repaired to the limits themselves. Sign-off extracts with the
+# same rules and reads the same slews, and any new cell here routes the whole slice again
+# (about two hours): on pass 7 a 10% margin buffered one net whose slew met the limit.
+set slew_margin 0
+set cap_margin 0
 # Setup is left to the swap stage after the route stage, which repairs it by
 # threshold-voltage swaps alone and takes back any swap to a cell with other pins, so
 # that no net changes for setup and the route stage after this repair can be skipped.
