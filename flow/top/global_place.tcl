@@ -103,6 +103,39 @@ dict for {name inst} $beside {
 }
 puts "north row's clamps and port registers: [dict size $beside], moved into the channel: $moved"
 
+# result port's handshake at its pins
+# Global placement pulled the cone from res_ready to the result flag and to held next to
+# the ranker's end of the queue, 190 um south of the pins, so that the input crossed that
+# distance twice and led the placed timing (top-place-25, -20.0 ps, and -129.6 ps after
+# the tree in top-cts-22). Its cells, the port's buffers among them, go beside the pins.
+set ready_pin [[lindex [[$block findBTerm res_ready] getBPins] 0] getBBox]
+set cone {}
+set frontier [list [[$block findBTerm res_ready] getNet]]
+while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $cone [$inst getName]]} {
+            continue
+        }
+        dict set cone [$inst getName] $inst
+        if {[[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+            }
+        }
+    }
+}
+set port_x [expr {[$ready_pin xMin] - [dbu 6.0]}]
+set port_y [$ready_pin yMin]
+dict for {name inst} $cone {
+    $inst setLocation [expr {$port_x - [[$inst getMaster] getWidth]}] $port_y
+}
+puts "result port's handshake cone beside its pins: [dict size $cone] cells"
+
 # The top's own chains follow the slices' on the scan ports. Each chain stays in one
 # clock domain, so no chain needs a lockup latch; the chains are shared between the
 # domains by their flop counts.
