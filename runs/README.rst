@@ -1031,3 +1031,133 @@ decided something stands beside this file.
      - 0
      -
      - slice_route_8.rst
+   * - slice-place-14
+     - slice
+     - placement of pass 7, eighth round's RTL (116,785 cells from synthesis)
+     - -64.8
+     - -1.91
+     -
+     -
+     -
+     - 20,260
+     - slice_route_9.rst
+   * - slice-cts-13
+     - slice
+     - clock tree of slice-place-14
+     - -0.7
+     - 0.0
+     - +8.3
+     -
+     -
+     - 20,683
+     - slice_route_9.rst
+   * - slice-groute-13
+     - slice
+     - global route of slice-cts-13, setup margin 15 ps, slew margin 30%
+     - +1.9
+     - 0.0
+     - -1.1
+     - 0
+     -
+     -
+     - slice_route_9.rst
+   * - slice-route-14
+     - slice
+     - detailed route of slice-groute-13, 8 passes in 1 h 55 min, extracted, SS, TT and FF
+     - -12.1
+     - -0.02
+     - +2.7
+     -
+     - 0
+     -
+     - slice_route_9.rst
+   * - slice-swap-4
+     - slice
+     - ECO with slew and capacitance repaired to the limits (no net changed), then the swap stage (22 swaps, 3 of them for hold), SS, TT and FF
+     - +10.2
+     - 0.0
+     - +3.5
+     -
+     - 0
+     -
+     - slice_route_9.rst
+   * - slice-final-8
+     - slice
+     - final stage of slice-swap-4, SS
+     - +10.2
+     - 0.0
+     - +17.1
+     -
+     - 0
+     - 21,097
+     - slice_route_9.rst
+   * - top-place-25
+     - top
+     - placement of the ninth round on slice pass 7's placed views (stand-in LEF and timing)
+     - -197.8
+     - -0.49
+     -
+     -
+     -
+     - 303,889
+     - top_route_9.rst
+   * - top-place-26
+     - top
+     - top-place-25 with soft blockages and rows in the gaps between a row's slices, judged and not kept
+     - -158.3
+     - -0.98
+     -
+     -
+     -
+     -
+     - top_route_9.rst
+   * - top-place-27
+     - top
+     - top-place-25 with the result port's handshake cone moved beside its pins
+     - -197.8
+     - -0.46
+     -
+     -
+     -
+     - 303,893
+     - top_route_9.rst
+   * - top-cts-23
+     - top
+     - clock tree of top-place-27 with the routed slice's timing views and the placed slice's LEF
+     - -91.5
+     - -8.01
+     - -36.4
+     -
+     -
+     - 304,479
+     - top_route_9.rst
+   * - top-groute-20
+     - top
+     - global route of top-cts-23, repair of slew and capacitance (669 buffers in 530 nets)
+     - -112.0
+     - -4.00
+     - -48.8
+     - 0 (first route)
+     -
+     -
+     - top_route_9.rst
+   * - top-cts-24
+     - top
+     - clock tree of top-place-25 (without the result port's move), as top-cts-23
+     - -175.6
+     - -13.00
+     - -6.1
+     -
+     -
+     -
+     - top_route_9.rst
+   * - slice-signoff-8
+     - slice
+     - sign-off on slice-final-8 with --record: SIGNOFF PASS, 28 passed, rtl, slack, DRC, LVS, routing and IR (0.276%) among them
+     - +9.5
+     - 0.0
+     - +6.6
+     -
+     - 0
+     -
+     - slice_route_9.rst
