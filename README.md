@@ -2,58 +2,58 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its eighth round (below), which takes 16 register bits that synthesis had removed out of the slice and gives the top's result register a reset copy of its own.
+The design is not signed off. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top (issue 22).
 
-- Slice pass 6 (`runs/slice_route_8.rst`) was built again from the seventh round's RTL after the build folder of pass 5 was lost. Wider margins at global route (setup 15 ps, slew 30%) let the routed slice close without a second detailed route: routed -12.8 ps and hold +0.8 ps on its extracted wires, then setup +5.4 ps and hold +6.6 ps at SS, TT and FF after 80 threshold-voltage swaps for setup and one for hold, with no wire changed. The detailed route took 1 h 03 min on 8 threads at a peak of 37.9 GB. Its sign-off run (`slice-signoff-7`) passed 27 checks, setup (+10.4 ps), hold (+3.4 ps), slew, DRC, LVS, routing and IR drop (0.248%) among them, and failed only `rtl`, since the database was built from the seventh round's RTL and the eighth round renames the despreader's register bits; the slice is signed off once a pass is built from the eighth round.
-- The top of the seventh round on slice pass 6 (`runs/top_route_8.rst`) reaches global route without overflow, with the slices' clock trunk on its clock layers (38.4 ps spread at the tree, 69.9 ps at global route). Timing is not met: -7.2 ps placed, -129.6 ps and hold -14.7 ps after the tree, -156.9 ps and -65.4 ps at global route, mostly on port paths, which pay the 5% derate on about 890 ps of insertion delay at both ends of their budget. Its detailed route, ECO and sign-off have not run; the last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
-- Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_7.rst` and `runs/top_route_4.rst` to `runs/top_route_7.rst`.
+- Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
+- The top of the ninth round (`runs/top_route_9.rst`) ran through global route on stand-in views, the placed slice's LEF with the routed slice's timing, since the slice's routed views came three hours into the session. The result port's handshake now stands at its pins, which takes the port paths from -129.6 ps after the tree (eighth round) to -8.7 ps. Timing is not met: -197.8 ps placed on one job-word net, -91.5 ps and hold -36.4 ps after the tree, and -112.0 ps (TNS -4.00 ns) and hold -48.8 ps at global route, with no overflow at the first route. The worst paths run from the core reset's synchronizer to registers across the die. Its detailed route, ECO and sign-off have not run; the last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
+- Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_8.rst`.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
 ![Routed slice](runs/pictures/pucch_slice_routed.png)
 
-Routed `pucch_slice` (run `slice-route-9`), M2 to M6, 192.078 x 192.510 um, with the residual SRAMs at the south corners and the estimate SRAMs above them. The routed top (run `top-route-12`, 887.814 x 423.090 um, straps up to M9 over eight slices) and the placed slice and top are in `runs/pictures/`.
+Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_picture.py`), M2 to M6, 192.456 x 192.510 um, with the residual SRAMs at the south corners and the estimate SRAMs above them. The routed top (run `top-route-12`, 887.814 x 423.090 um, straps up to M9 over eight slices) and the placed slice and top (`top-place-27`) are in `runs/pictures/`.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sustained cycles per job, standard load | 4,500 | 4,119 | bench `test=workload` | e751b2d |
-| Bench runs against the model | all pass | 12 of 12 top runs and 10 slice runs on the eighth round, `command_race` among them; the slice's runs also on the synthesized and final netlists of pass 6 (`gatesim`) | CI dry run, `slice-signoff-7` | 7e41439, 238e175 |
-| Top bench time | under 40 s for the twelve runs | about 146 s on a loaded machine after the runs were shortened from 343,387 to 273,536 cycles, not met | bench | e751b2d |
-| Coverage, lines and branches | 90% | slice 99.67% and 99.45%, top 99.59% and 99.40%, on the eighth round | CI dry run (`--only coverage`) | 7e41439 |
-| Mutants caught | 26 of 30, 14 of 20 control | slice 26 of 30 and 16 of 20, top 28 of 30 and 17 of 20, on the eighth round | CI dry run (`--only mutants`) | 7e41439 |
-| Slice cells without buffers (size check) | 208,000 (2 x 104,000) | 117,290, met | slice pass 5, `signoff --only size` | 6012618 |
+| Bench runs against the model | all pass | 12 of 12 top runs and 10 slice runs on the ninth round, the cases `mute_error` and `reset_copies` among them, and the reset benches `make descriptor-reset` (540 trials) and `make control-reset` (214 trials); the slice's runs also on the synthesized and final netlists of pass 7 (`gatesim`) | `signoff-top-mutants`, `slice-signoff-8` | 49db2f0, afbacb9 |
+| Top bench time | under 40 s for the twelve runs | about 149 s for the twelve runs of the ninth round, not met | `signoff-top-mutants` (bench) | 49db2f0 |
+| Coverage, lines and branches | 90% | slice 99.67% and 99.45%, top 99.59% and 99.40% on the ninth round | `slice-signoff-8`, `--only coverage` on the ninth round's top | 49db2f0 |
+| Mutants caught | 26 of 30, 14 of 20 control | slice 26 of 30 and 16 of 20, top 28 of 30 and 17 of 20 on the ninth round | `slice-signoff-8`, `signoff-top-mutants` | 49db2f0 |
+| Slice cells without buffers (size check) | 208,000 (2 x 104,000) | 108,568 of 116,785 from synthesis, met | `slice-signoff-8` | afbacb9 |
 | Top own cells, synthesis (size check) | 97,200 (2 x 48,600) | 47,445, met | top synthesis on slice pass 5, `signoff --only size` | cb1588d |
-| SLVT share | 28% | slice 10.4% of 125,929 cells on the final netlist (pass 6); top synthesis 10.4% | floorplan check on `slice-final-7`, `top-place-11` | 238e175, 84d22d7 |
-| Slice utilization | 52% | 52.8% at the floorplan without synthesis's fanout buffers, 57.9% on the final netlist, in the frozen die of 192.456 x 192.510 um | floorplan check on `slice-final-7` | 238e175 |
-| Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -83.6 ps, TNS -10.05 ns (pass 5, with the estimate writes), not met; -13.8 ps in pass 4 | `slice-place-11`, `runs/slice_route_6.rst` | 6012618 |
-| Slice routed setup and hold, SS, TT and FF | met | setup +10.4 ps and hold +3.4 ps by sign-off on slice pass 6, met; -12.8 ps and +0.8 ps on the routed wires before the swap stage | `slice-signoff-7`, `runs/slice_route_8.rst` | 238e175 |
-| Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass on slice pass 6 | `slice-signoff-7` | 238e175 |
-| Top placed setup at SS | WNS no worse than -45 ps | -7.2 ps, TNS -0.01 ns (seventh round with the result register's reset copy, on slice pass 6's routed views), met | `top-place-24`, `runs/top_route_8.rst` | b93a3a4 |
-| Top after the clock tree | met | setup -129.6 ps, hold -14.7 ps (mostly port paths), not met; -117.1 ps and -37.6 ps on `top-cts-18` | `top-cts-22`, `runs/top_route_8.rst` | b93a3a4 |
-| Top global route | no overflow | 0 after the first route and after repair; setup -156.9 ps and hold -65.4 ps there, not met; 247 on `top-groute-15` | `top-groute-19`, `runs/top_route_8.rst` | b93a3a4 |
+| SLVT share | 28% | slice 11.3% of 124,844 cells on the final netlist (pass 7); top synthesis 11.4% of 48,189 (ninth round) | floorplan check on `slice-final-8`, top synthesis | afbacb9, 8209515 |
+| Slice utilization | 52% | 52.7% at the floorplan without synthesis's fanout buffers, 57.6% on the final netlist, in the frozen die of 192.456 x 192.510 um | floorplan check on `slice-final-8` | afbacb9 |
+| Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -64.8 ps, TNS -1.91 ns (pass 7), not met; -83.6 ps in pass 6 | `slice-place-14`, `runs/slice_route_9.rst` | 61d31e3 |
+| Slice routed setup and hold, SS, TT and FF | met | setup +9.5 ps at SS and hold +6.6 ps at FF by sign-off on slice pass 7, met; -12.1 ps and +2.7 ps on the routed wires before the swap stage | `slice-signoff-8`, `runs/slice_route_9.rst` | afbacb9 |
+| Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass on slice pass 7 | `slice-signoff-8` | afbacb9 |
+| Top placed setup at SS | WNS no worse than -45 ps | -197.8 ps, TNS -0.46 ns (ninth round on stand-in views, one job-word net through a buffer 170 um off its route), not met; -7.2 ps on `top-place-24` (eighth round) | `top-place-27`, `runs/top_route_9.rst` | f535681 |
+| Top after the clock tree | met | setup -91.5 ps (from the core reset's synchronizer to far registers), hold -36.4 ps, ports -8.7 ps, not met; -175.6 ps and ports -152.1 ps without the result port's move (`top-cts-24`) | `top-cts-23`, `runs/top_route_9.rst` | f535681 |
+| Top global route | no overflow | 0 after the first route (after repair not counted); setup -112.0 ps and hold -48.8 ps there, not met | `top-groute-20`, `runs/top_route_9.rst` | f535681 |
 | Top detailed route | no violation | 1,415 after 10 passes on the fifth round (1,062 shorts, mostly M6 along and over the south slices), not met; 187 after 20 passes on the fourth | `top-route-13`, `runs/top_route_5.rst` | b5a4aa5 |
 | Top sign-off, fifth round, partial | SIGNOFF PASS | setup -404.1 ps at SS (777 endpoints), hold -162.4 ps, slew on 293 pins, port skew on 1 register, IR 9.51% (VSS), 8 LVS shorts, not met; macros, grid, structure, crossings, placement, parasitics and corners pass; no DRC run | `top-signoff-3`, `runs/top_route_5.rst` | b5a4aa5 |
 | Top sign-off, whole | SIGNOFF PASS | FAIL on `record` alone (a stale pending row, removed), 20 pass; open: setup -494.9 ps at SS, hold -143.9 ps at FF, slew on 537 pins, port skew 77.3 ps, IR 4.46%, routing, DRC (20,740 V6 spacing markers), LVS (4 shorts), the slice's LEF, levels (fourth round, top route 12) | `top-signoff-2`, `runs/top_route_5.rst` | e44fb81 and this session's configuration |
 | Flat timing across slice boundaries, every mode at SS and FF | met | setup -1,138.5 ps at SS and hold -126.3 ps at FF in `func`, not met; ran on every mode at SS and FF | `top-flat-1`, `runs/top_route_4.rst` | e44fb81 |
 | Top outline | | die and core 889.326 x 423.090 um on slice pass 4, 81% with the slices' outlines | `top-place-17` | f6525f0 |
 | Clamp on every north output | all | 564 of 564 on `top-place-11` | `make clamp-check`, `runs/own_checks.rst` | 84d22d7 |
-| Clamps through a mute in each cycle of an unmute | on outside unmuted | 592 enables in each of 3,345 cycles, 44 mute offsets, with the row closed before `pwr_ag_req` falls and no mute complete before a synchronized low of `pwr_ag_good`; the new checks fail on the fifth round | `make clamp-sequence` | 6012618 |
-| Power-cycle simulation (acceptance) | no unknown, results match | passes from an unknown start on the seventh round's RTL (3,128 cycles, no unknown in 615 top flops and 472 outputs); on netlists only from a random start, on the fourth round's placed netlists (3,162 cycles); not run on final netlists | `make power-cycle` | 7aff800, 3201ed2 |
-| Command loop | 14 cycles | 13 with the slice's input register (12 at the pin), sixth round | `make command-loop` | e751b2d |
-| Scan chains | 350 flops | slice 41 chains, longest 314 (pass 5); top 28 chains, longest 329 | `slice-place-11`, `top-place-11` | 6012618, 84d22d7 |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.248% (VDD), 0.246% (VSS) on pass 6, met (`slice-signoff-7`); top 6.07% (VDD), 5.42% (VDD_AG), 9.51% (VSS) on top route 13, not met; the new M8 and M9 mesh and bump model are not measured yet | `slice-signoff-4`, `top-signoff-3` | df8b2ad, b5a4aa5 |
+| Clamps through a mute in each cycle of an unmute | on outside unmuted | 592 enables in each of 3,345 cycles, 44 mute offsets, with the row closed before `pwr_ag_req` falls and no mute complete before a synchronized low of `pwr_ag_good`; the new checks fail on the fifth round; passes on the ninth round's RTL (44 mute offsets) | `make clamp-sequence` | 6012618, 49db2f0 |
+| Power-cycle simulation (acceptance) | no unknown, results match | passes from an unknown start on the ninth round's RTL (18 result words, no unknown in 612 top flops); on netlists only from a random start, on the fourth round's placed netlists; not run on final netlists | `make power-cycle` | 49db2f0, 3201ed2 |
+| Command loop | 14 cycles | 13 on the ninth round's RTL | `make command-loop` | 49db2f0 |
+| Scan chains | 350 flops | slice 41 chains, longest 314, flushed on pass 7's final netlist (570 cycles); top 28 chains, longest 329 | `make scan-flush-slice` on `slice-final-8`, `top-place-11` | afbacb9, 84d22d7 |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.276% (VDD, 1.93 mV), 0.25% (VSS) on pass 7, met (`slice-signoff-8`); top 6.07% (VDD), 5.42% (VDD_AG), 9.51% (VSS) on top route 13, not met; the new M8 and M9 mesh and bump model are not measured yet | `slice-signoff-8`, `top-signoff-3` | afbacb9, b5a4aa5 |
 
 ## Closed and open
 
-Closed: the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the sixth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the top's global route without overflow on the new floorplan; the clamp-sequence and command-loop checks on the sixth round.
+Closed: the slice, signed off on pass 7 (`slice-signoff-8`); the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the ninth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the top's global route without overflow on the new floorplan; the clamp-sequence and command-loop checks on the sixth round.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's register matching to the RTL, which needs a slice built from the eighth round (the build takes about three and a half hours, the detailed route 1 h 03 min at 38 GB); the slice's placed setup (-83.6 ps), which global route and the swap stage recover; the top of the eighth round, whose detailed route, ECO and sign-off have not run, with timing at global route (-156.9 ps, hold -65.4 ps) led by port paths that pay the derate on about 890 ps of insertion delay; the top's IR drop on the new grid and bump model (design review R3-29), DRC, LVS and slew at the top; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round, which has run only through global route and only on stand-in views (-112.0 ps, hold -48.8 ps), led by the core reset synchronizer's far loads, and whose detailed route, ECO and sign-off have not run; the top's IR drop on the new grid and bump model (design review R3-29), DRC, LVS and slew at the top; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
-The RTL is frozen at commit b93a3a4, after its eighth round. In the top, the result port's data register clears from a register copy of the core reset beside the pins, since the synchronizer's own output across the spine missed placed setup by 50.1 ps (design review R3-36). In the slice, sign-off's `rtl` check on the final netlist of slice pass 6 found 3 of 13,250 registers whose next states differed from the RTL (`u_ingest.active`, `u_ingest.job_filled` and `u_ingest.re_ready`), all through 16 RTL register bits that synthesis had removed. The round takes those bits out of the RTL (commit 7785323). The ingest stores bits 7:2 of its last word index, whose two low bits are always 1, and the despreader's estimate products and the regenerator's fold sum no longer store their low sum bits, which sit beside a zero carry row and never reach a result (design review R3-37). Yosys proves the three changed units equivalent to their seventh-round versions, and the slice bench, coverage and mutants and the top bench pass. The seventh round, frozen at 51805d8, changed only the top. Its changes, each for the reason given: the descriptor queue's entries clear their error flag and offset row in the core reset, so that an entry no descriptor has written never loads an unknown into the head copies (the power-cycle simulation from an unknown start failed at cycle 773, design review R3-31); a mute command in the cycle in which the sequencer leaves muted for a pending unmute keeps the block muted, and an unmute command in that cycle is not left pending (R3-32, bench run `command_race`, which fails on the sixth round); the queue's lookup registers take the staged copies on every edge (placed setup -98.1 ps from the port register at the pins to the offset table). The sixth round, frozen at c4f3433, made these changes: estimates written to and read from the estimate SRAMs (design review R3-4), registers that synthesis removed or merged taken out (sign-off's `rtl` check of slice pass 4), 41 slice scan chains (12,859 flip-flops after R3-4), the staged power-down and the mute completed on a synchronized low of `pwr_ag_good` (R3-23, R3-24), the north `job_ready` registered in the channel and the combiner's pop decision on the spine (top route 13's worst path, -404.1 ps), one channel copy of the job word for each north slice (placed setup of the sixth round, -170.9 ps), and the ingest ledger's resets through kept gates with its symbol count cleared without a credit, so that every lane leaves reset known from an unknown start (R3-12). Later RTL changes need a reason from a report, a review finding or a failing test. The outlines that go with it are frozen too:
+The RTL is frozen after its ninth round, whose RTL was last changed at commit 7ab7374 (merged at 8209515). The round changed only the top, for two defects of data and their pattern at a third port. A closed north ingest port takes and drops every beat still granted to it, from any way down of a mute until the next unmute completes, as after a loss, so that a descriptor error's owed north beats never reach a slice as the next job's REs (design review R3-38, top bench case `mute_error`). `desc_ready` is a register gated only by the core reset, and the queue counts its accepts from a copy with the same next state, so an AXI reset closes the port through `CONTROL.enable` on a `clk` edge and the pin and the queue agree on every descriptor (R3-34 and SP-5, `make descriptor-reset`). `THRESHOLD`, `NOISE_FLOOR` and the offset table clear on the fourth `axi_aclk` edge in reset, so a descriptor accepted as the reset falls copies the values from before it (R3-33, case `reset_copies`). The AXI write channel's ready outputs close only from their registers at a core reset (R3-39, `make control-reset`). Each new test fails on the eighth round and passes on the ninth. The eighth round, frozen at b93a3a4, made these changes. In the top, the result port's data register clears from a register copy of the core reset beside the pins, since the synchronizer's own output across the spine missed placed setup by 50.1 ps (design review R3-36). In the slice, sign-off's `rtl` check on the final netlist of slice pass 6 found 3 of 13,250 registers whose next states differed from the RTL (`u_ingest.active`, `u_ingest.job_filled` and `u_ingest.re_ready`), all through 16 RTL register bits that synthesis had removed. The round takes those bits out of the RTL (commit 7785323). The ingest stores bits 7:2 of its last word index, whose two low bits are always 1, and the despreader's estimate products and the regenerator's fold sum no longer store their low sum bits, which sit beside a zero carry row and never reach a result (design review R3-37). Yosys proves the three changed units equivalent to their seventh-round versions, and the slice bench, coverage and mutants and the top bench pass. The seventh round, frozen at 51805d8, changed only the top. Its changes, each for the reason given: the descriptor queue's entries clear their error flag and offset row in the core reset, so that an entry no descriptor has written never loads an unknown into the head copies (the power-cycle simulation from an unknown start failed at cycle 773, design review R3-31); a mute command in the cycle in which the sequencer leaves muted for a pending unmute keeps the block muted, and an unmute command in that cycle is not left pending (R3-32, bench run `command_race`, which fails on the sixth round); the queue's lookup registers take the staged copies on every edge (placed setup -98.1 ps from the port register at the pins to the offset table). The sixth round, frozen at c4f3433, made these changes: estimates written to and read from the estimate SRAMs (design review R3-4), registers that synthesis removed or merged taken out (sign-off's `rtl` check of slice pass 4), 41 slice scan chains (12,859 flip-flops after R3-4), the staged power-down and the mute completed on a synchronized low of `pwr_ag_good` (R3-23, R3-24), the north `job_ready` registered in the channel and the combiner's pop decision on the spine (top route 13's worst path, -404.1 ps), one channel copy of the job word for each north slice (placed setup of the sixth round, -170.9 ps), and the ingest ledger's resets through kept gates with its symbol count cleared without a credit, so that every lane leaves reset known from an unknown start (R3-12). Later RTL changes need a reason from a report, a review finding or a failing test. The outlines that go with it are frozen too:
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
@@ -65,6 +65,7 @@ The RTL is frozen at commit b93a3a4, after its eighth round. In the top, the res
 `.ci/run`, which runs `make ci`:
 
 - `signoff run` with `--only lock,design,bench,coverage,mutants` at both levels;
+- the descriptor port's and the write channel's reset benches (`make descriptor-reset`, `make control-reset`), which delay each path of a reset on its own;
 - the slice flow through global placement (`make ci-slice`);
 - `signoff run --early` on the slice's placed database and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl` on the placed slice, scan chains included.
