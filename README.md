@@ -2,10 +2,10 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top (issue 22).
+The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top (issue 22).
 
 - Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
-- The top of the ninth round (`runs/top_route_9.rst`) ran through global route on stand-in views, the placed slice's LEF with the routed slice's timing, since the slice's routed views came three hours into the session. The result port's handshake now stands at its pins, which takes the port paths from -129.6 ps after the tree (eighth round) to -8.7 ps. Timing is not met: -197.8 ps placed on one job-word net, -91.5 ps and hold -36.4 ps after the tree, and -112.0 ps (TNS -4.00 ns) and hold -48.8 ps at global route, with no overflow at the first route. The worst paths run from the core reset's synchronizer to registers across the die. Its detailed route, ECO and sign-off have not run; the last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
+- The top of the ninth round (`runs/top_route_9.rst`) ran through global route on stand-in views, the placed slice's LEF with the routed slice's timing, since the slice's routed views came three hours into the session. The result port's handshake now stands at its pins, which takes the port paths after the tree from -152.1 ps (the same round and views without it) to -8.7 ps. Timing is not met: -197.8 ps placed on one job-word net, -91.5 ps and hold -36.4 ps after the tree, and -112.0 ps (TNS -4.00 ns) and hold -48.8 ps at global route, with no overflow at the first route. The worst paths run from the core reset's synchronizer to registers across the die. Its detailed route, ECO and sign-off have not run; the last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
 - Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_8.rst`.
 
 Each miss stands in `signoff/pending` with its figure and cause.
