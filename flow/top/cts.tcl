@@ -271,6 +271,87 @@ set_propagated_clock [all_clocks]
 detailed_placement -max_displacement {30 110}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# core reset synchronizer's output stage on an early tap
+# Its output is the synchronous reset of 659 registers from x 114 to 882 um, whose paths
+# are mostly wire. After the tree and repair of top-cts-23 they read -91.5 ps (332 of the
+# failing endpoints started there) with the stage clocked near the registers' mean. In a
+# trial on that database, the stage hung on a tree net 111 ps earlier read +24.2 ps on
+# those paths, with hold -16.8 ps left for repair. After setup repair, the stage is
+# therefore moved to the nearest tree net that arrives early enough to bring its worst
+# path to 20 ps of slack (at most 150 ps earlier), and hold repair follows. The first
+# stage stays on its leaf: the output stage then captures it early, which its one-cell
+# path allows at both corners.
+proc register_tree_nets {root} {
+    set nets {}
+    set frontier [list $root]
+    while {[llength $frontier] > 0} {
+        set frontier [lassign $frontier net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match slice_clock_* [$inst getName]] || \
+                ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL"} {
+                continue
+            }
+            lappend frontier $out
+            # a net in front of the slices' trunk is no register tap
+            if {[lsearch -glob [lmap load [$out getITerms] {[$load getInst] getName}] slice_clock_*] < 0} {
+                lappend nets [list $out [$inst findITerm Y]]
+            }
+        }
+    }
+    return $nets
+}
+proc reset_stage_slack {side} {
+    set path_end [lindex [find_timing_paths -from [get_pins {u_core_reset_sync.rst_out_n$_DFF_PN0_/QN}] \
+        -path_delay $side -group_path_count 1] 0]
+    return [expr {[get_property $path_end slack] * 1e-12}]
+}
+set reset_stage [$block findInst {u_core_reset_sync.rst_out_n$_DFF_PN0_}]
+if {$reset_stage eq "NULL"} {
+    error "no output stage of u_core_reset_sync"
+}
+set reset_clock [$reset_stage findITerm CLK]
+lassign [centre $reset_clock] reset_x reset_y
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set before [pin_arrival $reset_clock]
+set setup_before [reset_stage_slack max]
+set hold_before [reset_stage_slack min]
+set shift [expr {min(150e-12, 20e-12 - $setup_before)}]
+if {$shift > 0} {
+    set target [expr {$before - $shift}]
+    set chosen ""
+    foreach pair [register_tree_nets $clock_net] {
+        lassign $pair net driver
+        lassign [centre $driver] x y
+        if {abs($x - $reset_x) + abs($y - $reset_y) > 100.0} {
+            continue
+        }
+        set arrival [pin_arrival $driver]
+        if {$arrival <= $target && ($chosen eq "" || $arrival > [lindex $chosen 1])} {
+            set chosen [list $net $arrival]
+        }
+    }
+    if {$chosen eq ""} {
+        error "no register tree net within 100 um of the core reset's output stage arrives by [expr {$target * 1e12}] ps"
+    }
+    $reset_clock disconnect
+    $reset_clock connect [lindex $chosen 0]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    puts [format "core reset output stage: clock %.1f -> %.1f ps on %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+        [expr {$before * 1e12}] [expr {[pin_arrival $reset_clock] * 1e12}] [[lindex $chosen 0] getName] \
+        [expr {$setup_before * 1e12}] [expr {[reset_stage_slack max] * 1e12}] \
+        [expr {$hold_before * 1e12}] [expr {[reset_stage_slack min] * 1e12}]]
+} else {
+    puts [format "core reset output stage: stays at %.1f ps, setup %.1f ps" [expr {$before * 1e12}] [expr {$setup_before * 1e12}]]
+}
+
 repair_timing -hold -hold_margin 12
 detailed_placement -max_displacement {30 110}
 check_placement -verbose

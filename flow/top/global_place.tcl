@@ -87,6 +87,52 @@ for {set k 4} {$k < 8} {incr k} {
     }
 }
 
+# The job word's north branch on a buffer of its own
+# Each bit of a south copy of the job word drives a south slice pair's pins in the spine
+# and the logic of the two north copies in the channel on one net. That net's Steiner
+# tree turns at slice 0's pin, so the repeater that timing-driven placement gave it stood
+# in the free area west of slice 0 (69.2, 93.2 um), 230 um off the straight way up, and the
+# net read -161.3 ps placed (top-place-28: south_word[0][26] to north_word[1][26], 345 ps
+# on that repeater and 282 ps on the next). The loads in the channel therefore take a
+# buffer of their own at each net's driver, which leaves placement and repair a net from
+# the spine to the channel alone.
+set north_branches 0
+set split {}
+for {set k 0} {$k < 4} {incr k} {
+    foreach iterm [[$block findInst u_slice_$k] getITerms] {
+        set net [$iterm getNet]
+        if {![string match job_data* [[$iterm getMTerm] getName]] || $net eq "NULL" || [dict exists $split [$net getName]]} {
+            continue
+        }
+        dict set split [$net getName] 1
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set loads [lmap load [$net getITerms] {
+            expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]}
+        }]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set name north_job_branch_$north_branches
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach load $loads {
+            $load disconnect
+            $load connect $branch
+        }
+        incr north_branches
+    }
+}
+# the new buffers take their supplies as the other cells did at the floorplan
+global_connect
+puts "job word's north branches on buffers of their own: $north_branches"
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 set south_top [[[$block findInst u_slice_0] getBBox] yMax]
