@@ -35,8 +35,15 @@ if {$source eq "8_final"} {
     if {[file exists $digest_file] && [string trim [read [open $digest_file]]] eq $digest} {
         read_spef $build/7_eco_before.spef
     } else {
+        # The extraction is written out and read back: timed on the session's own
+        # extraction, the slow view of slice pass 7 gave the slice 273.3 ps of internal
+        # clock latency, against 460.1 ps from the same extraction read as SPEF (and
+        # 486 ps mean at sign-off), and the top's tree was balanced to it.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $views/pucch_slice_$corner.extracted.spef
+        read_spef $views/pucch_slice_$corner.extracted.spef
+        file delete $views/pucch_slice_$corner.extracted.spef
     }
 } else {
     read_constraints constraints/pucch_slice_func.sdc
