@@ -1161,3 +1161,63 @@ decided something stands beside this file.
      - 0
      -
      - slice_route_9.rst
+   * - top-place-28
+     - top
+     - ninth round on slice pass 7's final views, make BUILD=build/pass7 TOP_VIEWS=final
+     - -161.3
+     - -0.76
+     -
+     -
+     -
+     - 303,879
+     - top_route_10.rst
+   * - top-place-29
+     - top
+     - top-place-28 with the job word's north branch on buffers of its own (134 nets)
+     - -55.4
+     - -0.21
+     -
+     -
+     -
+     - 303,906
+     - top_route_10.rst
+   * - top-cts-25
+     - top
+     - clock tree of top-place-28, stopped at the start of setup repair
+     - -305.7
+     - -60.29
+     -
+     -
+     -
+     -
+     - top_route_10.rst
+   * - top-cts-26
+     - top
+     - clock tree of top-place-29, core reset output stage on an early tap (moved 9.1 ps)
+     - -38.0
+     - -2.13
+     - -45.5
+     -
+     -
+     - 304,465
+     - top_route_10.rst
+   * - top-groute-21
+     - top
+     - global route of top-cts-26, repair of slew and capacitance (684 buffers in 568 nets)
+     - -161.9
+     - -8.88
+     - -76.4
+     - 0 (first route)
+     -
+     -
+     - top_route_10.rst
+   * - slice-signoff-9
+     - slice
+     - sign-off with --record on slice-final-8 after its GDS was streamed again: SIGNOFF PASS, 28 passed
+     - +9.5
+     - 0.0
+     - +6.6
+     -
+     - 0
+     -
+     - top_route_10.rst

@@ -14,6 +14,11 @@ the routed one's pins and outline, and its obstructions over M1 to M6 end 0.1 um
 the routed one's in y, so these runs stand in for the layout and the database is not one
 that sign-off would read. No detailed route, ECO or sign-off ran on the top.
 
+Later finding (``runs/top_route_10.rst``): the routed slice's slow view that these runs
+read gave the slice 273.3 ps of internal clock latency, against 460.1 ps in the final
+slow view, so the trees below were balanced to a slice latency 187 ps short and their
+clock and hold figures do not stand for the layout.
+
 Placement
 ---------
 

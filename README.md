@@ -5,14 +5,14 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top (issue 22).
 
 - Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
-- The top of the ninth round (`runs/top_route_9.rst`) ran through global route on stand-in views, the placed slice's LEF with the routed slice's timing, since the slice's routed views came three hours into the session. The result port's handshake now stands at its pins, which takes the port paths after the tree from -152.1 ps (the same round and views without it) to -8.7 ps. Timing is not met: -197.8 ps placed on one job-word net, -91.5 ps and hold -36.4 ps after the tree, and -112.0 ps (TNS -4.00 ns) and hold -48.8 ps at global route, with no overflow at the first route. The worst paths run from the core reset's synchronizer to registers across the die. Its detailed route, ECO and sign-off have not run; the last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
-- Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_8.rst`.
+- The top of the ninth round ran again on slice pass 7's final views (`runs/top_route_10.rst`). Those views give the slice 460.1 ps of internal clock latency at SS, where the routed views of the first runs (`runs/top_route_9.rst`) gave 273.3 ps, so those runs' clock and hold figures do not stand. The job word's channel loads now take a buffer of their own at each net's driver, which takes placed setup from -161.3 ps to -55.4 ps. After the tree the top reads -38.0 ps (TNS -2.13 ns) and hold -45.5 ps, and at global route -161.9 ps (TNS -8.88 ns) and hold -76.4 ps, with no overflow. Timing is not met; the detailed route was started on that database to measure routing, DRC, LVS and IR drop on the current floorplan, and its result is not in this commit. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
+- Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_9.rst`.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
 ![Routed slice](runs/pictures/pucch_slice_routed.png)
 
-Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_picture.py`), M2 to M6, 192.456 x 192.510 um, with the residual SRAMs at the south corners and the estimate SRAMs above them. The routed top (run `top-route-12`, 887.814 x 423.090 um, straps up to M9 over eight slices) and the placed slice and top (`top-place-27`) are in `runs/pictures/`.
+Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_picture.py`), M2 to M6, 192.456 x 192.510 um, with the residual SRAMs at the south corners and the estimate SRAMs above them. The routed top (run `top-route-12`, 887.814 x 423.090 um, straps up to M9 over eight slices) and the placed slice and top (`top-place-29`) are in `runs/pictures/`.
 
 ## Targets
 
@@ -30,9 +30,9 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 | Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -64.8 ps, TNS -1.91 ns (pass 7), not met; -83.6 ps in pass 6 | `slice-place-14`, `runs/slice_route_9.rst` | 61d31e3 |
 | Slice routed setup and hold, SS, TT and FF | met | setup +9.5 ps at SS and hold +6.6 ps at FF by sign-off on slice pass 7, met; -12.1 ps and +2.7 ps on the routed wires before the swap stage | `slice-signoff-8`, `runs/slice_route_9.rst` | afbacb9 |
 | Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass on slice pass 7 | `slice-signoff-8` | afbacb9 |
-| Top placed setup at SS | WNS no worse than -45 ps | -197.8 ps, TNS -0.46 ns (ninth round on stand-in views, one job-word net through a buffer 170 um off its route), not met; -7.2 ps on `top-place-24` (eighth round) | `top-place-27`, `runs/top_route_9.rst` | f535681 |
-| Top after the clock tree | met | setup -91.5 ps (from the core reset's synchronizer to far registers), hold -36.4 ps, ports -8.7 ps, not met; -175.6 ps and ports -152.1 ps without the result port's move (`top-cts-24`) | `top-cts-23`, `runs/top_route_9.rst` | f535681 |
-| Top global route | no overflow | 0 after the first route (after repair not counted); setup -112.0 ps and hold -48.8 ps there, not met | `top-groute-20`, `runs/top_route_9.rst` | f535681 |
+| Top placed setup at SS | WNS no worse than -45 ps | -55.4 ps, TNS -0.21 ns (ninth round on the final slice views), not met; -161.3 ps before the job word's north branch took buffers of its own (`top-place-28`) | `top-place-29`, `runs/top_route_10.rst` | 0014a33 |
+| Top after the clock tree | met | setup -38.0 ps (TNS -2.13 ns; the core reset's loads in the power sequencer, and 202 port endpoints to -19.9 ps), hold -45.5 ps (hold repair stopped at inputs of the descriptor queue, RSZ-0064), not met | `top-cts-26`, `runs/top_route_10.rst` | 0014a33 |
+| Top global route | no overflow | 0 after the first route (10.4% of the resources); setup -161.9 ps (TNS -8.88 ns) and hold -76.4 ps there, not met | `top-groute-21`, `runs/top_route_10.rst` | 0014a33 |
 | Top detailed route | no violation | 1,415 after 10 passes on the fifth round (1,062 shorts, mostly M6 along and over the south slices), not met; 187 after 20 passes on the fourth | `top-route-13`, `runs/top_route_5.rst` | b5a4aa5 |
 | Top sign-off, fifth round, partial | SIGNOFF PASS | setup -404.1 ps at SS (777 endpoints), hold -162.4 ps, slew on 293 pins, port skew on 1 register, IR 9.51% (VSS), 8 LVS shorts, not met; macros, grid, structure, crossings, placement, parasitics and corners pass; no DRC run | `top-signoff-3`, `runs/top_route_5.rst` | b5a4aa5 |
 | Top sign-off, whole | SIGNOFF PASS | FAIL on `record` alone (a stale pending row, removed), 20 pass; open: setup -494.9 ps at SS, hold -143.9 ps at FF, slew on 537 pins, port skew 77.3 ps, IR 4.46%, routing, DRC (20,740 V6 spacing markers), LVS (4 shorts), the slice's LEF, levels (fourth round, top route 12) | `top-signoff-2`, `runs/top_route_5.rst` | e44fb81 and this session's configuration |
@@ -49,7 +49,7 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 
 Closed: the slice, signed off on pass 7 (`slice-signoff-8`); the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the ninth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the top's global route without overflow on the new floorplan; the clamp-sequence and command-loop checks on the sixth round.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round, which has run only through global route and only on stand-in views (-112.0 ps, hold -48.8 ps), led by the core reset synchronizer's far loads, and whose detailed route, ECO and sign-off have not run; the top's IR drop on the new grid and bump model (design review R3-29), DRC, LVS and slew at the top; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round on the final slice views, at -161.9 ps and hold -76.4 ps at global route (a slice's statistics flag into the combiner's spare registers through hold buffers, the combiner's pair-to-row metrics, the descriptor port's hold at the queue's late-clocked registers); the top's IR drop on the new grid and bump model (design review R3-29), DRC, LVS and slew at the top; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
