@@ -1221,3 +1221,13 @@ decided something stands beside this file.
      - 0
      -
      - top_route_10.rst
+   * - top-route-14
+     - top
+     - detailed route of top-groute-21, 13 passes, 3 h 16 min on 12 threads
+     -
+     -
+     -
+     -
+     - 24
+     -
+     - top_route_10.rst

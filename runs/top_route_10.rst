@@ -57,7 +57,8 @@ result flag's synchronizer input::
 Its global placement ran in a folder of its own (``build/pass7f``) on the same grid
 database with the same command and thread count, and the database was taken into
 ``build/pass7`` with stamps rewritten by make. The clamp check on its netlist passed (592
-north outputs, 592 clamps). The picture is ``runs/pictures/pucch_top_placed.png``.
+north outputs, 592 clamps), and so did the scan flush (``make scan-flush-top SCAN_STAGE=5_place``:
+356 chains with the slices' chains as models, longest 314 flops, 570 cycles). The picture is ``runs/pictures/pucch_top_placed.png``.
 
 Clock tree
 ----------
@@ -115,3 +116,59 @@ that the tree's hold repair had put there (127.5 and 107.0 ps at SS)::
 The detailed route was started on this database although setup and hold are not met,
 since no top has been routed since the fifth round and its routing, DRC, LVS and IR drop
 on the current floorplan and grid were unknown.
+
+A second tree (``top-cts-27``, on the same placed database, run by the script directly in a
+folder of its own on 3 threads) asked the core reset's output stage for 70 ps of slack
+in place of 20: the step moved it by 60.0 ps (1,102.5 to 1,042.5 ps), its paths read +74.3
+ps with hold +37.6 ps, and after hold repair and legalization the stage read -27.3 ps (TNS
+-1.81 ns), hold -45.5 ps, with 15 failing internal endpoints against 32 and no core reset
+path among them. Its figures up to the reset step equal ``top-cts-26``'s, so the thread
+count did not change them.
+
+Detailed route
+--------------
+
+``make route-top`` (12 threads) on ``top-groute-21``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 19,533 (9,194 of them end-of-line keep-out and recheck markers on M2)
+     - 1 h 05 min
+   * - 1
+     - 3,071
+     - 1 h 18 min
+   * - 2
+     - 1,971
+     - 13 min
+   * - 3
+     - 123
+     - 8 min
+   * - 4
+     - 45
+     - 3 min
+   * - 5 to 8
+     - 32, 29, 28, 28
+     - under 1 min each
+   * - 9
+     - 24
+     - 9 min
+   * - 10 to 13
+     - 24
+     - under 1 to 7 min
+
+The route took 3 h 16 min in all (12 threads, peak 25.3 GB) and stopped after pass 13
+with 24 violations, all on M5 at y 230.20 um, along the north row's lower edge: 20 spacing
+and 4 shorts between VDD and signal wires that come up to the north slices' pins (job and
+command words, north outputs before their clamps)::
+
+    Metal Spacing  slice_job_data[169] / VDD    (266.640, 230.200) - (266.664, 230.245) on M5
+    Short          slice_cmd_data[153] / VDD    (293.616, 230.197) - (293.640, 230.200) on M5
+
+They sit on the top's VDD metal under the edge of the north slices, whose own supply is
+VDD_AG; that shape was not traced in this run. The first two passes took 2 h 23 min, the
+rest 53 min.

@@ -5,7 +5,7 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top (issue 22).
 
 - Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
-- The top of the ninth round ran again on slice pass 7's final views (`runs/top_route_10.rst`). Those views give the slice 460.1 ps of internal clock latency at SS, where the routed views of the first runs (`runs/top_route_9.rst`) gave 273.3 ps, so those runs' clock and hold figures do not stand. The job word's channel loads now take a buffer of their own at each net's driver, which takes placed setup from -161.3 ps to -55.4 ps. After the tree the top reads -38.0 ps (TNS -2.13 ns) and hold -45.5 ps, and at global route -161.9 ps (TNS -8.88 ns) and hold -76.4 ps, with no overflow. Timing is not met; the detailed route was started on that database to measure routing, DRC, LVS and IR drop on the current floorplan, and its result is not in this commit. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
+- The top of the ninth round ran again on slice pass 7's final views (`runs/top_route_10.rst`). Those views give the slice 460.1 ps of internal clock latency at SS, where the routed views of the first runs (`runs/top_route_9.rst`) gave 273.3 ps, so those runs' clock and hold figures do not stand. The job word's channel loads now take a buffer of their own at each net's driver, which takes placed setup from -161.3 ps to -55.4 ps. After the tree the top reads -38.0 ps (TNS -2.13 ns) and hold -45.5 ps, and at global route -161.9 ps (TNS -8.88 ns) and hold -76.4 ps, with no overflow. Timing is not met; the detailed route was started on that database to measure routing, DRC, LVS and IR drop on the current floorplan. It stopped after 13 passes (3 h 16 min on 12 threads) with 24 violations, all on M5 between VDD and signal wires at the north row's lower edge (`top-route-14`). Its ECO, final stage and sign-off had not ended at this commit. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
 - Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_9.rst`.
 
 Each miss stands in `signoff/pending` with its figure and cause.
@@ -33,7 +33,7 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 | Top placed setup at SS | WNS no worse than -45 ps | -55.4 ps, TNS -0.21 ns (ninth round on the final slice views), not met; -161.3 ps before the job word's north branch took buffers of its own (`top-place-28`) | `top-place-29`, `runs/top_route_10.rst` | 0014a33 |
 | Top after the clock tree | met | setup -38.0 ps (TNS -2.13 ns; the core reset's loads in the power sequencer, and 202 port endpoints to -19.9 ps), hold -45.5 ps (hold repair stopped at inputs of the descriptor queue, RSZ-0064), not met | `top-cts-26`, `runs/top_route_10.rst` | 0014a33 |
 | Top global route | no overflow | 0 after the first route (10.4% of the resources); setup -161.9 ps (TNS -8.88 ns) and hold -76.4 ps there, not met | `top-groute-21`, `runs/top_route_10.rst` | 0014a33 |
-| Top detailed route | no violation | 1,415 after 10 passes on the fifth round (1,062 shorts, mostly M6 along and over the south slices), not met; 187 after 20 passes on the fourth | `top-route-13`, `runs/top_route_5.rst` | b5a4aa5 |
+| Top detailed route | no violation | 24 after 13 passes on the ninth round (20 M5 spacing and 4 M5 shorts, all against VDD at y 230.20 um under the north slices' pin edge), not met; 1,415 after 10 passes on the fifth round | `top-route-14`, `runs/top_route_10.rst` | 0014a33 |
 | Top sign-off, fifth round, partial | SIGNOFF PASS | setup -404.1 ps at SS (777 endpoints), hold -162.4 ps, slew on 293 pins, port skew on 1 register, IR 9.51% (VSS), 8 LVS shorts, not met; macros, grid, structure, crossings, placement, parasitics and corners pass; no DRC run | `top-signoff-3`, `runs/top_route_5.rst` | b5a4aa5 |
 | Top sign-off, whole | SIGNOFF PASS | FAIL on `record` alone (a stale pending row, removed), 20 pass; open: setup -494.9 ps at SS, hold -143.9 ps at FF, slew on 537 pins, port skew 77.3 ps, IR 4.46%, routing, DRC (20,740 V6 spacing markers), LVS (4 shorts), the slice's LEF, levels (fourth round, top route 12) | `top-signoff-2`, `runs/top_route_5.rst` | e44fb81 and this session's configuration |
 | Flat timing across slice boundaries, every mode at SS and FF | met | setup -1,138.5 ps at SS and hold -126.3 ps at FF in `func`, not met; ran on every mode at SS and FF | `top-flat-1`, `runs/top_route_4.rst` | e44fb81 |
