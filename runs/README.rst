@@ -1201,6 +1201,16 @@ decided something stands beside this file.
      -
      - 304,465
      - top_route_10.rst
+   * - top-cts-27
+     - top
+     - top-cts-26 with 70 ps asked of the core reset's output stage (moved 60.0 ps), by the script on 3 threads
+     - -27.3
+     - -1.81
+     - -45.5
+     -
+     -
+     -
+     - top_route_10.rst
    * - top-groute-21
      - top
      - global route of top-cts-26, repair of slew and capacitance (684 buffers in 568 nets)

@@ -172,3 +172,40 @@ command words, north outputs before their clamps)::
 They sit on the top's VDD metal under the edge of the north slices, whose own supply is
 VDD_AG; that shape was not traced in this run. The first two passes took 2 h 23 min, the
 rest 53 min.
+
+ECO
+---
+
+The ECO stage (``flow/top/eco_repair.tcl``, all three corners on the routed database's
+extraction) read -194.6 ps (TNS -11.93 ns), hold -89.0 ps and 308 slew violations before
+repair, the worst slew 980.7 ps at ``wire16183/A`` against 320 ps. Repair inserted 254
+buffers for slew and capacitance (23 cells resized) and 1,218 hold buffers; hold stayed at
+-89.0 ps (TNS -4.43 ns) at ``u_descriptor_queue.valid_q`` and stopped there (RSZ-0064). The
+changes took the wires off 1,996 of 4,031 changed nets. Reading that extraction, OpenSTA
+warned (STA-1652) that it found no pin ``clock_pad_core_clk_333:8`` and more such nodes:
+each delay buffer of the tree's balance drives a net of its own name, so its SPEF nodes
+read as that instance's pins, and those clock nets may have been timed without their
+wires. That was not traced further.
+
+The ECO's detailed route of the changed nets had not ended when the session stopped
+(pass 0 at 10% with 628 violations after 4 min 42 s), and was stopped. The swap stage,
+the final stage, the GDS, sign-off, IR drop, DRC, LVS, flat timing and the acceptance
+checks on final netlists did not run on this round.
+
+What the next round needs, from these runs
+------------------------------------------
+
+- Detailed routing: the first two passes took 2 h 23 min, mostly end-of-line and
+  recheck markers on M2 in the spine and channels; the global route keeps 40% of M2 and
+  25% of M3 (``flow/top/groute.tcl``). The 24 violations left are on M5 where the core
+  grid's VDD stripes in the channel end at y 230.200 um, 0.21 um below the north slices,
+  under the slices' bottom-edge pins.
+- Setup: slice outputs into the combiner (``stat_valid`` to the spare registers' enables)
+  carry hold buffers from the tree's hold repair and fail at global route; the top has no
+  setup repair after the tree.
+- Hold: the descriptor queue's registers, which ``desc_data`` loads directly, are clocked
+  late in the core tree, and their setup slack from the queue's own registers leaves hold
+  repair no room (RSZ-0064 at the tree and at the ECO).
+- The core reset's output stage now asks for 70 ps (``top-cts-27``).
+- The tree's delay buffers drive nets named as the buffers themselves, which the SPEF
+  reader takes for pins (STA-1652).

@@ -279,7 +279,10 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 # trial on that database, the stage hung on a tree net 111 ps earlier read +24.2 ps on
 # those paths, with hold -16.8 ps left for repair. After setup repair, the stage is
 # therefore moved to the nearest tree net that arrives early enough to bring its worst
-# path to 20 ps of slack (at most 150 ps earlier), and hold repair follows. The first
+# path to 70 ps of slack (at most 150 ps earlier), and hold repair follows. With 20 ps
+# asked, top-cts-26 moved it by 9.1 ps and its paths lost 52 ps in the last
+# legalization (-38.0 ps); with 70 ps, top-cts-27 moved it by 60 ps and no core reset
+# path failed (-27.3 ps overall). The first
 # stage stays on its leaf: the output stage then captures it early, which its one-cell
 # path allows at both corners.
 proc register_tree_nets {root} {
@@ -322,7 +325,7 @@ sta::worst_slack_cmd max
 set before [pin_arrival $reset_clock]
 set setup_before [reset_stage_slack max]
 set hold_before [reset_stage_slack min]
-set shift [expr {min(150e-12, 20e-12 - $setup_before)}]
+set shift [expr {min(150e-12, 70e-12 - $setup_before)}]
 if {$shift > 0} {
     set target [expr {$before - $shift}]
     set chosen ""
