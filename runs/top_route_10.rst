@@ -187,8 +187,11 @@ each delay buffer of the tree's balance drives a net of its own name, so its SPE
 read as that instance's pins, and those clock nets may have been timed without their
 wires. That was not traced further.
 
-The ECO's detailed route of the changed nets had not ended when the session stopped
-(pass 0 at 10% with 628 violations after 4 min 42 s), and was stopped. The swap stage,
+The ECO's detailed route of the changed nets (``flow/top/eco.tcl``, 15 threads) worked
+like a whole route: its pass 0 stood at 40% with 5,656 violations after 21 min 42 s. It
+was stopped there, since with the swap and final stages and sign-off after it, it could
+not end within the session; its database before the route (``7_eco_repair.odb``) is kept
+in the build folder. The swap stage,
 the final stage, the GDS, sign-off, IR drop, DRC, LVS, flat timing and the acceptance
 checks on final netlists did not run on this round.
 
