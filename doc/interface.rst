@@ -116,7 +116,7 @@ Every handshake on ``clk`` and ``axi_aclk`` is a valid/ready transfer, in which 
    * - Port
      - Largest rate
    * - RE ingest
-     - one beat a cycle on each port, with up to four idle cycles among the first seven beats of each job
+     - one beat a cycle on each port, with up to five idle cycles among the first seven beats of each job, and one before a job's last beat when the source has paused with only that beat granted
    * - descriptors
      - one descriptor every two cycles, because ``desc_ready`` is never high in two consecutive cycles
    * - results

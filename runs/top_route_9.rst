@@ -1,7 +1,8 @@
 Top of the ninth RTL round on slice pass 7
 ==========================================
 
-The ninth round changes only the top (issue 22's defects, ``README.md``). Synthesis
+The ninth round changes only the top: it mends the north ports' beats at a mute and the
+descriptor port at an AXI reset. Synthesis
 (``make BUILD=build/pass7 synth-top`` on slice pass 7's placed views, commit 8209515) gave
 48,189 cells, 8,210 of them sequential, and sign-off's early checks of the synthesized
 netlist passed (``sdc`` 30 of 30, ``constrained`` 26 of 26). The session's build folder
@@ -80,8 +81,8 @@ failing endpoints are in the descriptor queue::
     -90.3 ps  u_core_reset_sync.rst_out_n$_DFF_PN0_/QN -> u_combiner.g_pin[1].u_fifo.ready_q$_DFF_P_/D
 
 The reset's far loads need copies of the synchronized reset near them, as the result
-register and the ingest lanes have, which is an RTL change and was not made under
-issue 22.
+register and the ingest lanes have, which is an RTL change and was not made in this
+round, whose RTL changes are only the two mends.
 
 Global route
 ------------

@@ -2,7 +2,7 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top (issue 22).
+The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top: the north ports' beats at a mute and the descriptor port at an AXI reset.
 
 - Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
 - The top of the ninth round ran again on slice pass 7's final views (`runs/top_route_10.rst`). Those views give the slice 460.1 ps of internal clock latency at SS, where the routed views of the first runs (`runs/top_route_9.rst`) gave 273.3 ps, so those runs' clock and hold figures do not stand. The job word's channel loads now take a buffer of their own at each net's driver, which takes placed setup from -161.3 ps to -55.4 ps. After the tree the top reads -38.0 ps (TNS -2.13 ns) and hold -45.5 ps, and at global route -161.9 ps (TNS -8.88 ns) and hold -76.4 ps, with no overflow. Timing is not met; the detailed route was started on that database to measure routing, DRC, LVS and IR drop on the current floorplan. It stopped after 13 passes (3 h 16 min on 12 threads) with 24 violations, all on M5 between VDD and signal wires at the north row's lower edge (`top-route-14`). On the routed wires it read -194.6 ps (TNS -11.93 ns) and hold -89.0 ps. The ECO stage added 254 buffers for slew and capacitance and 1,218 hold buffers, and hold stayed at -89.0 ps at the descriptor queue's inputs; the ECO's route, which worked like a whole route (5,656 violations at 40% of its first pass), was stopped unfinished, so this round has no final database, sign-off, IR drop, DRC, LVS, flat timing or acceptance check on final netlists. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
