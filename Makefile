@@ -264,7 +264,7 @@ $(TOP)/7_eco_repair.stamp: $(TOP)/7_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/eco_repair.tcl flow/common/eco_repair.tcl $(KIT_TCL) $(TOP_SDC)
 
 $(TOP)/7_eco.stamp: $(TOP)/7_eco_repair.odb FORCE
-	@$(STAMP) $@ $< $(TOP)/reports/7_eco_nets.txt $(TOP_SLICE_VIEWS) flow/top/eco.tcl flow/common/eco_route.tcl flow/common/fill.tcl $(KIT_TCL)
+	@$(STAMP) $@ $< $(TOP)/reports/7_eco_nets.txt $(TOP_SLICE_VIEWS) flow/top/eco.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(TOP)/7_swap.stamp: $(TOP)/7_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/swap.tcl flow/common/swap.tcl flow/common/swap_apply.tcl flow/common/fill.tcl $(KIT_TCL) $(TOP_SDC)

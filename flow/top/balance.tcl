@@ -77,7 +77,8 @@ proc pad_buffer {inst count master prefix} {
         set pad [odb::dbInst_create $block $master $name]
         $pad setLocation [$box xMin] [$box yMin]
         $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        # a net named as its driver reads as that instance's pin in SPEF (STA-1652)
+        set net [odb::dbNet_create $block ${name}_y]
         $net setSigType CLOCK
         [$pad findITerm A] connect [$input getNet]
         [$pad findITerm Y] connect $net

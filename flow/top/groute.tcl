@@ -32,9 +32,11 @@ set_kit_parasitics
 set top_layer M8
 
 # Every route over a slice is on M7, and every horizontal top route in the spine, the
-# channels or the east block, so the top keeps less in reserve than the slice. With the
-# slice's settings, three rounds left 48,408 of overflow, and these left 15,235.
-set adjustments {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0 M8 1.0}
+# channels or the east block, so the top keeps less in reserve than M2 and M3 in the slice.
+# With 0.4 on M2 and 0.25 on M3, top-groute-21 used 10.4% of the resources, and its
+# detailed route spent 2 h 23 min in the first two passes, most of it on end-of-line
+# markers on M2 in the spine and channels (top-route-14).
+set adjustments {M2 0.6 M3 0.4 M4-M6 0.1 M7 0.0 M8 1.0}
 
 # With M7 open over the slices, ten rounds on the same tree database left 14,138 of
 # overflow (top route 12, with M7 closed: 14,598), all of it horizontal: in the channel between the rows
@@ -43,12 +45,86 @@ set adjustments {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0 M8 1.0}
 # overflow is recorded with the run. Ten rounds, at about a minute a round.
 set congestion {-congestion_iterations 10 -allow_congestion}
 
-# No timing repair on the top's global route: on top route 13's global route, setup
-# repair on the worst fifth of 1,511 failing endpoints (-284.8 ps) had not finished its
-# first pass after 50 minutes, single-threaded (top route 3 met the same). Timing is
-# repaired at the tree, on the placement's estimate, and judged by sign-off on the
-# extracted wires.
-set repair_timing_here 0
+# Hold repair only on the top's global route. Setup repair on top route 13's global
+# route, on the worst fifth of 1,511 failing endpoints (-284.8 ps), had not finished its
+# first pass after 50 minutes, single-threaded (top route 3 met the same), so setup is
+# repaired at the tree and judged by sign-off on the extracted wires. Hold repaired after
+# detailed routing instead took 1,218 buffers (top-route-14), whose route in the ECO
+# worked like a whole route.
+set repair_timing_here 1
+set hold_margin 12
+rename repair_timing repair_timing_default
+proc repair_timing {args} {
+    if {"-setup" in $args} {
+        return
+    }
+    repair_timing_default {*}$args
+}
+
+# M5 supply straps clear of the slices' edge pins
+# Where a core strap ran up to an M8 strap that ends 0.21 um below the north slices, a
+# signal wire into the slice pin above it broke M5 spacing against the strap's end (24
+# markers left by top-route-14). Such straps end at their last M5 via instead.
+set m5 [[ord::get_db_tech] findLayer M5]
+set slice_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend slice_edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+}
+set near [expr {int(0.3 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set trimmed 0
+foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        set straps {}
+        set vias {}
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                if {[$box getTechLayer] eq $m5} {
+                    lappend straps $box
+                }
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[$via getBottomLayer] eq $m5 || [$via getTopLayer] eq $m5} {
+                lappend vias [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+        foreach strap $straps {
+            set x0 [$strap xMin]
+            set x1 [$strap xMax]
+            set y0 [$strap yMin]
+            set y1 [$strap yMax]
+            foreach edge $slice_edges {
+                lassign $edge ex0 ex1 ey0 ey1
+                if {$x1 <= $ex0 || $x0 >= $ex1} {
+                    continue
+                }
+                set own [lmap via $vias {
+                    lassign $via vx0 vx1 vy0 vy1
+                    expr {$vx1 > $x0 && $vx0 < $x1 && $vy1 <= $y1 && $vy0 >= $y0 ? $via : [continue]}
+                }]
+                if {$y1 <= $ey0 && $ey0 - $y1 < $near} {
+                    set y1 [tcl::mathfunc::max $y0 {*}[lmap via $own {lindex $via 3}]]
+                }
+                if {$y0 >= $ey1 && $y0 - $ey1 < $near} {
+                    set y0 [tcl::mathfunc::min $y1 {*}[lmap via $own {lindex $via 2}]]
+                }
+            }
+            if {$y0 != [$strap yMin] || $y1 != [$strap yMax]} {
+                set type [$strap getWireShapeType]
+                odb::dbSBox_destroy $strap
+                odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 $type
+                incr trimmed
+            }
+        }
+    }
+}
+puts "M5 supply straps cut back from the slices' edges: $trimmed"
 
 # Clock nets on M5 to M7, the layers whose resistance and capacitance the tree is built
 # on (wires.tcl). Left free, the global router put the clock nets mostly on M2 and
