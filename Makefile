@@ -255,16 +255,16 @@ $(TOP)/6_cts.stamp: $(TOP)/5_place.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/cts.tcl flow/top/wires.tcl flow/top/balance.tcl $(REPORT_TCL) $(TOP_SDC)
 
 $(TOP)/7_groute.stamp: $(TOP)/6_cts.odb FORCE
-	@$(STAMP) $@ $< flow/top/groute.tcl flow/common/groute.tcl $(KIT_TCL) $(TOP_SDC)
+	@$(STAMP) $@ $< flow/top/groute.tcl flow/top/wires.tcl flow/top/port_hold.tcl flow/common/groute.tcl $(KIT_TCL) $(TOP_SDC)
 
 $(TOP)/7_route.stamp: $(TOP)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/top/route.tcl flow/common/route.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(TOP)/7_eco_repair.stamp: $(TOP)/7_route.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/eco_repair.tcl flow/common/eco_repair.tcl $(KIT_TCL) $(TOP_SDC)
+	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/eco_repair.tcl flow/top/port_hold.tcl flow/common/eco_repair.tcl $(KIT_TCL) $(TOP_SDC)
 
 $(TOP)/7_eco.stamp: $(TOP)/7_eco_repair.odb FORCE
-	@$(STAMP) $@ $< $(TOP)/reports/7_eco_nets.txt $(TOP_SLICE_VIEWS) flow/top/eco.tcl flow/common/fill.tcl $(KIT_TCL)
+	@$(STAMP) $@ $< $(TOP)/reports/7_eco_nets.txt $(TOP_SLICE_VIEWS) flow/top/eco.tcl flow/common/eco_route.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(TOP)/7_swap.stamp: $(TOP)/7_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/swap.tcl flow/common/swap.tcl flow/common/swap_apply.tcl flow/common/fill.tcl $(KIT_TCL) $(TOP_SDC)

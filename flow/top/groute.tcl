@@ -45,21 +45,12 @@ set adjustments {M2 0.6 M3 0.4 M4-M6 0.1 M7 0.0 M8 1.0}
 # overflow is recorded with the run. Ten rounds, at about a minute a round.
 set congestion {-congestion_iterations 10 -allow_congestion}
 
-# Hold repair only on the top's global route. Setup repair on top route 13's global
-# route, on the worst fifth of 1,511 failing endpoints (-284.8 ps), had not finished its
-# first pass after 50 minutes, single-threaded (top route 3 met the same), so setup is
-# repaired at the tree and judged by sign-off on the extracted wires. Hold repaired after
-# detailed routing instead took 1,218 buffers (top-route-14), whose route in the ECO
-# worked like a whole route.
-set repair_timing_here 1
-set hold_margin 12
-rename repair_timing repair_timing_default
-proc repair_timing {args} {
-    if {"-setup" in $args} {
-        return
-    }
-    repair_timing_default {*}$args
-}
+# No setup repair on the top's global route: on top route 13's global route, setup
+# repair on the worst fifth of 1,511 failing endpoints (-284.8 ps) had not finished its
+# first pass after 50 minutes, single-threaded (top route 3 met the same). Setup is
+# repaired at the tree, on the placement's estimate, and judged by sign-off on the
+# extracted wires.
+set repair_timing_here 0
 
 # M5 supply straps clear of the slices' edge pins
 # Where a core strap ran up to an M8 strap that ends 0.21 um below the north slices, a
@@ -144,9 +135,21 @@ proc set_routing_layers {args} {
 # long-wire buffers that repair put on the north scan ports' nets over the north slices
 # kept their routes there once legalization had moved them up to 168 um into the
 # channel, and 40 gcells over the north slices overflowed (top-groute-17).
+# Hold is repaired here, ahead of detailed routing, since no later repair can add cells:
+# the detailed router reroutes the whole top for any change (top-route-14's ECO, and a
+# trial on its repaired database that kept the other nets' wires stood at 117,504
+# violations after 10% of its first pass). Repair runs on the placement's estimate, whose
+# incremental updates are quick. On the global route's wires it had not finished its first
+# round after 35 minutes (1,264 endpoints, -101.0 ps), and the tree's placement figures
+# read hold 30 to 45 ps better than top-route-14's routed wires, hence the margin.
+source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
 rename detailed_placement detailed_placement_default
 proc detailed_placement {args} {
     global_route -start_incremental
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 40
+    pad_port_holds 40
     detailed_placement_default -max_displacement {30 110} {*}$args
 }
 rename global_route global_route_default

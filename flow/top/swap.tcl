@@ -17,9 +17,10 @@ set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M8 -clock M5-M8
-foreach {layers adjustment} {M2 0.4 M3 0.25 M4-M6 0.1 M7 0.0 M8 1.0} {
+foreach {layers adjustment} {M2 0.6 M3 0.4 M4-M6 0.1 M7 0.0 M8 1.0} {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
 set setup_margin 0
+set hold_margin 10
 source [file join [file dirname [info script]] .. common swap.tcl]

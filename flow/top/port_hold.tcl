@@ -1,0 +1,58 @@
+# hold at the input ports
+# Hold repair pads the net into a register's D pin, so it stops (RSZ-0064) where another
+# path into the same pin has little setup slack: desc_data into the descriptor entries,
+# whose enable from the queue's sample flag had 65 ps at SS on top-cts-27's database.
+# Each of the four entries is clocked apart, so one port bit's setup slack ran from -6.7
+# to 110.7 ps over them while the latest missed hold by 48.1 ps. A path from a port that
+# still misses hold is padded instead at the first pin where it leaves the port's other
+# paths, one buffer a round, while the paths through that pin keep 40 ps of setup.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc branch_pin {path} {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [llength [get_ports -quiet [get_full_name $pin]]]} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 1} {
+            return $pin
+        }
+    }
+    return $pin
+}
+proc pad_port_holds {margin} {
+    global pad_master
+    set block [ord::get_db_block]
+    set padded 0
+    for {set round 1} {$round <= 8} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin] {
+            if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+                set pin [branch_pin $path]
+                dict set pins [get_full_name $pin] [list $pin [sta::sta_to_db_pin $pin]]
+            }
+        }
+        set added 0
+        dict for {name pin} $pins {
+            lassign $pin pin load
+            set setup [find_timing_paths -through $pin -path_delay max]
+            if {[llength $setup] && [get_property [lindex $setup 0] slack] < 40.0} {
+                continue
+            }
+            set pad [odb::dbInst_create $block $pad_master hold_port_[incr padded]]
+            $pad setLocation {*}[[$load getInst] getLocation]
+            $pad setPlacementStatus PLACED
+            set out [odb::dbNet_create $block [$pad getName]_y]
+            [$pad findITerm A] connect [$load getNet]
+            [$pad findITerm Y] connect $out
+            $load disconnect
+            $load connect $out
+            incr added
+        }
+        puts "hold at the input ports, round $round: [dict size $pins] pins below the margin, $added padded"
+        if {$added == 0} {
+            break
+        }
+    }
+    global_connect
+}
