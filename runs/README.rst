@@ -1241,3 +1241,43 @@ decided something stands beside this file.
      - 24
      -
      - top_route_10.rst
+   * - top-cts-28
+     - top
+     - clock tree of top-place-29 by make, 70 ps asked of the core reset's output stage, delay buffers' nets named apart from them
+     - -27.3
+     - -1.81
+     - -45.5
+     -
+     -
+     -
+     - top_route_11.rst
+   * - top-groute-22
+     - top
+     - global route of top-cts-28 with M2 0.6 and M3 0.4 and hold repair on its wires, stopped in the first round of hold repair after 35 min
+     -
+     -
+     - -101.0
+     - 153 (first route)
+     -
+     -
+     - top_route_11.rst
+   * - top-groute-23
+     - top
+     - global route of top-cts-28, hold repair on the placement estimate with 40 ps of margin (94 buffers) and port padding (1,070 buffers)
+     - -160.5
+     - -75.73
+     - -57.4
+     - 153 (first route)
+     -
+     -
+     - top_route_11.rst
+   * - top-eco-trial-1
+     - top
+     - ECO route of top-route-14's repaired database keeping the unchanged nets' wires, 6 threads, stopped at 10% of its first pass
+     -
+     -
+     -
+     -
+     - 117,504
+     -
+     - top_route_11.rst
