@@ -1281,3 +1281,13 @@ decided something stands beside this file.
      - 117,504
      -
      - top_route_11.rst
+   * - top-route-15
+     - top
+     - detailed route of top-groute-23 on 14 threads, unfinished at this record (19,359, 2,586 and 1,531 violations after passes 0 to 2)
+     -
+     -
+     -
+     -
+     - 1,531
+     -
+     - top_route_11.rst

@@ -108,3 +108,21 @@ its register's last gate stands at (461.1, 24.0 um) in the spine, so one net fro
 register at the spine end, where the Design specification (Top) gives the hop to the spine to the
 next stage. ``write_index`` in the ranker drives about 140 loads through a chain of three
 buffers (78 to 163 ps each). Neither is mended in this round.
+
+Detailed route
+--------------
+
+``make route-top`` on ``top-groute-23`` (``top-route-15``, 14 threads, up to 16 passes)
+was still running when this record was written. Its passes so far::
+
+    pass 0   19,359 violations   1 h 01 min, peak 15.3 GB
+    pass 1    2,586
+    pass 2    1,531
+
+Pass 0 left about as many violations as ``top-route-14``'s (19,533), again mostly on M2
+(5,079 end-of-line keep-out and 2,737 recheck markers), so the larger reserves on M2 and
+M3 did not shorten it; those markers lie at cell pins in the crowded spine rather than
+on the global route's long wires. The final stage, the GDS, sign-off and the checks on
+final netlists follow the route (``build/pass7/watch_final11.sh`` runs them in order:
+``make final-top``, the clamp check and the scan flush on the final netlist, and sign-off
+without DRC and the benches). That script is a build-folder helper and is not committed.
