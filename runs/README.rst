@@ -1283,11 +1283,31 @@ decided something stands beside this file.
      - top_route_11.rst
    * - top-route-15
      - top
-     - detailed route of top-groute-23 on 14 threads, unfinished at this record (19,359, 2,586 and 1,531 violations after passes 0 to 2)
+     - detailed route of top-groute-23, 13 passes, 2 h 52 min on 14 threads
      -
      -
      -
      -
-     - 1,531
+     - 4
+     -
+     - top_route_11.rst
+   * - top-final-4
+     - top
+     - swap stage (511 cells to RVT for hold) and final stage of top-route-15
+     - -398.5
+     - -19.60
+     - -173.1
+     -
+     - 4
+     -
+     - top_route_11.rst
+   * - top-signoff-4
+     - top
+     - sign-off of top-final-4 without DRC and the benches: SIGNOFF FAIL (stale levels row), open routing, ir, lvs, slack, clocks, electrical
+     - -398.5
+     - -27.37
+     - -173.1
+     -
+     - 2 shorts
      -
      - top_route_11.rst

@@ -112,17 +112,63 @@ buffers (78 to 163 ps each). Neither is mended in this round.
 Detailed route
 --------------
 
-``make route-top`` on ``top-groute-23`` (``top-route-15``, 14 threads, up to 16 passes)
-was still running when this record was written. Its passes so far::
+``make route-top`` on ``top-groute-23`` (``top-route-15``, 14 threads) took 2 h 52 min at a
+peak of 15.3 GB and stopped after 13 passes with 4 violations left::
 
-    pass 0   19,359 violations   1 h 01 min, peak 15.3 GB
+    pass 0   19,359 violations   1 h 01 min
     pass 1    2,586
     pass 2    1,531
+    pass 3       71
+    passes 4 to 12   14, 14, then 4 in each
 
 Pass 0 left about as many violations as ``top-route-14``'s (19,533), again mostly on M2
-(5,079 end-of-line keep-out and 2,737 recheck markers), so the larger reserves on M2 and
-M3 did not shorten it; those markers lie at cell pins in the crowded spine rather than
-on the global route's long wires. The final stage, the GDS, sign-off and the checks on
-final netlists follow the route (``build/pass7/watch_final11.sh`` runs them in order:
-``make final-top``, the clamp check and the scan flush on the final netlist, and sign-off
-without DRC and the benches). That script is a build-folder helper and is not committed.
+(5,079 end-of-line keep-out and 2,737 recheck markers at cell pins in the crowded spine),
+so the larger reserves on M2 and M3 did not shorten it; the later passes took 1 h 51 min
+against 2 h 11 min. None of the 24 M5 markers under the north slices came back. The 4 left
+are M6 shorts, between VDD_AG and ``net19921`` near (805.0, 253.5 um) and between VSS and
+``scan_in[295]`` near (789.5, 344.8 um), over the north-east slice and the east block.
+
+Final stage
+-----------
+
+The ECO stage passed the database on unchanged, and the swap stage read the routed
+extraction at -276.8 ps (TNS -108.58 ns) and hold -169.9 ps. It moved 511 cells to RVT on
+1,619 hold paths under its margin and swapped others for setup, and read -398.5 ps (TNS
+-19.60 ns) and hold -173.1 ps after: the hold swaps were judged one path at a time, and
+together they took 121.7 ps from the worst setup path. ``make final-top`` (15 threads) then
+wrote the final database and GDS in 12 minutes after the route. On the final netlist the
+clamp check passed (592 north outputs, 592 clamps) and so did the top scan flush (356
+chains, longest 314 flops, 570 cycles). The picture of the final database is
+``runs/pictures/pucch_top_routed.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/pucch_top.toml -D slice=build/pass7/slice -D top=build/pass7/top
+--only slack,clocks,electrical,ir,macros,grid,parasitics,corners,lvs,routing,levels,placement,structure,crossings
+-j 13 --out build/signoff/pucch_top_11`` (``top-signoff-4``, 1 h 15 min, without ``--record``;
+DRC, the benches, coverage, mutants, equivalence and power were left out for time)::
+
+    SIGNOFF FAIL pucch_top (not signed off): 7 passed; failed: levels; open: routing, ir,
+    lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Result
+   * - placement, structure, grid, macros, crossings, parasitics, corners
+     - pass
+   * - levels
+     - fails only because the pending row for it is stale: the slice's own run passes on this GDS, so the row is removed
+   * - slack
+     - setup -398.5 ps at SS in ``func`` (652 of 17,592 endpoints, TNS -27.37 ns; worst a north relay's ``read_index`` to ``u_slice_6/re_data[27]``), -121.9 ps at TT; hold -173.1 ps at SS (``u_slice_6/stat_data[87]`` into the combiner's FIFO) and -172.3 ps at FF (``desc_data[97]`` to ``staged_sequence[4]``, 1,532 endpoints); output setup -62.5 ps at ``res_data[5]``
+   * - clocks
+     - port skew 187.3 ps at SS against 44.4 ps, on 342 of 1,056 port registers (the descriptor queue's staged registers at 1,356 ps against a mean of 1,168 ps)
+   * - electrical
+     - slew on 222 pins at SS (worst 658.1 ps at ``wire16732/A`` against 320 ps), 114 at TT, 117 at FF
+   * - ir
+     - VDD 4.04% at slice 0, VDD_AG 4.77% at slice 5, VSS 2.63% at slice 4, against 2.1%, with the 2.0 um M8 and M9 straps every 12.4 um and the 12 um bump pads (against 6.07%, 5.42% and 9.51% on top route 13)
+   * - lvs, routing
+     - the route's 2 shorts (VDD_AG to ``net19921``, VSS to ``scan_in[295]``, both on M6 and V6); 6 other items pass
