@@ -45,7 +45,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - DR-7
      - The north row draws 2.4 W/mm2, and with three rails sharing M8 and M9 its ``VDD_AG`` drop was about 2.9%, over the top's share.
      - medium
-     - Split of 0.3% in the slice and 2.1% in the top, ``VDD_AG`` and ``VSS`` at least 47% each of M8 and M9 over the north row, bumps modelled as pads.
+     - Split of 0.3% in the slice and 2.1% in the top, and each bump modelled as the strap points under a 16 um pad. The grid does not yet give the north row larger shares: M8 and M9 repeat ``VDD``, ``VSS``, ``VDD_AG``, ``VSS`` over the whole block, so ``VDD_AG`` has a sixth of each layer and ``VSS`` a third. Open: sign-off IR on top-final-4 with the 16 um pads reads ``VDD_AG`` 4.63%, ``VDD`` 3.19% and ``VSS`` 2.46% against 2.1% (top-signoff-5).
      - sign-off IR at both levels, IR maps of both rails
    * - DR-8
      - An unmute 500 cycles after a mute found ``pwr_ag_good`` still high, opened the clamps at once, and the rail could then fall with the clamps open. A rail lost while unmuted was never seen.

@@ -1311,3 +1311,43 @@ decided something stands beside this file.
      - 2 shorts
      -
      - top_route_11.rst
+   * - top-swap-5
+     - top
+     - swap stage of top-route-15 again with the clock tree kept (388 cells to RVT for hold)
+     - -202.6
+     - -5.37
+     - -158.4
+     -
+     - 4
+     -
+     - top_route_12.rst
+   * - top-signoff-5
+     - top
+     - sign-off IR alone on top-final-4 with 16 um bump pads: VDD 3.19%, VDD_AG 4.63%, VSS 2.46% against 2.1%
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_12.rst
+   * - top-groute-24
+     - top
+     - global route of top-cts-28 with the tree rule on 84 long clock nets, stopped after 55 min (73 rounds, the rule dropped from 7 nets, no final report)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_12.rst
+   * - top-groute-25
+     - top
+     - global route of top-cts-28, port pads judged and placed after the hold buffers were legal (1,076 pads, moved at most 2.6 um)
+     - -182.0
+     - -78.89
+     - -56.9
+     - 153 (first route)
+     -
+     -
+     - top_route_12.rst

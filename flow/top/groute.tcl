@@ -145,12 +145,31 @@ proc set_routing_layers {args} {
 source [file join [file dirname [info script]] wires.tcl]
 source [file join [file dirname [info script]] port_hold.tcl]
 rename detailed_placement detailed_placement_default
+# The port pads are judged and placed after the rest is legal, and only they move in
+# their own legalization: on top-groute-23, judged before legalization, the pads' 40 ps of
+# setup was lost when legalization moved them and their neighbours in the spine by up to
+# 193.6 um, and 511 port endpoints failed setup.
 proc detailed_placement {args} {
     global_route -start_incremental
     estimate_parasitics -placement
     repair_timing -hold -hold_margin 40
-    pad_port_holds 40
     detailed_placement_default -max_displacement {30 110} {*}$args
+    set block [ord::get_db_block]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+        }
+    }
+    estimate_parasitics -placement
+    pad_port_holds 40
+    foreach inst $placed {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement_default -max_displacement {30 110} {*}$args
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
 }
 rename global_route global_route_default
 proc global_route {args} {

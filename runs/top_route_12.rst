@@ -1,0 +1,122 @@
+Top of the ninth RTL round, third layout: the clock tree as routed
+================================================================
+
+``top-route-15`` (``runs/top_route_11.rst``) read hold -173.1 ps, port skew 187.3 ps and a
+worst slew of 658 ps at sign-off, where its tree (``top-cts-28``) had read hold -45.5 ps.
+This record traces those figures to the routed clock tree and to the swap stage, measures
+the bump model that the Design review asks for, and lays the top out again from the same
+tree (``top-cts-28``) with the mends. The flow changes are in the commit that adds this
+record.
+
+Clock arrivals, estimate against routed wires
+---------------------------------------------
+
+The clock arrival at every register and slice clock pin (SS, ``func``) was read on the
+tree's database with the tree's wire figures (``flow/top/wires.tcl``), on the routed
+database before the swap stage with its extraction, and on the final database with the
+sign-off extraction. Over the 6,896 core registers the routed tree came later than its
+estimate by 11.3 ps (5th percentile), 47.9 ps (median) and 189.9 ps (95th percentile),
+and 609 registers came more than 150 ps late, up to 243.1 ps::
+
+    pin                                              tree    routed   final
+    u_combiner.row_metric_q[0][9]/CLK               1,197    1,440    1,440 ps
+    u_combiner.g_pin[6].u_fifo.head_data[87]/CLK     1,154    1,235    1,236
+    u_slice_6/clk                                      673      682      462
+    u_slice_7/clk                                      672      671      525
+
+Two causes stand out.
+
+*Long clock nets without the tree's rule.* The tree builder gives its double-spacing rule
+(``CTS_NDR_0``) to its first levels only. The repeaters that ``repair_clock_nets`` puts on
+the wires to the far clusters run about 200 um between the spine and the channel, since
+the register tree's root stands in the channel, and those nets took min-spacing tracks
+beside signal wires. Of the 43 such nets of 180 to 400 um, most read close to or below
+their estimate, but four read 3 to 4 times it. The worst, ``net16787`` from ``wire16818``
+in the channel to ``wire16732`` in the spine (195 um apart, routed 211 um on M5 and 57 um
+on M6), carried 64 fF, 50 fF of it coupling, and took 217.5 ps where the estimate gave
+49.6 ps; a ruled net of the same length (``net16656``) carried 22 fF and took 82 ps
+against 75 ps. That one net clocks the combiner's branch 243 ps late, and the slew into
+``wire16732`` (658 ps) was sign-off's worst. Hold from the slices into the combiner's
+FIFO, the descriptor queue's port skew and the FF hold on ``desc_data`` all sit on such
+branches.
+
+*The swap stage's setup swaps on the slices' clock trunk.* Setup repair counted the
+slices' trunk as the launch of the paths out of the slices and swapped ten of its
+``BUFx12`` buffers (``slice_clock_root``, ``slice_clock_column_1``, ``slice_clock_north_*``
+and ``slice_clock_north_east_*``) and one north clock gate to SLVT. Slices 6 and 7 were
+then clocked 210 and 147 ps earlier than the routed tree, and slice 6's outputs missed
+hold by 173.1 ps at the combiner's FIFO.
+
+Mends (this commit):
+
+- ``flow/top/route.tcl`` gives ``CTS_NDR_0`` to every clock net of 50 um and more with at
+  most four loads (84 nets on ``top-cts-28``) ahead of the detailed route. Leaves keep the
+  default rule.
+- ``flow/top/swap.tcl`` marks every buffer, inverter and clock gate reached from the clock
+  ports through such cells do-not-touch (1,740 cells) before the swaps.
+
+The swap stage run again on ``top-route-15``'s routed database with the clock tree kept
+(``top-swap-5``) moved 388 cells to RVT for hold and others for setup, and read::
+
+    before            -276.8 ps   TNS -108.58 ns   hold -169.9 ps
+    top-final-4       -398.5 ps   TNS  -19.60 ns   hold -173.1 ps   (trunk swapped)
+    top-swap-5        -202.6 ps   TNS   -5.37 ns   hold -158.4 ps   (tree kept)
+
+The hold left there is the late combiner branch of the unruled net, which only a new
+route can mend.
+
+Global route with the rule (stopped)
+------------------------------------
+
+``top-groute-24`` gave the 84 nets the rule ahead of the global route. The router's first
+route again met the overflow in the channel beside slice 5, and each time its ten rounds
+ended with overflow it dropped the rule from one congested ruled net and began ten rounds
+again: after 55 minutes it had run 73 rounds and dropped the rule from 7 nets, with no
+final report yet, and it was stopped. The rule is therefore set for the detailed route
+only, where the global route's guides hold the nets.
+
+Global route with the port pads placed last
+-------------------------------------------
+
+``top-groute-25`` (6 threads, 76 min) is the global route of ``top-cts-28`` with the port
+pads judged and placed after the hold buffers were legal, and only the pads moved in their
+own legalization. The first route matched ``top-groute-23`` (overflow 153, 147 of it on
+M6); repair added 643 buffers on 525 nets for slew and resized 320 cells; hold repair
+added 94 buffers (RSZ-0064); the first legalization already moved cells up to 193.6 um, so
+the pads were not the cause of that; the port step added 1,076 pads in six rounds (820
+pins still under its 40 ps margin), and their own legalization moved them at most 2.6 um::
+
+    top-groute-23   -160.5 ps   TNS -75.73 ns   hold -57.4 ps
+    top-groute-25   -182.0 ps   TNS -78.89 ns   hold -56.9 ps
+
+On the placement estimate the classes of ``top-groute-23`` came back almost unchanged
+(ports 507 failing endpoints, -110.2 ps; internal 50, -108.1 ps; after the tree: ports 202,
+-19.9 ps). The ports' loss is in the pads themselves: ``desc_valid`` reaches
+``u_descriptor_queue.valid_q`` through six ``BUFx2`` pads in series (25 to 128 ps each),
+and ``re_data[113]`` through a hold buffer and five pads. The pads keep 40 ps of setup on
+the paths through their pin at the moment each is added, yet the chain reads -110.2 ps
+once repaired and legalized; why the step's own check let the chain grow past that was
+not found in this session. The port window is narrow in itself: with about 1.1 ns of
+insertion at SS and the 5% derates, ``valid_q`` is captured 140 ps before the input delay's
+reference register, so both the setup and the hold side lose about that much.
+
+Bump pads of 16 um
+------------------
+
+The Design review's fix for ``VDD_AG``'s share (DR-7) models each bump as the strap points
+under a 16 um pad; the bump sources had 12 um pads. ``scripts/bump_sources.tcl`` now
+writes 16 um pads (305 points for ``VDD``, 180 for ``VDD_AG`` and 1,040 for ``VSS``,
+against 196, 116 and 640). Sign-off's IR check alone on ``top-final-4``, whose grid is the
+same (``signoff run ... --only ir -j 4``, ``top-signoff-5``)::
+
+    rail      12 um pads (top-signoff-4)    16 um pads (top-signoff-5)
+    VDD       4.04% at slice 0              3.19% at slice 2
+    VDD_AG    4.77% at slice 5              4.63% at slice 5
+    VSS       2.63% at slice 4              2.46% at slice 4
+
+``VDD_AG`` hardly moved, so its drop is in the straps, not at the pads: M8 and M9 repeat
+``VDD``, ``VSS``, ``VDD_AG``, ``VSS`` over the whole block, which gives ``VDD_AG`` a sixth of
+each layer over the north row and leaves its sixth over the south row unused. The shares
+that DR-7 asks for (``VDD_AG`` and ``VSS`` most of M8 and M9 over the north row, ``VDD``
+narrow there, and ``VDD`` the rest elsewhere) need a new grid and a layout from it; they
+are not built in this round.

@@ -5,7 +5,7 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top: the north ports' beats at a mute and the descriptor port at an AXI reset.
 
 - Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
-- The top of the ninth round ran on slice pass 7's final views (`runs/top_route_10.rst`), and again from the same placement (`runs/top_route_11.rst`). Those views give the slice 460.1 ps of internal clock latency at SS. The job word's channel loads take a buffer of their own at each net's driver (placed setup -55.4 ps, `top-place-29`), and after the tree the top reads -27.3 ps (TNS -1.81 ns) and hold -45.5 ps (`top-cts-28`). The first layout (`top-route-14`) stopped after 13 detailed-route passes with 24 violations, all M5 against VDD under the north slices' pin edge, read -194.6 ps (TNS -11.93 ns) and hold -89.0 ps on its routed wires, and its ECO route, which took up the whole top again, was stopped. The second layout cuts those VDD straps back to their last M5 via, keeps more of M2 and M3 in reserve, repairs hold at global route on the placement estimate with 40 ps of margin and pads the ports' hold paths at their branch pins (`top-groute-23`: -160.5 ps, TNS -75.73 ns, hold -57.4 ps, the padding costing the ports' setup), and adds no cell after detailed routing, since a trial ECO route that kept the other wires stood at 117,504 violations at 10% of its first pass. Its detailed route (`top-route-15`, 2 h 52 min on 14 threads) left 4 violations (two M6 shorts) after 13 passes, and its sign-off without DRC and the benches (`top-signoff-4`) reads setup -398.5 ps at SS, hold -173.1 ps, port skew 187.3 ps, slew on 222 pins, IR drop 4.77% (VDD_AG), 4.04% (VDD) and 2.63% (VSS), and the 2 shorts in LVS; placement, structure, grid, macros, crossings, parasitics and corners pass, and the clamp check and scan flush pass on its final netlist. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`).
+- The top of the ninth round ran on slice pass 7's final views (`runs/top_route_10.rst`), and again from the same placement (`runs/top_route_11.rst`). Those views give the slice 460.1 ps of internal clock latency at SS. The job word's channel loads take a buffer of their own at each net's driver (placed setup -55.4 ps, `top-place-29`), and after the tree the top reads -27.3 ps (TNS -1.81 ns) and hold -45.5 ps (`top-cts-28`). The first layout (`top-route-14`) stopped after 13 detailed-route passes with 24 violations, all M5 against VDD under the north slices' pin edge, read -194.6 ps (TNS -11.93 ns) and hold -89.0 ps on its routed wires, and its ECO route, which took up the whole top again, was stopped. The second layout cuts those VDD straps back to their last M5 via, keeps more of M2 and M3 in reserve, repairs hold at global route on the placement estimate with 40 ps of margin and pads the ports' hold paths at their branch pins (`top-groute-23`: -160.5 ps, TNS -75.73 ns, hold -57.4 ps, the padding costing the ports' setup), and adds no cell after detailed routing, since a trial ECO route that kept the other wires stood at 117,504 violations at 10% of its first pass. Its detailed route (`top-route-15`, 2 h 52 min on 14 threads) left 4 violations (two M6 shorts) after 13 passes, and its sign-off without DRC and the benches (`top-signoff-4`) reads setup -398.5 ps at SS, hold -173.1 ps, port skew 187.3 ps, slew on 222 pins, IR drop 4.77% (VDD_AG), 4.04% (VDD) and 2.63% (VSS), and the 2 shorts in LVS; placement, structure, grid, macros, crossings, parasitics and corners pass, and the clamp check and scan flush pass on its final netlist. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`). `runs/top_route_12.rst` traces that layout's hold, port skew and worst slew to its routed clock tree, where long clock nets without the tree's spacing rule came up to 243 ps later than the tree's estimate and the swap stage had swapped the slices' clock trunk to SLVT; the detailed route now gives those nets the rule and the swap stage keeps the clock tree, and a third layout from the same tree is under way.
 - Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_9.rst`.
 
 Each miss stands in `signoff/pending` with its figure and cause.
@@ -44,13 +44,13 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 | Power-cycle simulation (acceptance) | no unknown, results match | passes from an unknown start on the ninth round's RTL (18 result words, no unknown in 612 top flops); on netlists only from a random start, on the fourth round's placed netlists; not run on final netlists | `make power-cycle` | 49db2f0, 3201ed2 |
 | Command loop | 14 cycles | 13 on the ninth round's RTL | `make command-loop` | 49db2f0 |
 | Scan chains | 350 flops | slice 41 chains, longest 314, flushed on pass 7's final netlist (570 cycles); top 28 chains, longest 329 | `make scan-flush-slice` on `slice-final-8`, `top-place-11` | afbacb9, 84d22d7 |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.276% (VDD, 1.93 mV), 0.25% (VSS) on pass 7, met (`slice-signoff-8`); top 4.04% (VDD), 4.77% (VDD_AG), 2.63% (VSS) on the ninth round's second layout with the M8 and M9 mesh and bump pads, not met | `slice-signoff-8`, `top-signoff-4` | afbacb9, c107cf5 |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.276% (VDD, 1.93 mV), 0.25% (VSS) on pass 7, met (`slice-signoff-8`); top 3.19% (VDD), 4.63% (VDD_AG), 2.46% (VSS) on the ninth round's second layout with the M8 and M9 mesh and 16 um bump pads, not met (the grid gives VDD_AG a sixth of M8 and M9 over the north row) | `slice-signoff-8`, `top-signoff-5` | afbacb9, this commit's bump sources |
 
 ## Closed and open
 
 Closed: the slice, signed off on pass 7 (`slice-signoff-8`); the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the ninth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the top's global route without overflow on the new floorplan; the clamp-sequence and command-loop checks on the sixth round.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round on the final slice views, at -160.5 ps (TNS -75.73 ns) and hold -57.4 ps at global route on its second layout (the ports' setup after hold padding, the descriptor port's narrow window, the north row's sum register placed in the spine 200 um from its logic, the ranker's `write_index` fanout), routed with two M6 shorts and signed off in part (setup -398.5 ps, hold -173.1 ps, port skew, slew on 222 pins); the top's IR drop (4.77% on VDD_AG against 2.1%, design review R3-29), its DRC, which has not run on this grid; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round on the final slice views, at -160.5 ps (TNS -75.73 ns) and hold -57.4 ps at global route on its second layout (the ports' setup after hold padding, the descriptor port's narrow window, the north row's sum register placed in the spine 200 um from its logic, the ranker's `write_index` fanout), routed with two M6 shorts and signed off in part (setup -398.5 ps, hold -173.1 ps, port skew, slew on 222 pins); the top's IR drop (4.63% on VDD_AG against 2.1% with 16 um pads; the grid does not yet give the north row the shares of design review DR-7, R3-29), its DRC, which has not run on this grid; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
