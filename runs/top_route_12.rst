@@ -120,3 +120,24 @@ each layer over the north row and leaves its sixth over the south row unused. Th
 that DR-7 asks for (``VDD_AG`` and ``VSS`` most of M8 and M9 over the north row, ``VDD``
 narrow there, and ``VDD`` the rest elsewhere) need a new grid and a layout from it; they
 are not built in this round.
+
+Why the port pads cost setup
+----------------------------
+
+The port step adds pads by direct edits of the database. A net whose pins change loses its
+parasitic estimate, and its wire then reads as no delay until the next estimate. On
+``top-cts-28``'s database, padding ``u_descriptor_queue.valid_q``'s input three times in a
+scratch session read, at SS on the path through that pin::
+
+    before any pad                          setup  48.5 ps   hold   3.2 ps
+    1 pad, no new estimate                  setup 142.6 ps   hold -61.4 ps
+    2 pads, no new estimate                 setup 118.4 ps   hold -43.6 ps
+    3 pads, no new estimate                 setup  94.2 ps   hold -32.5 ps
+    3 pads, estimated again                 setup -34.4 ps   hold  54.4 ps
+
+Without its wire, the path from ``desc_valid`` read short: hold looked failing, so the step
+padded it again in each round, and setup looked ample, so its 40 ps check never stopped
+it. ``flow/top/port_hold.tcl`` now estimates the parasitics at the start of each round and
+pads a net at one pin a round. With the estimate, this port has a window of about 52 ps on
+the tree's database (setup 48.5 ps, hold 3.2 ps), so one pad is all the step can give it
+while it keeps 40 ps of setup.

@@ -25,6 +25,13 @@ proc pad_port_holds {margin} {
     set block [ord::get_db_block]
     set padded 0
     for {set round 1} {$round <= 8} {incr round} {
+        # A net whose pins change loses its estimate, and its wire then reads as no delay:
+        # on top-cts-28's database a pad before desc_valid's register took that path's setup
+        # from 48.5 to 142.6 ps and its hold from 3.2 to -61.4 ps without a new estimate,
+        # and -34.4 and 54.4 ps with one after three pads. So each round starts from a new
+        # estimate and pads a net at one pin only.
+        estimate_parasitics -placement
+        set padded_nets {}
         set pins {}
         foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin] {
             if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
@@ -35,6 +42,9 @@ proc pad_port_holds {margin} {
         set added 0
         dict for {name pin} $pins {
             lassign $pin pin load
+            if {[dict exists $padded_nets [[$load getNet] getName]]} {
+                continue
+            }
             set setup [find_timing_paths -through $pin -path_delay max]
             if {[llength $setup] && [get_property [lindex $setup 0] slack] < 40.0} {
                 continue
@@ -43,6 +53,7 @@ proc pad_port_holds {margin} {
             $pad setLocation {*}[[$load getInst] getLocation]
             $pad setPlacementStatus PLACED
             set out [odb::dbNet_create $block [$pad getName]_y]
+            dict set padded_nets [[$load getNet] getName] 1
             [$pad findITerm A] connect [$load getNet]
             [$pad findITerm Y] connect $out
             $load disconnect
