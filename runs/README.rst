@@ -1351,3 +1351,23 @@ decided something stands beside this file.
      -
      -
      - top_route_12.rst
+   * - top-groute-26
+     - top
+     - top-groute-25 with slew repair at half the limits, stopped after two hours in its repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_12.rst
+   * - top-groute-27
+     - top
+     - top-groute-25 with the port step estimating each round and padding a net once a round (348 pads)
+     - -128.9
+     - -57.64
+     - -63.4
+     - 153 (first route)
+     -
+     -
+     - top_route_12.rst

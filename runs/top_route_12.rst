@@ -141,3 +141,28 @@ it. ``flow/top/port_hold.tcl`` now estimates the parasitics at the start of each
 pads a net at one pin a round. With the estimate, this port has a window of about 52 ps on
 the tree's database (setup 48.5 ps, hold 3.2 ps), so one pad is all the step can give it
 while it keeps 40 ps of setup.
+
+Global route with the mended port step
+--------------------------------------
+
+``top-groute-27`` (3 threads, 107 min) is ``top-groute-25`` with the port step of
+``flow/top/port_hold.tcl`` as mended: a new estimate each round and one pad a net a round.
+The step added 348 pads in eight rounds (131 in the first, against 373), 774 pins stayed
+under its 40 ps hold margin, and the pads moved at most 2.2 um::
+
+    top-groute-25   -182.0 ps   TNS -78.89 ns   hold -56.9 ps   (1,076 pads)
+    top-groute-27   -128.9 ps   TNS -57.64 ns   hold -63.4 ps   (348 pads)
+
+On the placement estimate the ports now have 210 failing endpoints at -56.6 ps (TNS
+-2.16 ns, ``s_axi_wvalid`` into the write channel's registers), against 507 at -110.2 ps
+(TNS -15.44 ns); the internal paths are unchanged at 50 endpoints and -108.1 ps. The worst
+internal path, lane 6's north relay from its ``out_valid`` register back to itself, was
+placed across the gap between slices 1 and 2 (x = 473 to 491 um) three times, between the
+channel (y = 218 to 226 um) and the spine (y = 23 to 25 um), so it carries three wires of
+about 195 um; the global route's repair put a buffer at one end of each
+(``wire20413``, ``wire20218``, ``wire20038``), and each crossing reads 141 to 161 ps. The
+loop has to be placed on one side of the gap, which is a change at global placement.
+
+``top-groute-26`` tried the slew repair at half the limits (``slew_margin`` 50) on
+``top-groute-25``'s flow: its repair had not finished after two hours, against 25 minutes
+at the usual 20% margin, and it was stopped.

@@ -32,7 +32,7 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 | Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass on slice pass 7 | `slice-signoff-8` | afbacb9 |
 | Top placed setup at SS | WNS no worse than -45 ps | -55.4 ps, TNS -0.21 ns (ninth round on the final slice views), not met; -161.3 ps before the job word's north branch took buffers of its own (`top-place-28`) | `top-place-29`, `runs/top_route_10.rst` | 0014a33 |
 | Top after the clock tree | met | setup -27.3 ps (TNS -1.81 ns), hold -45.5 ps (hold repair stopped at inputs of the descriptor queue, RSZ-0064), not met | `top-cts-28`, `runs/top_route_11.rst` | d3605fc |
-| Top global route | no overflow | 153 after the first route (147 on M6, in the channel beside slice 5's pins) with 0.6 and 0.4 kept on M2 and M3; setup -160.5 ps (TNS -75.73 ns) and hold -57.4 ps after hold repair and port padding, not met; 0 overflow, -161.9 ps, -8.88 ns and -76.4 ps on the first layout (`top-groute-21`) | `top-groute-23`, `runs/top_route_11.rst` | c107cf5 |
+| Top global route | no overflow | 153 after the first route (147 on M6, in the channel beside slice 5's pins) with 0.6 and 0.4 kept on M2 and M3; setup -128.9 ps (TNS -57.64 ns) and hold -63.4 ps with the mended port step (`top-groute-27`, ports -56.6 ps on the placement estimate against -110.2 ps), not met; -160.5 ps, -75.73 ns and -57.4 ps before it (`top-groute-23`); 0 overflow, -161.9 ps, -8.88 ns and -76.4 ps on the first layout (`top-groute-21`) | `top-groute-27`, `top-groute-23`, `runs/top_route_12.rst`, `runs/top_route_11.rst` | aafb8fb, c107cf5 |
 | Top detailed route | no violation | 24 after 13 passes on the first layout of the ninth round (all M5 against VDD under the north slices' pin edge, since cut back), not met; 4 on the second layout after 13 passes (two M6 shorts, one VDD_AG and one VSS) | `top-route-14`, `top-route-15`, `runs/top_route_10.rst`, `runs/top_route_11.rst` | 0014a33, c107cf5 |
 | Top sign-off, ninth round, partial | SIGNOFF PASS | FAIL on a stale pending row (levels); open: setup -398.5 ps at SS (652 endpoints), hold -173.1 ps, port skew 187.3 ps, slew on 222 pins, IR 4.77% (VDD_AG), 2 shorts in routing and LVS; placement, structure, grid, macros, crossings, parasitics and corners pass; no DRC run | `top-signoff-4`, `runs/top_route_11.rst` | c107cf5 |
 | Top sign-off, fifth round, partial | SIGNOFF PASS | setup -404.1 ps at SS (777 endpoints), hold -162.4 ps, slew on 293 pins, port skew on 1 register, IR 9.51% (VSS), 8 LVS shorts, not met; macros, grid, structure, crossings, placement, parasitics and corners pass; no DRC run | `top-signoff-3`, `runs/top_route_5.rst` | b5a4aa5 |
@@ -50,7 +50,7 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 
 Closed: the slice, signed off on pass 7 (`slice-signoff-8`); the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the ninth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the top's global route without overflow on the new floorplan; the clamp-sequence and command-loop checks on the sixth round.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round on the final slice views, at -160.5 ps (TNS -75.73 ns) and hold -57.4 ps at global route on its second layout (the ports' setup after hold padding, the descriptor port's narrow window, the north row's sum register placed in the spine 200 um from its logic, the ranker's `write_index` fanout), routed with two M6 shorts and signed off in part (setup -398.5 ps, hold -173.1 ps, port skew, slew on 222 pins); the top's IR drop (4.63% on VDD_AG against 2.1% with 16 um pads; the grid does not yet give the north row the shares of design review DR-7, R3-29), its DRC, which has not run on this grid; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round on the final slice views, at -128.9 ps (TNS -57.64 ns) and hold -63.4 ps at global route with the mended port step (`top-groute-27`; the descriptor port's narrow window, lane 6's north relay placed across the gap between slices 1 and 2 three times, the north row's sum register placed in the spine 200 um from its logic, the ranker's `write_index` fanout), routed with two M6 shorts and signed off in part (setup -398.5 ps, hold -173.1 ps, port skew, slew on 222 pins); the top's IR drop (4.63% on VDD_AG against 2.1% with 16 um pads; the grid does not yet give the north row the shares of design review DR-7, R3-29), its DRC, which has not run on this grid; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
