@@ -1371,3 +1371,23 @@ decided something stands beside this file.
      -
      -
      - top_route_12.rst
+   * - top-route-16
+     - top
+     - detailed route of top-groute-25 with the tree rule on 84 long clock nets, 12 threads, in progress (pass 0: 22,277 violations in 1 h 40 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_12.rst
+   * - top-place-30
+     - top
+     - trial: the north relays' registers fixed in the channel during global placement (not adopted; ideal clocks)
+     - -143.5
+     - -2.49
+     -
+     -
+     -
+     -
+     - top_route_12.rst

@@ -166,3 +166,38 @@ loop has to be placed on one side of the gap, which is a change at global placem
 ``top-groute-26`` tried the slew repair at half the limits (``slew_margin`` 50) on
 ``top-groute-25``'s flow: its repair had not finished after two hours, against 25 minutes
 at the usual 20% margin, and it was stopped.
+
+North relays in the channel (trial, not adopted)
+-------------------------------------------------
+
+The Design specification (Floorplan) puts each north lane's second ingest relay in the
+channel beside the slice pins. Global placement moves into the channel only the registers
+that drive a north slice pin, and on ``top-cts-28`` lane 6's second relay had its
+``out_valid`` register in the channel and its 128 entry registers, indices and count in
+the spine (x = 482 to 492 um, y = 20 to 24 um); its entry mux therefore fed the slice pins
+across the south row, which is ``top-route-15``'s worst path at sign-off (``read_index``
+into ``u_slice_6/re_data[27]``).
+
+A trial fixed the four north relays' registers (284) in the channel during global
+placement, each entry bit under its slice's ``re_data`` pin and the rest under ``re_valid``,
+and released them after it (``top-place-30``, 3 threads: global placement 17.5 min,
+placement 5.5 min). The relay's loop left the worst paths, but the placed timing (ideal
+clocks) got worse elsewhere, and the tree's setup repair began from -352.9 ps (557
+endpoints) where ``top-cts-28``'s began from -218.7 ps (412)::
+
+    top-place-29   internal 10 failing, -55.4 ps (lane 6's relay out_valid loop)
+    top-place-30   internal 28 failing, -143.5 ps (the descriptor queue's south_word
+                   into north_word[1], the job word's crossing to the channel)
+
+The trial is not in the flow; its tree (``top-cts-29``) had not finished when this record
+was written. Keeping the relay whole in the channel without pushing the job word's
+crossing out of its cycle is the next placement question.
+
+Detailed route of top-groute-25 (in progress)
+---------------------------------------------
+
+``top-route-16`` routes ``top-groute-25``'s database with the tree's rule on 84 long clock
+nets (12 threads, started at 18:08): pass 0 took 1 h 40 min and left 22,277 violations
+(``top-route-15``: 19,359 in 1 h 01 min on 14 threads), and pass 1 stood at 80% with 6,440
+after a further 1 h 40 min. Its database is the flow of commit 60a00b0; the port step's
+mend (aafb8fb) came after its global route.
