@@ -1391,3 +1391,13 @@ decided something stands beside this file.
      -
      -
      - top_route_12.rst
+   * - top-cts-29
+     - top
+     - trial: clock tree of top-place-30 (3 threads, 52 min)
+     - -42.5
+     - -5.51
+     - -34.7
+     -
+     -
+     -
+     - top_route_12.rst

@@ -189,9 +189,18 @@ endpoints) where ``top-cts-28``'s began from -218.7 ps (412)::
     top-place-30   internal 28 failing, -143.5 ps (the descriptor queue's south_word
                    into north_word[1], the job word's crossing to the channel)
 
-The trial is not in the flow; its tree (``top-cts-29``) had not finished when this record
-was written. Keeping the relay whole in the channel without pushing the job word's
-crossing out of its cycle is the next placement question.
+Its tree (``top-cts-29``, 3 threads, 52 min) then read -42.5 ps (TNS -5.51 ns) and hold
+-34.7 ps, against ``top-cts-28``'s -27.3 ps (TNS -1.81 ns) and -45.5 ps. By class::
+
+                 internal                       ports
+    top-cts-28   15 failing, -27.3 ps, -0.16 ns   202 failing, -19.9 ps, -1.65 ns
+    top-cts-29    2 failing, -40.5 ps, -0.07 ns   411 failing, -42.5 ps, -5.44 ns
+
+The internal paths are better (the worst is a north clock gate's enable, -40.5 ps), and no
+relay path is among the worst; the ports are worse, led by ``re_data`` into the south and
+north ingest stages. The trial is not in the flow (its patch is kept outside the
+repository): whether the shorter internal wires outweigh the ports' 22.6 ps is for global
+route to show.
 
 Detailed route of top-groute-25 (in progress)
 ---------------------------------------------
