@@ -1373,12 +1373,22 @@ decided something stands beside this file.
      - top_route_12.rst
    * - top-route-16
      - top
-     - detailed route of top-groute-25 with the tree rule on 84 long clock nets, 12 threads, in progress (pass 0: 22,277 violations in 1 h 40 min)
+     - detailed route of top-groute-25 with the tree rule on 84 long clock nets, 8 passes, 4 h 20 min on 12 threads; routed extraction before the swaps
+     - -173.3
+     - -51.89
+     - -59.5
      -
+     - 4
      -
+     - top_route_12.rst
+   * - top-final-5
+     - top
+     - swap stage (clock tree kept, 261 cells to RVT for hold) and final stage of top-route-16
+     - -97.2
+     - -0.76
+     - -52.6
      -
-     -
-     -
+     - 4
      -
      - top_route_12.rst
    * - top-place-30

@@ -202,11 +202,41 @@ north ingest stages. The trial is not in the flow (its patch is kept outside the
 repository): whether the shorter internal wires outweigh the ports' 22.6 ps is for global
 route to show.
 
-Detailed route of top-groute-25 (in progress)
----------------------------------------------
+Detailed route of top-groute-25 with the ruled clock nets
+---------------------------------------------------------
 
-``top-route-16`` routes ``top-groute-25``'s database with the tree's rule on 84 long clock
-nets (12 threads, started at 18:08): pass 0 took 1 h 40 min and left 22,277 violations
-(``top-route-15``: 19,359 in 1 h 01 min on 14 threads), and pass 1 stood at 80% with 6,440
-after a further 1 h 40 min. Its database is the flow of commit 60a00b0; the port step's
-mend (aafb8fb) came after its global route.
+``top-route-16`` routed ``top-groute-25``'s database with the tree's rule on 84 long clock
+nets (12 threads, 4 h 20 min, peak about 15 GB), by the flow of commit 60a00b0; the port
+step's mend (aafb8fb) came after its global route. It stopped with 4 violations::
+
+    pass 0   22,277 violations   1 h 40 min
+    pass 1    2,654              1 h 40 min
+    pass 2    1,681
+    pass 3       90
+    passes 4 to 8   9, then 4 in each
+
+The 4 are the two M6 shorts of ``top-route-15`` at the same places, against slice 7's
+shapes at its east edge: ``net19921`` at (805.0, 253.5 um), touching ``VDD_AG``, and
+``scan_in[295]`` from x = 774.0 to 805.0 um at y = 344.8 um, touching ``VSS``. Both come
+back from the same nets on a different route, so they are a fixed property of the
+floorplan or of the slice's abstract there; they are not traced yet.
+
+The routed clock tree now follows its estimate. Against the tree's figures, the 6,896
+core registers came 19.2 ps later at the median (47.9 ps on ``top-route-15``), 79.0 ps at
+the 95th percentile (189.9 ps) and 96.5 ps at most (243.1 ps); none came 100 ps late
+(609 more than 150 ps late before). The combiner register that came 243 ps late now comes
+96 ps late, and the slices' clock pins stand within 40 ps of their estimate.
+
+The ECO stage passed the database on, and the swap stage (clock tree kept) read the routed
+extraction at SS with the flow SDC::
+
+                                 setup       TNS          hold
+    top-route-15, before swaps   -276.8 ps   -108.58 ns   -169.9 ps
+    top-route-15, top-final-4    -398.5 ps    -19.60 ns   -173.1 ps
+    top-route-16, before swaps   -173.3 ps    -51.89 ns    -59.5 ps
+    top-route-16, top-final-5     -97.2 ps     -0.76 ns    -52.6 ps
+
+It moved 261 cells to RVT on 830 hold paths under its 10 ps margin and 1,077 cells in all,
+left out 375 swaps that would change pins, and kept every wire. ``top-final-5`` is the
+final database and GDS of this layout; its partial sign-off was started at the end of the
+session.
