@@ -1391,6 +1391,16 @@ decided something stands beside this file.
      - 4
      -
      - top_route_12.rst
+   * - top-signoff-6
+     - top
+     - sign-off of top-final-5 without routing, LVS, IR, DRC and the benches (clocks not ended at the session's end): open slack and electrical (slew on 222 pins), 7 checks pass
+     - -97.2
+     - -8.57
+     - -71.8
+     -
+     -
+     -
+     - top_route_12.rst
    * - top-place-30
      - top
      - trial: the north relays' registers fixed in the channel during global placement (not adopted; ideal clocks)

@@ -240,3 +240,31 @@ It moved 261 cells to RVT on 830 hold paths under its 10 ps margin and 1,077 cel
 left out 375 swaps that would change pins, and kept every wire. ``top-final-5`` is the
 final database and GDS of this layout; its partial sign-off was started at the end of the
 session.
+
+Sign-off of top-final-5 (partial)
+---------------------------------
+
+``signoff run signoff/pucch_top.toml -D slice=build/pass7/slice -D top=build/pass7/top
+--only slack,clocks,electrical,macros,grid,parasitics,corners,levels,placement,structure,crossings
+-j 14 --out build/signoff/pucch_top_12`` (``top-signoff-6``, without ``--record``; routing,
+LVS, IR, DRC, the benches, coverage, mutants, equivalence and power left out for time; IR
+on this grid is ``top-signoff-5``'s figure). Read at the end of the session, before its
+clocks check had ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Result
+   * - placement, structure, crossings, grid, macros, parasitics, corners
+     - pass
+   * - slack
+     - setup -97.2 ps at SS in ``func`` (416 of 17,592 endpoints, TNS -8.57 ns; worst lane 6's second relay, ``read_index`` into ``u_slice_6/re_data[27]``, the path the relay trial above moves), -88.1 ps in ``muted``; output setup -37.1 ps at ``res_data[5]``; hold -52.2 ps at SS, -63.9 ps at TT and -71.8 ps at FF (``desc_data[97]`` into ``u_descriptor_queue.staged_sequence[4]``, 712 endpoints at FF); top-signoff-4 read -398.5 ps and hold -173.1 ps
+   * - electrical
+     - slew on 222 pins at SS, 111 at TT and 120 at FF (worst 687.9 ps at ``wire16183/A``, a signal repeater, against 320 ps); the clock net that led top-signoff-4 (``wire16732/A``) is no longer among them
+   * - clocks
+     - not ended when this record was written
+
+On the final netlist the clamp check passed (592 north outputs, 592 clamps) and so did the
+top scan flush (356 chains, longest 314 flops, 570 cycles).

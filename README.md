@@ -5,7 +5,7 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top: the north ports' beats at a mute and the descriptor port at an AXI reset.
 
 - Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
-- The top of the ninth round ran on slice pass 7's final views (`runs/top_route_10.rst`), and again from the same placement (`runs/top_route_11.rst`). Those views give the slice 460.1 ps of internal clock latency at SS. The job word's channel loads take a buffer of their own at each net's driver (placed setup -55.4 ps, `top-place-29`), and after the tree the top reads -27.3 ps (TNS -1.81 ns) and hold -45.5 ps (`top-cts-28`). The first layout (`top-route-14`) stopped after 13 detailed-route passes with 24 violations, all M5 against VDD under the north slices' pin edge, read -194.6 ps (TNS -11.93 ns) and hold -89.0 ps on its routed wires, and its ECO route, which took up the whole top again, was stopped. The second layout cuts those VDD straps back to their last M5 via, keeps more of M2 and M3 in reserve, repairs hold at global route on the placement estimate with 40 ps of margin and pads the ports' hold paths at their branch pins (`top-groute-23`: -160.5 ps, TNS -75.73 ns, hold -57.4 ps, the padding costing the ports' setup), and adds no cell after detailed routing, since a trial ECO route that kept the other wires stood at 117,504 violations at 10% of its first pass. Its detailed route (`top-route-15`, 2 h 52 min on 14 threads) left 4 violations (two M6 shorts) after 13 passes, and its sign-off without DRC and the benches (`top-signoff-4`) reads setup -398.5 ps at SS, hold -173.1 ps, port skew 187.3 ps, slew on 222 pins, IR drop 4.77% (VDD_AG), 4.04% (VDD) and 2.63% (VSS), and the 2 shorts in LVS; placement, structure, grid, macros, crossings, parasitics and corners pass, and the clamp check and scan flush pass on its final netlist. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`). `runs/top_route_12.rst` traces that layout's hold, port skew and worst slew to its routed clock tree, where long clock nets without the tree's spacing rule came up to 243 ps later than the tree's estimate and the swap stage had swapped the slices' clock trunk to SLVT; the detailed route now gives those nets the rule and the swap stage keeps the clock tree. The third layout from the same tree (`top-route-16`) routed with the same two M6 shorts at slice 7's east edge, its routed clock came at most 96.5 ps after the tree's estimate (243.1 ps before), and after the swap stage it reads -97.2 ps (TNS -0.76 ns) and hold -52.6 ps on the flow's extraction (`top-final-5`, against -398.5 ps and -173.1 ps for `top-final-4`); it has no sign-off yet. The port step's mend (`top-groute-27`, -128.9 ps at global route against -182.0 ps) came after that layout's global route.
+- The top of the ninth round ran on slice pass 7's final views (`runs/top_route_10.rst`), and again from the same placement (`runs/top_route_11.rst`). Those views give the slice 460.1 ps of internal clock latency at SS. The job word's channel loads take a buffer of their own at each net's driver (placed setup -55.4 ps, `top-place-29`), and after the tree the top reads -27.3 ps (TNS -1.81 ns) and hold -45.5 ps (`top-cts-28`). The first layout (`top-route-14`) stopped after 13 detailed-route passes with 24 violations, all M5 against VDD under the north slices' pin edge, read -194.6 ps (TNS -11.93 ns) and hold -89.0 ps on its routed wires, and its ECO route, which took up the whole top again, was stopped. The second layout cuts those VDD straps back to their last M5 via, keeps more of M2 and M3 in reserve, repairs hold at global route on the placement estimate with 40 ps of margin and pads the ports' hold paths at their branch pins (`top-groute-23`: -160.5 ps, TNS -75.73 ns, hold -57.4 ps, the padding costing the ports' setup), and adds no cell after detailed routing, since a trial ECO route that kept the other wires stood at 117,504 violations at 10% of its first pass. Its detailed route (`top-route-15`, 2 h 52 min on 14 threads) left 4 violations (two M6 shorts) after 13 passes, and its sign-off without DRC and the benches (`top-signoff-4`) reads setup -398.5 ps at SS, hold -173.1 ps, port skew 187.3 ps, slew on 222 pins, IR drop 4.77% (VDD_AG), 4.04% (VDD) and 2.63% (VSS), and the 2 shorts in LVS; placement, structure, grid, macros, crossings, parasitics and corners pass, and the clamp check and scan flush pass on its final netlist. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`). `runs/top_route_12.rst` traces that layout's hold, port skew and worst slew to its routed clock tree, where long clock nets without the tree's spacing rule came up to 243 ps later than the tree's estimate and the swap stage had swapped the slices' clock trunk to SLVT; the detailed route now gives those nets the rule and the swap stage keeps the clock tree. The third layout from the same tree (`top-route-16`) routed with the same two M6 shorts at slice 7's east edge, its routed clock came at most 96.5 ps after the tree's estimate (243.1 ps before), and after the swap stage it reads -97.2 ps (TNS -0.76 ns) and hold -52.6 ps on the flow's extraction (`top-final-5`, against -398.5 ps and -173.1 ps for `top-final-4`). Its partial sign-off (`top-signoff-6`, without routing, LVS, IR, DRC and the benches) reads setup -97.2 ps at SS (416 endpoints, led by lane 6's second relay into slice 6), hold -71.8 ps at FF (`desc_data` into the descriptor queue), output setup -37.1 ps and slew on 222 pins; placement, structure, crossings, grid, macros, parasitics and corners pass, and the clamp check and scan flush pass on its final netlist. The port step's mend (`top-groute-27`, -128.9 ps at global route against -182.0 ps) came after that layout's global route.
 - Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_9.rst`.
 
 Each miss stands in `signoff/pending` with its figure and cause.
