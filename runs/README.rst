@@ -1393,7 +1393,7 @@ decided something stands beside this file.
      - top_route_12.rst
    * - top-signoff-6
      - top
-     - sign-off of top-final-5 without routing, LVS, IR, DRC and the benches (clocks not ended at the session's end): open slack and electrical (slew on 222 pins), 7 checks pass
+     - sign-off of top-final-5 without routing, LVS, IR, DRC and the benches: SIGNOFF FAIL (levels: no slice run in this build folder), open slack, clocks (port skew 85.7 ps) and electrical (slew on 222 pins), 7 checks pass
      - -97.2
      - -8.57
      - -71.8

@@ -248,8 +248,7 @@ Sign-off of top-final-5 (partial)
 --only slack,clocks,electrical,macros,grid,parasitics,corners,levels,placement,structure,crossings
 -j 14 --out build/signoff/pucch_top_12`` (``top-signoff-6``, without ``--record``; routing,
 LVS, IR, DRC, the benches, coverage, mutants, equivalence and power left out for time; IR
-on this grid is ``top-signoff-5``'s figure). Read at the end of the session, before its
-clocks check had ended:
+on this grid is ``top-signoff-5``'s figure). Its verdict:
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +263,9 @@ clocks check had ended:
    * - electrical
      - slew on 222 pins at SS, 111 at TT and 120 at FF (worst 687.9 ps at ``wire16183/A``, a signal repeater, against 320 ps); the clock net that led top-signoff-4 (``wire16732/A``) is no longer among them
    * - clocks
-     - not ended when this record was written
+     - port skew 85.7 ps at SS against 44.4 ps (95 of 1,056 port registers; the descriptor queue's staged registers at 1,215 ps against a mean of 1,129 ps), 77.6 ps at TT, 74.8 ps at FF; top-signoff-4 read 187.3 ps
+   * - levels
+     - fails: no run of the slice's own has judged the slice GDS in this run's build folder, a copy of the one that ``slice-signoff-8`` judged; the run's verdict was SIGNOFF FAIL on this alone, with slack, clocks and electrical open
 
 On the final netlist the clamp check passed (592 north outputs, 592 clamps) and so did the
 top scan flush (356 chains, longest 314 flops, 570 cycles).
