@@ -236,7 +236,7 @@ $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(TOP_SLICE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/floorplan.tcl flow/pucch_top.upf $(KIT_TCL) $(SCAN_TCL) $(TOP_SDC)
 
 $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/top/pdn.tcl flow/pucch_top.upf $(GRID_TCL)
+	@$(STAMP) $@ $< flow/top/pdn.tcl flow/top/mesh.tcl flow/pucch_top.upf $(GRID_TCL)
 
 $(TOP)/4_global_place.stamp: $(TOP)/3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/top/global_place.tcl flow/top/wires.tcl $(PLACE_TCL) $(SCAN_TCL) $(TOP_SDC)
@@ -264,7 +264,7 @@ $(TOP)/7_eco_repair.stamp: $(TOP)/7_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/eco_repair.tcl flow/top/port_hold.tcl flow/common/eco_repair.tcl $(KIT_TCL) $(TOP_SDC)
 
 $(TOP)/7_eco.stamp: $(TOP)/7_eco_repair.odb FORCE
-	@$(STAMP) $@ $< $(TOP)/reports/7_eco_nets.txt $(TOP_SLICE_VIEWS) flow/top/eco.tcl flow/common/eco_route.tcl flow/common/fill.tcl $(KIT_TCL)
+	@$(STAMP) $@ $< $(TOP)/reports/7_eco_nets.txt $(TOP)/reports/7_route_drc.rpt $(TOP_SLICE_VIEWS) flow/top/eco.tcl flow/top/reroute.tcl flow/common/eco_route.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(TOP)/7_swap.stamp: $(TOP)/7_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/swap.tcl flow/common/swap.tcl flow/common/swap_apply.tcl flow/common/fill.tcl $(KIT_TCL) $(TOP_SDC)
@@ -443,6 +443,6 @@ own-checks: $(TOP)/8_final.gds
 # signoff's feed points for the top's IR drop, from its power grid
 .PHONY: bumps
 bumps: $(TOP)/3_pdn.odb
-	ODB=$< SLICE_LEF=$(SLICE)/pucch_slice.lef OUT=signoff/pucch_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	ODB=$< OUT=signoff/pucch_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
 include flow/views.mk

@@ -45,7 +45,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - DR-7
      - The north row draws 2.4 W/mm2, and with three rails sharing M8 and M9 its ``VDD_AG`` drop was about 2.9%, over the top's share.
      - medium
-     - Split of 0.3% in the slice and 2.1% in the top, and each bump modelled as the strap points under a 16 um pad. The grid does not yet give the north row larger shares: M8 and M9 repeat ``VDD``, ``VSS``, ``VDD_AG``, ``VSS`` over the whole block, so ``VDD_AG`` has a sixth of each layer and ``VSS`` a third. Open: sign-off IR on top-final-4 with the 16 um pads reads ``VDD_AG`` 4.63%, ``VDD`` 3.19% and ``VSS`` 2.46% against 2.1% (top-signoff-5).
+     - Split of 0.3% in the slice and 2.1% in the top, and each bump modelled as the strap points under a 16 um pad. Over each slice the M8 straps alternate between ``VSS`` and the slice's supply, M9 alternates between ``VSS`` and the supply of the row beneath, and the straps under each bump take its rail (``flow/top/mesh.tcl``). Open: sign-off IR reads ``VDD_AG`` 2.76%, ``VDD`` 2.26% and ``VSS`` 2.57% against 2.1% with this mesh (top-signoff-7), against 4.63%, 3.19% and 2.46% with equal shares (top-signoff-5); 1.64% of ``VDD_AG``'s drop lies between the slices' M6 pins and the M7 straps of the slice grid.
      - sign-off IR at both levels, IR maps of both rails
    * - DR-8
      - An unmute 500 cycles after a mute found ``pwr_ag_good`` still high, opened the clamps at once, and the rail could then fall with the clamps open. A rail lost while unmuted was never seen.
@@ -290,7 +290,7 @@ The plan was reviewed by reading it against the requirements before design work 
    * - R3-29
      - The bump sources put each rail on its own 50 um grid, offset by a third of the pitch (``VDD`` and ``VSS`` from 25 and 41.7 um inside the die's corner, ``VDD_AG`` from 58.3 um inside the north row's). Bumps of different rails then stand 16.9 um apart, for example ``VDD_AG`` at (58.3, 288.7) and ``VSS`` at (41.7, 291.7), which a bump array at the specification's 50 um pitch cannot have, so over the north row the model has three bumps where the die offers one. An estimate from a sheet model of the ``VDD_AG`` straps of M8 and M9 alone (a sixth of each layer at 0.4 ohm a square, 37 mW a north slice) gives 1.7% with the modelled bumps, 1.9% with half the sites of one 50 um array over the north row, and 2.9% with a third of them, against the top's 2.1%.
      - medium
-     - Fixed in the model. The bump sources now stand on one 50 um array from the die's corner, alternating between ``VDD_AG`` and ``VSS`` over the north row and between ``VDD`` and ``VSS`` elsewhere. The straps stay in equal shares over both rows, ``VSS`` with a third of M8 and M9 and the other rails a sixth each. Open until sign-off IR on the new grid is within 2.1%.
+     - Fixed in the model. The bump sources now stand on one 50 um array from the die's corner, alternating between ``VDD_AG`` and ``VSS`` over the north row and between ``VDD`` and ``VSS`` elsewhere. Open until sign-off IR is within 2.1% (2.76% on ``VDD_AG`` on top-signoff-7, DR-7).
      - sign-off IR at the top with the new bump sources, IR maps of both rails
    * - R3-30
      - The Integration notes still place all scan ports on the west edge above the keep-out and count 300 chains. The floorplan puts each slice's 82 scan ports at the die edge in its own column, those of slices 4 to 7 on the north edge, so a die routed from the notes misses 656 of the block's 712 scan pins.

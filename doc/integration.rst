@@ -119,9 +119,9 @@ The powers are the planning estimates of the Design specification (37 mW a slice
 
 The bumps stand on one array of sites at 50 um pitch in both directions, centred at x = 25 + 50i and y = 25 + 50j um (18 columns by 8 rows). The site at (25, 25) lies over the PLL keep-out and is left out. A site with i + j odd is ``VSS``. A site with i + j even is ``VDD_AG`` when its centre lies over the north row (the bounding box of slices 4 to 7, rows j = 5 to 7) and ``VDD`` elsewhere. That gives 47 ``VDD``, 72 ``VSS`` and 24 ``VDD_AG`` bumps, so ``VDD_AG`` has bumps over the north row only. At the estimated power each ``VDD`` bump carries about 5.3 mA, each ``VDD_AG`` bump 8.8 mA and each ``VSS`` bump 6.4 mA, and 1.25 times that at the load of the IR limit.
 
-Each bump is taken as a 16 um pad on the M9 straps of its rail beneath it. For static IR analysis ``scripts/bump_sources.tcl`` writes each pad as points 3 um apart along those straps into ``signoff/pucch_top.bumps.toml``, and stops if a site has no strap of its rail under it. ``make bumps`` writes the file again from the grid database after any change to the grid.
+Each bump is taken as a 16 um pad on the M9 straps of its rail beneath it. For static IR analysis ``scripts/bump_sources.tcl`` writes each pad as points 3 um apart along those straps into ``signoff/pucch_top.bumps.toml``, keeping only points whose strap-wide square lies wholly under the pad, and stops if a site has no strap of its rail under it. ``make bumps`` writes the file again from the grid database after any change to the grid.
 
-M8 (horizontal) and M9 (vertical) carry a mesh over the whole block, the keep-out included. Each layer repeats ``VDD``, ``VSS``, ``VDD_AG``, ``VSS`` every 12.4 um from an offset of 6.0 um, in straps of 2.0 um with 1.1 um between them, so ``VSS`` takes about a third of each layer and each supply a sixth. The mesh carries ``VDD_AG`` over the south row too, which joins the four north slices into one net. The die connects its pads to the M9 straps of the matching rail. The grid below M8 and the split of the IR limit between the levels are described in Design specification, Power grid. The IR drop of this grid has not yet been measured by sign-off.
+M8 (horizontal) and M9 (vertical) carry a mesh over the whole block, the keep-out included, in straps of 2.0 um every 3.1 um. Over the spine, the channels and the east block, M8 repeats ``VDD``, ``VSS``, ``VDD_AG``, ``VSS``, and its straps there carry the stacked vias from the M5 straps. Over each slice the M8 straps alternate between ``VSS`` and the slice's supply (``VDD_AG`` over the north row, ``VDD`` over the south row). M9 has sixteen straps under each column of bump sites, alternating between ``VSS`` and the supply of the row beneath, split at the spine, with a ``VDD`` strap over each channel of the north row. Under each bump the five M9 straps, and over the slices the five M8 straps of its row, take the bump's rail, so that each pad lands on five straps of its own rail. The ``VDD_AG`` straps of M8 in the north row's channels join the four north slices into one net. The die connects its pads to the M9 straps of the matching rail. The grid below M8 and the split of the IR limit between the levels are described in Design specification, Power grid. Sign-off measures 2.26% on ``VDD``, 2.76% on ``VDD_AG`` and 2.57% on ``VSS`` against the top's 2.1% (``top-signoff-7``, on the third layout with this mesh).
 
 The UPF delivered with the netlists (``flow/pucch_top.upf``) describes:
 

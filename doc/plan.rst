@@ -603,9 +603,9 @@ The static IR drop may be 3% on each rail at 1.25 times the sustained 32-antenna
 
 The slice (``flow/slice/pdn.tcl``) has rails on M1 and M2 along its rows, M5 straps of 0.12 um in pairs every 2.7 um, and M6 straps of 0.288 um in pairs every 5.4 um, which are its supply pins. M5 stands at half the M6 pitch to shorten the rails between straps, because at 5.4 um the drop reached 0.367% at the clock buffers above the west SRAMs. Over each SRAM, M5 straps every 1.08 um join its M4 supply pins to M6, because with the core's M5 straps alone the estimate SRAM's pins dropped 0.65%. Slice pass 4 dropped 0.243% on ``VDD`` and 0.249% on ``VSS`` (``slice-signoff-4``). Pass 5 has the same grid and has not been measured.
 
-The top (``flow/top/pdn.tcl``) has rails on M1 and M2 along its own rows and M5 straps of 0.216 um in pairs every 5.4 um in the spine, the channels and the east block. The slices cut the M5 straps, and stacked vias join the straps to M8 through six rows of cuts at 78 nm, because the default cut arrays of the stack failed the V6 spacing and M6 width rules (20,740 and 321 markers in ``top-signoff-2``, on ``top-route-12``). Over each slice, M7 straps of 0.544 um in pairs every 10.8 um join the slice's M6 pins to the M8 straps of the slice's supply, ``VDD`` over the south row and ``VDD_AG`` over the north row. M8 and M9 carry the mesh that the bumps land on, in equal shares over both rows with ``VSS`` at a third of each layer and each supply at a sixth (Integration notes, Bumps and supplies). The top's M5 straps were widened from 0.12 um every 10.8 um after the drop on ``top-route-12`` reached 4.30% on ``VDD`` and 4.46% on ``VSS`` at the clock buffers along the spine's north edge. After the grid is built the flow stops on any supply pin without a net and on an open grid of ``VDD``, ``VDD_AG`` or ``VSS``, and on any north scan port within a spacing of an M7 strap.
+The top (``flow/top/pdn.tcl``) has rails on M1 and M2 along its own rows and M5 straps of 0.216 um in pairs every 5.4 um in the spine, the channels and the east block. The slices cut the M5 straps, and stacked vias join the straps to M8 through six rows of cuts at 78 nm, because the default cut arrays of the stack failed the V6 spacing and M6 width rules (20,740 and 321 markers in ``top-signoff-2``, on ``top-route-12``). Over each slice, M7 straps of 0.544 um in pairs every 10.8 um join the slice's M6 pins to the M8 straps of the slice's supply, ``VDD`` over the south row and ``VDD_AG`` over the north row. M8 and M9 carry the mesh that the bumps land on (Integration notes, Bumps and supplies). ``flow/top/mesh.tcl`` rebuilds both layers after pdngen: over each slice the M8 straps alternate between ``VSS`` and the slice's supply, M9 alternates between ``VSS`` and the supply of the row beneath, and the straps under each bump take its rail. M8 keeps pdngen's straps and nets over the spine, the channels and the east block, where the stacked vias from M5 land, so the mesh leaves M1 to M7 exactly as they were and can be rebuilt on a routed layout. The top's M5 straps were widened from 0.12 um every 10.8 um after the drop on ``top-route-12`` reached 4.30% on ``VDD`` and 4.46% on ``VSS`` at the clock buffers along the spine's north edge. After the grid is built the flow stops on any supply pin without a net and on an open grid of ``VDD``, ``VDD_AG`` or ``VSS``, and on any north scan port within a spacing of an M7 strap.
 
-``VDD_AG`` is the tight rail, since it has half the bump sites over the north row and a sixth of M8 and M9. A sheet model of its M8 and M9 straps alone gives about 1.9% at the workload's power against the top's 2.1% (Design review, R3-29). The first grid, 1.6 um straps of each rail every 25 um with each bump taken as one point, dropped 6.07% on ``VDD``, 5.42% on ``VDD_AG`` and 9.51% on ``VSS`` (``top-signoff-3``, on ``top-route-13``). The present grid and bump model have not been measured by sign-off.
+``VDD_AG`` is the tight rail, since it has half the bump sites over the north row. The first grid, 1.6 um straps of each rail every 25 um with each bump taken as one point, dropped 6.07% on ``VDD``, 5.42% on ``VDD_AG`` and 9.51% on ``VSS`` (``top-signoff-3``, on ``top-route-13``). With equal shares of 2.0 um straps every 3.1 um over the whole block and 16 um pads, sign-off read 3.19%, 4.63% and 2.46% (``top-signoff-5``), and with the present mesh 2.26%, 2.76% and 2.57% (``top-signoff-7``), against the top's 2.1%. Of the present drop on ``VDD_AG``, 1.64% stays with M8 and M9 at nearly no resistance: each slice's current enters the analysis at its M6 supply pins and runs up to 4 um on M6 to the nearest M7 strap of the slice grid, so the share can only close with denser M7 straps over the slices, which also carry the top's signals.
 
 Measured figures
 ----------------

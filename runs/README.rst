@@ -1421,3 +1421,63 @@ decided something stands beside this file.
      -
      -
      - top_route_12.rst
+   * - top-reroute-1
+     - top
+     - trial of the reroute stage on top-route-16: net19921 and scan_in[295] routed again with every other net held (2 threads, 9 min); only those two nets differ
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top_route_13.rst
+   * - top-mesh-1
+     - top
+     - sign-off's PSM scripts of top-signoff-5 on a copy of top-final-5: VDD 3.19%, VDD_AG 4.63%, VSS 2.46%, equal to sign-off's
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_13.rst
+   * - top-mesh-2
+     - top
+     - the same on top-final-5 with M8 and M9 rails by region, no landings: VDD_AG 2.91%
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_13.rst
+   * - top-mesh-3
+     - top
+     - the same with M9 landings under the bumps: VDD_AG 2.85%, VSS 2.46%
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_13.rst
+   * - top-mesh-4
+     - top
+     - the same with M8 and M9 landings (adopted as flow/top/mesh.tcl): VDD 2.26%, VDD_AG 2.76%, VSS 2.57%
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_13.rst
+   * - top-signoff-7
+     - top
+     - sign-off grid, IR and LVS of top-mesh-4's database (top-final-5 with the rebuilt mesh): grid passes; IR VDD 2.26%, VDD_AG 2.76%, VSS 2.57%; LVS the two known shorts only
+     -
+     -
+     -
+     -
+     - 2 shorts
+     -
+     - top_route_13.rst

@@ -1,20 +1,15 @@
 # Writes signoff's feed points for the top's static IR drop: bump sites at 50 um in both
-# directions, each a 16 um pad (the Design review's model) that touches the M9 straps of its rail beneath it, given
-# as points 3 um apart along each of those straps. VDD_AG's bumps lie over the north row
-# only.
-# ODB=pucch_top.odb SLICE_LEF=pucch_slice.lef OUT=signoff/pucch_top.bumps.toml;
+# directions, each a 16 um pad (the Design review's model) over the M9 straps of its rail,
+# given as points 3 um apart along each of those straps. Sign-off feeds a square as wide
+# as the strap at each point, so only squares that lie wholly under the pad are kept.
+# VDD_AG's bumps lie over the north row only.
+# ODB=pucch_top.odb OUT=signoff/pucch_top.bumps.toml;
 # openroad -exit -no_init scripts/bump_sources.tcl
 source [file join [file dirname [info script]] .. flow common kit.tcl]
+source [file join [file dirname [info script]] .. flow top mesh.tcl]
 
-read_kit_lefs
-read_lef $::env(SLICE_LEF)
 read_db $::env(ODB)
 set block [ord::get_db_block]
-set pitch 50.0
-# the half width of a bump's pad
-set pad_half 8.0
-# no bump over the PLL keep-out at the south-west corner
-set keepout 60.0
 
 # M9 straps of a net, as {x0 y0 x1 y1} in um
 proc straps {block net_name} {
@@ -36,16 +31,18 @@ proc straps {block net_name} {
 # points 3 um apart along the straps under a pad centred on (x, y)
 proc pad_points {boxes x y} {
     global pad_half
-    set half $pad_half
     set points {}
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        if {$x1 <= $x - $half || $x0 >= $x + $half || $y1 <= $y - $half || $y0 >= $y + $half} {
+        set side [expr {min($x1 - $x0, $y1 - $y0)}]
+        if {$x0 < $x - $pad_half || $x1 > $x + $pad_half} {
             continue
         }
         set px [expr {($x0 + $x1) / 2}]
-        for {set py [expr {$y - $half + 2.0}]} {$py < $y + $half} {set py [expr {$py + 3.0}]} {
-            if {$py > $y0 + 0.4 && $py < $y1 - 0.4} {
+        for {set py [expr {$y - $pad_half + 2.0}]} {$py < $y + $pad_half} {set py [expr {$py + 3.0}]} {
+            set low [expr {max($py - $side / 2, $y0)}]
+            set high [expr {min($py + $side / 2, $y1)}]
+            if {$high - $low >= $side - 0.001 && $low >= $y - $pad_half && $high <= $y + $pad_half} {
                 lappend points [list $px $py]
             }
         }
@@ -53,41 +50,10 @@ proc pad_points {boxes x y} {
     return $points
 }
 
-set die [$block getDieArea]
-set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-
-# the north row: the bounding box of slices 4 to 7
-set north {}
-foreach name {u_slice_4 u_slice_5 u_slice_6 u_slice_7} {
-    set bbox [[$block findInst $name] getBBox]
-    set box [list [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]
-    if {$north eq ""} {
-        set north $box
-    } else {
-        set north [list [expr {min([lindex $north 0], [lindex $box 0])}] [expr {min([lindex $north 1], [lindex $box 1])}] \
-            [expr {max([lindex $north 2], [lindex $box 2])}] [expr {max([lindex $north 3], [lindex $box 3])}]]
-    }
-}
-
-# One array of bump sites at 50 um from the die's corner, none over the keep-out. Over
-# the north row the sites alternate between VDD_AG and VSS, elsewhere between VDD and VSS.
-lassign $north north_x0 north_y0 north_x1 north_y1
 set sites {VDD {} VSS {} VDD_AG {}}
-for {set row 0} {$pitch * ($row + 0.5) < [lindex $die_box 3]} {incr row} {
-    for {set column 0} {$pitch * ($column + 0.5) < [lindex $die_box 2]} {incr column} {
-        set x [expr {$pitch * ($column + 0.5)}]
-        set y [expr {$pitch * ($row + 0.5)}]
-        if {$x - $pad_half < $keepout && $y - $pad_half < $keepout} {
-            continue
-        }
-        set over_north [expr {$x > $north_x0 && $x < $north_x1 && $y > $north_y0 && $y < $north_y1}]
-        if {($row + $column) % 2} {
-            set net_name VSS
-        } else {
-            set net_name [expr {$over_north ? "VDD_AG" : "VDD"}]
-        }
-        dict lappend sites $net_name [list $x $y]
-    }
+foreach site [bump_sites $block] {
+    lassign $site x y row column net_name
+    dict lappend sites $net_name [list $x $y]
 }
 
 set out [open $::env(OUT) w]

@@ -8,4 +8,5 @@ read_db $build/7_eco_repair.odb
 
 set route_passes 10
 set_routing_layers -signal M2-M7 -clock M2-M7
+source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]

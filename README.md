@@ -44,7 +44,7 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 | Power-cycle simulation (acceptance) | no unknown, results match | passes from an unknown start on the ninth round's RTL (18 result words, no unknown in 612 top flops); on netlists only from a random start, on the fourth round's placed netlists; not run on final netlists | `make power-cycle` | 49db2f0, 3201ed2 |
 | Command loop | 14 cycles | 13 on the ninth round's RTL | `make command-loop` | 49db2f0 |
 | Scan chains | 350 flops | slice 41 chains, longest 314, flushed on pass 7's final netlist (570 cycles); top 28 chains, longest 329 | `make scan-flush-slice` on `slice-final-8`, `top-place-11` | afbacb9, 84d22d7 |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.276% (VDD, 1.93 mV), 0.25% (VSS) on pass 7, met (`slice-signoff-8`); top 3.19% (VDD), 4.63% (VDD_AG), 2.46% (VSS) on the ninth round's second layout with the M8 and M9 mesh and 16 um bump pads, not met (the grid gives VDD_AG a sixth of M8 and M9 over the north row) | `slice-signoff-8`, `top-signoff-5` | afbacb9, this commit's bump sources |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.276% (VDD, 1.93 mV), 0.25% (VSS) on pass 7, met (`slice-signoff-8`); top 2.26% (VDD), 2.76% (VDD_AG), 2.57% (VSS) on the ninth round's third layout with the rebuilt M8 and M9 mesh, not met (1.64% of VDD_AG's drop lies between the slices' M6 pins and the slice grid's M7 straps) | `slice-signoff-8`, `top-signoff-7` | afbacb9, this commit's mesh and bump sources |
 
 ## Closed and open
 
