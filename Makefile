@@ -122,13 +122,13 @@ $(SLICE)/7_route.stamp: $(SLICE)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/slice/route.tcl flow/common/route.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(SLICE)/7_eco_repair.stamp: $(SLICE)/7_route.odb FORCE
-	@$(STAMP) $@ $< flow/slice/eco_repair.tcl flow/common/eco_repair.tcl $(KIT_TCL) $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/eco_repair.tcl flow/common/eco_repair.tcl flow/common/extract.tcl $(KIT_TCL) $(SLICE_SDC)
 
 $(SLICE)/7_eco.stamp: $(SLICE)/7_eco_repair.odb FORCE
 	@$(STAMP) $@ $< $(SLICE)/reports/7_eco_nets.txt flow/slice/eco.tcl flow/common/eco_route.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(SLICE)/7_swap.stamp: $(SLICE)/7_eco.odb FORCE
-	@$(STAMP) $@ $< flow/slice/swap.tcl flow/common/swap.tcl flow/common/swap_apply.tcl flow/common/fill.tcl $(KIT_TCL) $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/swap.tcl flow/common/swap.tcl flow/common/extract.tcl flow/common/swap_apply.tcl flow/common/fill.tcl $(KIT_TCL) $(SLICE_SDC)
 
 $(SLICE)/8_final.stamp: $(SLICE)/7_swap.odb FORCE
 	@$(STAMP) $@ $< flow/slice/final.tcl $(KIT_TCL) $(SLICE_SDC)
@@ -261,13 +261,13 @@ $(TOP)/7_route.stamp: $(TOP)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/top/route.tcl flow/common/route.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(TOP)/7_eco_repair.stamp: $(TOP)/7_route.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/eco_repair.tcl flow/top/port_hold.tcl flow/common/eco_repair.tcl $(KIT_TCL) $(TOP_SDC)
+	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/eco_repair.tcl flow/top/port_hold.tcl flow/common/eco_repair.tcl flow/common/extract.tcl $(KIT_TCL) $(TOP_SDC)
 
 $(TOP)/7_eco.stamp: $(TOP)/7_eco_repair.odb FORCE
 	@$(STAMP) $@ $< $(TOP)/reports/7_eco_nets.txt $(TOP)/reports/7_route_drc.rpt $(TOP_SLICE_VIEWS) flow/top/eco.tcl flow/top/reroute.tcl flow/common/eco_route.tcl flow/common/fill.tcl $(KIT_TCL)
 
 $(TOP)/7_swap.stamp: $(TOP)/7_eco.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/swap.tcl flow/common/swap.tcl flow/common/swap_apply.tcl flow/common/fill.tcl $(KIT_TCL) $(TOP_SDC)
+	@$(STAMP) $@ $< $(TOP_SLICE_VIEWS) flow/top/swap.tcl flow/common/swap.tcl flow/common/extract.tcl flow/common/swap_apply.tcl flow/common/fill.tcl $(KIT_TCL) $(TOP_SDC)
 
 $(TOP)/8_final.stamp: $(TOP)/7_swap.odb FORCE
 	@$(STAMP) $@ $< flow/top/final.tcl $(KIT_TCL) $(TOP_SDC)

@@ -353,7 +353,7 @@ The slices take a trunk of their own, which the builder leaves alone, because it
 
 Delay buffers at the port then bring the earlier of the two, the registers' tree or the trunk, to the other, until the slices' registers, at the pin's arrival plus the ``max_clock_tree_path`` latency of the slice's view, are within 20 ps of the mean of the top's ``core_clk`` registers. Delay buffers at the root of ``axi_aclk`` bring its registers, the late 100 ps of its source window included, within 20 ps of the same mean, so the crossings need little hold repair.
 
-The trees are built on the resistance and capacitance of the layers that their global route takes, M6 across and the mean of M5 and M7 up (``flow/top/wires.tcl``), and the global route keeps the clock nets on M5 to M7. Placement buffers the top's signals for slew and length on the mean of M4 and M6 across and of M5 and M7 up, because a route over a slice has only M7 and the long runs along the spine and channels take M4 and M6, and repairs and reports timing on the kit's single figure for signals, which is closer to the routed delay of the longest paths. Built on M5 alone, the tree of ``top-route-13`` had 200 ps more insertion delay than its routed clock nets. On the placed database of ``top-place-18`` (fifth-round netlist) the registers' arrivals at SS after balancing came to a median of 801.4 ps for 6,740 ``core_clk`` registers (790.3 to 816.1 ps from 5% to 95%) and 839.5 ps for 1,311 ``axi_clk`` registers. The sixth round's tree has not been built yet.
+The trees are built on the resistance and capacitance of the layers that their global route takes, M6 across and the mean of M5 and M7 up (``flow/top/wires.tcl``), and the global route keeps the clock nets on M5 to M7. Placement buffers the top's signals for slew and length on the mean of M4 and M6 across and of M5 and M7 up, because a route over a slice has only M7 and the long runs along the spine and channels take M4 and M6, and repairs and reports timing on the kit's single figure for signals, which is closer to the routed delay of the longest paths. The top's global route repairs slew and capacitance on its own wires once more after legalization, in up to two rounds, because its first repair places buffers on the straight line between their pins, often over a slice, and legalization moves them into the spine and channels, which left 222 pins over the slew limit on ``top-signoff-6``. Built on M5 alone, the tree of ``top-route-13`` had 200 ps more insertion delay than its routed clock nets. On the placed database of ``top-place-18`` (fifth-round netlist) the registers' arrivals at SS after balancing came to a median of 801.4 ps for 6,740 ``core_clk`` registers (790.3 to 816.1 ps from 5% to 95%) and 839.5 ps for 1,311 ``axi_clk`` registers. The sixth round's tree has not been built yet.
 
 The slice's own tree (``flow/slice/cts.tcl``) is built by the tree builder alone, with the same buffers, on the kit's M5 wire model and without dummy loads, which stop the builder when both corners are loaded. The slice's view carries the tree's latency for the top to balance against.
 
@@ -592,7 +592,7 @@ The spine holds the ingest stage of every port with the first relay of each nort
 
 The channels between the slices of a row take no cells. Their rows, taps and end caps are removed and a placement blockage covers each, because ``top-place-16`` put 20,789 cells there, and nets between two such channels crossed a slice horizontally, where only M8 runs that way. They stay open to routing. Legalization reaches 30 um across and 110 um up and down, since a cell left in one of those channels can be 96 um from a free row.
 
-Top signals route on M2 to M7, over the slices on M7 only, whose abstracts cover M1 to M6. M7 is vertical, so horizontal top routes stay in the spine, the channels and the east block. The spine offers about 1,620 horizontal tracks (674 on M2, 541 on M4, 406 on M6) and the channel between the rows about 740 (308, 248 and 186). Each slice is crossed by 3,007 M7 tracks at 64 nm, of which the grid's M7 pairs cover 1.632 um in every 10.8 um. The global route reaches up to M8 with none of its capacity, because with M7 on top the router closed M7 over every slice whose M6 is obstructed. ``top-groute-14`` (fifth-round netlist on this floorplan, no tree) has no overflow, with M2 at 17.3%, M4 at 19.6%, M6 at 10.3% and M7 at 4.1% of their tracks. The sixth round's top has not been routed yet.
+Top signals route on M2 to M7, over the slices on M7 only, whose abstracts cover M1 to M6. M7 is vertical, so horizontal top routes stay in the spine, the channels and the east block. The spine offers about 1,620 horizontal tracks (674 on M2, 541 on M4, 406 on M6) and the channel between the rows about 740 (308, 248 and 186). Each slice is crossed by 3,007 M7 tracks at 64 nm, of which the grid's M7 pairs cover 1.632 um in every 3.6 um. The global route reaches up to M8 with none of its capacity, because with M7 on top the router closed M7 over every slice whose M6 is obstructed. ``top-groute-14`` (fifth-round netlist on this floorplan, no tree) has no overflow, with M2 at 17.3%, M4 at 19.6%, M6 at 10.3% and M7 at 4.1% of their tracks. The sixth round's top has not been routed yet.
 
 The ports stand only on edges backed by top area or, for the slices' scan ports, in the slices' own columns. Their edges and positions are given in Integration notes, Outline and pins. The keep-out holds no rows, cells or signal routes.
 
@@ -603,7 +603,7 @@ The static IR drop may be 3% on each rail at 1.25 times the sustained 32-antenna
 
 The slice (``flow/slice/pdn.tcl``) has rails on M1 and M2 along its rows, M5 straps of 0.12 um in pairs every 2.7 um, and M6 straps of 0.288 um in pairs every 5.4 um, which are its supply pins. M5 stands at half the M6 pitch to shorten the rails between straps, because at 5.4 um the drop reached 0.367% at the clock buffers above the west SRAMs. Over each SRAM, M5 straps every 1.08 um join its M4 supply pins to M6, because with the core's M5 straps alone the estimate SRAM's pins dropped 0.65%. Slice pass 4 dropped 0.243% on ``VDD`` and 0.249% on ``VSS`` (``slice-signoff-4``). Pass 5 has the same grid and has not been measured.
 
-The top (``flow/top/pdn.tcl``) has rails on M1 and M2 along its own rows and M5 straps of 0.216 um in pairs every 5.4 um in the spine, the channels and the east block. The slices cut the M5 straps, and stacked vias join the straps to M8 through six rows of cuts at 78 nm, because the default cut arrays of the stack failed the V6 spacing and M6 width rules (20,740 and 321 markers in ``top-signoff-2``, on ``top-route-12``). Over each slice, M7 straps of 0.544 um in pairs every 10.8 um join the slice's M6 pins to the M8 straps of the slice's supply, ``VDD`` over the south row and ``VDD_AG`` over the north row. M8 and M9 carry the mesh that the bumps land on (Integration notes, Bumps and supplies). ``flow/top/mesh.tcl`` rebuilds both layers after pdngen: over each slice the M8 straps alternate between ``VSS`` and the slice's supply, M9 alternates between ``VSS`` and the supply of the row beneath, and the straps under each bump take its rail. M8 keeps pdngen's straps and nets over the spine, the channels and the east block, where the stacked vias from M5 land, so the mesh leaves M1 to M7 exactly as they were and can be rebuilt on a routed layout. The top's M5 straps were widened from 0.12 um every 10.8 um after the drop on ``top-route-12`` reached 4.30% on ``VDD`` and 4.46% on ``VSS`` at the clock buffers along the spine's north edge. After the grid is built the flow stops on any supply pin without a net and on an open grid of ``VDD``, ``VDD_AG`` or ``VSS``, and on any north scan port within a spacing of an M7 strap.
+The top (``flow/top/pdn.tcl``) has rails on M1 and M2 along its own rows and M5 straps of 0.216 um in pairs every 5.4 um in the spine, the channels and the east block. The slices cut the M5 straps, and stacked vias join the straps to M8 through six rows of cuts at 78 nm, because the default cut arrays of the stack failed the V6 spacing and M6 width rules (20,740 and 321 markers in ``top-signoff-2``, on ``top-route-12``). Over each slice, M7 straps of 0.544 um in pairs every 3.6 um join the slice's M6 pins to the M8 straps of the slice's supply, ``VDD`` over the south row and ``VDD_AG`` over the north row; sign-off feeds a slice's current in at the middle of each M6 pin, and with pairs every 10.8 um the M6 run from there to the nearest strap of the rail (up to 4.06 um) held 1.64% of ``VDD_AG``'s drop (``top-mesh-4``). M8 and M9 carry the mesh that the bumps land on (Integration notes, Bumps and supplies). ``flow/top/mesh.tcl`` rebuilds both layers after pdngen: over each slice the M8 straps alternate between ``VSS`` and the slice's supply, M9 alternates between ``VSS`` and the supply of the row beneath, and the straps under each bump take its rail. M8 keeps pdngen's straps and nets over the spine, the channels and the east block, where the stacked vias from M5 land, so the mesh leaves M1 to M7 exactly as they were and can be rebuilt on a routed layout. The top's M5 straps were widened from 0.12 um every 10.8 um after the drop on ``top-route-12`` reached 4.30% on ``VDD`` and 4.46% on ``VSS`` at the clock buffers along the spine's north edge. After the grid is built the flow stops on any supply pin without a net and on an open grid of ``VDD``, ``VDD_AG`` or ``VSS``, and on any north scan port within a spacing of an M7 strap.
 
 ``VDD_AG`` is the tight rail, since it has half the bump sites over the north row. The first grid, 1.6 um straps of each rail every 25 um with each bump taken as one point, dropped 6.07% on ``VDD``, 5.42% on ``VDD_AG`` and 9.51% on ``VSS`` (``top-signoff-3``, on ``top-route-13``). With equal shares of 2.0 um straps every 3.1 um over the whole block and 16 um pads, sign-off read 3.19%, 4.63% and 2.46% (``top-signoff-5``), and with the present mesh 2.26%, 2.76% and 2.57% (``top-signoff-7``), against the top's 2.1%. Of the present drop on ``VDD_AG``, 1.64% stays with M8 and M9 at nearly no resistance: each slice's current enters the analysis at its M6 supply pins and runs up to 4 um on M6 to the nearest M7 strap of the slice grid, so the share can only close with denser M7 straps over the slices, which also carry the top's signals.
 

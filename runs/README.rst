@@ -1481,3 +1481,173 @@ decided something stands beside this file.
      - 2 shorts
      -
      - top_route_13.rst
+   * - slice-place-15
+     - slice
+     - pass 7 rebuilt from synthesis at deb4bb6 (116,785 cells): placed
+     - -64.8
+     - -1.91
+     -
+     -
+     -
+     -
+     - top_route_14.rst
+   * - slice-cts-14
+     - slice
+     - clock tree of slice-place-15
+     - -0.7
+     - 0.0
+     - +8.3
+     -
+     -
+     -
+     - top_route_14.rst
+   * - slice-groute-14
+     - slice
+     - global route of slice-cts-14
+     - +1.9
+     - 0.0
+     - -1.1
+     -
+     -
+     -
+     - top_route_14.rst
+   * - slice-route-15
+     - slice
+     - detailed route of slice-groute-14, 8 passes, 68 min on 8 threads
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top_route_14.rst
+   * - slice-swap-5
+     - slice
+     - swap stage, 3 cells to RVT for hold; first on wires rewritten by the ECO stage's extraction, then again on the router's wires with the same figures
+     - +10.2
+     - 0.0
+     - +3.5
+     -
+     -
+     -
+     - top_route_14.rst
+   * - slice-final-9
+     - slice
+     - final database and GDS of slice-swap-5 with the router's wires, SS
+     - +10.2
+     - 0.0
+     - +17.1
+     -
+     -
+     -
+     - top_route_14.rst
+   * - slice-signoff-10
+     - slice
+     - sign-off 1.6d with --record on the final slice whose wires the ECO stage's extraction had rewritten: FAIL on routing (38,391 markers), DRC (6 rules) and LVS's gds/wires (7 M2 wires missing from the GDS); 25 pass
+     - +9.5
+     -
+     - +6.6
+     -
+     -
+     -
+     - top_route_14.rst
+   * - slice-signoff-11
+     - slice
+     - sign-off 1.6d with --record on slice-final-9 with the router's wires: SIGNOFF PASS, 28 passed
+     - +9.5
+     -
+     - +6.6
+     -
+     - 0
+     -
+     - top_route_14.rst
+   * - top-place-31
+     - top
+     - rehearsal of floorplan, grid and placement on the placed slice's views with M7 pairs every 3.6 um (timing without the slices' clock latency, not judged)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_14.rst
+   * - top-gr-probe-1
+     - top
+     - first global route of top-place-31 without the slices' M7 straps, north scan ports +-20 um
+     -
+     -
+     -
+     - 167 (M6 161)
+     -
+     -
+     - top_route_14.rst
+   * - top-gr-probe-2
+     - top
+     - the same with M7 pairs every 3.6 um, ports +-20 um
+     -
+     -
+     -
+     - 535 (M6)
+     -
+     -
+     - top_route_14.rst
+   * - top-gr-probe-3
+     - top
+     - the same, ports centred in the gaps
+     -
+     -
+     -
+     - 2,495
+     -
+     -
+     - top_route_14.rst
+   * - top-gr-probe-4
+     - top
+     - the same, ports +-60 um (adopted)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - top_route_14.rst
+   * - top-gr-probe-5
+     - top
+     - the same, ports +-90 um
+     -
+     -
+     -
+     - 2
+     -
+     -
+     - top_route_14.rst
+   * - top-place-32
+     - top
+     - fifth layout of the ninth round on the rebuilt slice, M7 pairs every 3.6 um, north scan ports +-60 um
+     - -74.0
+     - -0.31
+     -
+     -
+     -
+     -
+     - top_route_14.rst
+   * - top-cts-30
+     - top
+     - clock tree of top-place-32
+     - -62.5
+     - -4.14
+     - -35.6
+     -
+     -
+     -
+     - top_route_14.rst
+   * - top-groute-28
+     - top
+     - global route of top-cts-30 with the slew rounds after legalization: first run stopped at EST-0104 after the port pads' legalization (first route 316 of overflow); started again
+     -
+     -
+     -
+     - 316 (first route)
+     -
+     -
+     - top_route_14.rst

@@ -3,20 +3,8 @@
 # swapped cell keeps its outline and pins, so every wire stands and the extraction holds.
 
 # the extraction is kept with the digest of its database, and read again while that holds
-define_process_corner -ext_model_index 0 X
-set source_digest [lindex [exec sha256sum $build/7_eco.odb] 0]
-set digest_file $build/7_swap_before.spef.sha256
-if {[file exists $build/7_swap_before.spef] && [file exists $digest_file]
-    && [string trim [read [open $digest_file]]] eq $source_digest} {
-    puts "SWAP reads the extraction of this database from $build/7_swap_before.spef"
-} else {
-    file delete -force $digest_file
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/7_swap_before.spef
-    set channel [open $digest_file w]
-    puts $channel $source_digest
-    close $channel
-}
+source [file join [file dirname [info script]] extract.tcl]
+extract_once $build/7_eco.odb $build/7_swap_before.spef
 foreach corner $corners {
     read_spef -corner $corner $build/7_swap_before.spef
 }

@@ -172,8 +172,12 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # The north row's ports stand on M7 tracks clear of the slice grid's M7 pairs (pdn.tcl:
-# offset 2.0 um, pitch 10.8 um, 1.632 um wide), in the order of the slice's own pins,
-# spread over 20 um more on each side than the slice's scan pins.
+# the first strap's centre 2.0 um from the slice's west edge, a pair every 3.6 um, 1.632
+# um wide), in the order of the slice's own pins, spread over 60 um more on each side
+# than the slice's scan pins. Their nets cross the slice on M7 between the pairs: spread
+# over 20 um more, five nets shared each 3.6 um gap and a first global route of the
+# rehearsal placement overflowed M6 by 535 over the north slices' top edge, where the
+# nets turned aside; spread over 60 um, it had no overflow.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_width [um [$m7 getWidth]]
 set tracks [lmap track [[$block findTrackGrid $m7] getGridX] {um $track}]
@@ -181,8 +185,8 @@ for {set k 4} {$k < 8} {incr k} {
     set x [um [[[dict get $slices $k] getBBox] xMin]]
     set free {}
     foreach track $tracks {
-        set offset [expr {fmod($track - $x - 2.0, 10.8)}]
-        if {$track >= $x + $scan_from - 20 && $track <= $x + $scan_to + 20 && $offset > 2.2 && $offset < 10.2} {
+        set offset [expr {fmod($track - $x - 2.0, 3.6)}]
+        if {$track >= $x + $scan_from - 60 && $track <= $x + $scan_to + 60 && $offset > 2.2 && $offset < 3.0} {
             lappend free $track
         }
     }

@@ -171,6 +171,35 @@ proc detailed_placement {args} {
         $inst setPlacementStatus PLACED
     }
 }
+# Slew and capacitance are repaired again on the global route's wires after legalization,
+# once the incremental route has ended. The first repair places its buffers on the
+# straight line between their pins, often over a slice, and legalization moved them up
+# to 110 um into the channels and the spine, so that the nets between them grew long and
+# went unrepaired: 222 pins over the slew limit at SS on top-signoff-6, 168 of their 172
+# nets over 150 um of routed wire, the worst 336 um on M2 and M3 between two such buffers
+# (runs/top_route_13.rst). Each round legalizes its own buffers and routes their nets
+# again; a second round takes what the first one's moves made.
+proc slew_rounds {route_args} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 2} {incr round} {
+        # the first run of these rounds on the top stopped here at EST-0104 (inconsistent
+        # parasitics state), not yet traced; the stage then goes on without them
+        if {[catch {estimate_parasitics -global_routing} message]} {
+            puts "SLEW round $round not run: $message"
+            return
+        }
+        set cells [llength [$block getInsts]]
+        global_route_default -start_incremental
+        repair_design -slew_margin $::slew_margin -cap_margin 10
+        set added [expr {[llength [$block getInsts]] - $cells}]
+        puts "SLEW round $round after legalization: $added buffers"
+        detailed_placement_default -max_displacement {30 110}
+        global_route_default {*}$route_args
+        if {$added == 0} {
+            break
+        }
+    }
+}
 rename global_route global_route_default
 proc global_route {args} {
     if {"-start_incremental" in $args} {
@@ -179,6 +208,14 @@ proc global_route {args} {
         }
         set ::incremental_started 1
     }
+    if {"-end_incremental" in $args && ![info exists ::slew_repaired]} {
+        # the legalized placement before its last incremental route, kept for a restart
+        write_db $::build/7_groute_legal.odb
+    }
     global_route_default {*}$args
+    if {"-end_incremental" in $args && ![info exists ::slew_repaired]} {
+        set ::slew_repaired 1
+        slew_rounds $args
+    }
 }
 source [file join [file dirname [info script]] .. common groute.tcl]

@@ -48,9 +48,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
 # M7 straps over each slice meet its M6 supply pins and the mesh's M8 straps of the
-# slice's own supply: VDD over the south row, VDD_AG over the north row.
+# slice's own supply: VDD over the south row, VDD_AG over the north row. Sign-off feeds a
+# slice's current in at the middle of each M6 pin, from where it ran up to 4.06 um on M6
+# to the nearest M7 strap of its rail with pairs every 10.8 um, and with M8, M9 and their
+# vias at nearly no resistance VDD_AG still dropped 1.64% of the top's 2.1%
+# (top-mesh-4). Pairs every 3.6 um bring a strap of each rail within 1.53 um of any point
+# of a pin (5.13 um before); M7 over the slices carries only the top's vertical crossings
+# (4.1% of its tracks on top-groute-14).
+set slice_strap_pitch 3.6
 define_pdn_grid -name slices -macro -cells pucch_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch $slice_strap_pitch -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 

@@ -2,11 +2,12 @@
 
 Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot for 32 receive antennas. Eight identical four-antenna slices (`pucch_slice`, hardened, each with two 256x128 residual SRAMs and two 128x64 estimate SRAMs) correlate, despread and cancel, and a top (`pucch_top`) combines their statistics, estimates noise, ranks candidates, decides HARQ-ACK and SR bits, sends cancellation commands back and holds the AXI4-Lite registers. Slices 4 to 7 run on the switched supply `VDD_AG`. The target is ASAP7 at 1.125 GHz. The specification is in `doc/` (start at `doc/index.rst`), and `doc/interface.rst` and `doc/processing.rst` give the ports, registers and bit-exact arithmetic.
 
-The design is not signed off as a whole: the slice is, the top is not. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top: the north ports' beats at a mute and the descriptor port at an AXI reset.
+The design is not signed off as a whole. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top: the north ports' beats at a mute and the descriptor port at an AXI reset.
 
-- Slice pass 7 (`runs/slice_route_9.rst`) is built from the eighth round's RTL, whose slice the ninth round leaves unchanged. Its detailed route was clean after eight passes in 1 h 55 min on 8 threads at a peak of 37.2 GB, and read setup -12.1 ps and hold +2.7 ps on its extracted wires. The ECO stage now repairs slew and capacitance to the limits themselves, so that it changed no net and the route stage kept every wire, and the swap stage closed the slice with 22 threshold-voltage swaps (setup +10.2 ps, hold +3.5 ps at SS, TT and FF). The slice is signed off: its sign-off run (`slice-signoff-8`, with `--record`) gave SIGNOFF PASS with 28 checks passed, setup +9.5 ps at SS, hold +6.6 ps at FF, slew, DRC, LVS, routing, the `rtl` register match and IR drop (0.276%) among them.
-- The top of the ninth round ran on slice pass 7's final views (`runs/top_route_10.rst`), and again from the same placement (`runs/top_route_11.rst`). Those views give the slice 460.1 ps of internal clock latency at SS. The job word's channel loads take a buffer of their own at each net's driver (placed setup -55.4 ps, `top-place-29`), and after the tree the top reads -27.3 ps (TNS -1.81 ns) and hold -45.5 ps (`top-cts-28`). The first layout (`top-route-14`) stopped after 13 detailed-route passes with 24 violations, all M5 against VDD under the north slices' pin edge, read -194.6 ps (TNS -11.93 ns) and hold -89.0 ps on its routed wires, and its ECO route, which took up the whole top again, was stopped. The second layout cuts those VDD straps back to their last M5 via, keeps more of M2 and M3 in reserve, repairs hold at global route on the placement estimate with 40 ps of margin and pads the ports' hold paths at their branch pins (`top-groute-23`: -160.5 ps, TNS -75.73 ns, hold -57.4 ps, the padding costing the ports' setup), and adds no cell after detailed routing, since a trial ECO route that kept the other wires stood at 117,504 violations at 10% of its first pass. Its detailed route (`top-route-15`, 2 h 52 min on 14 threads) left 4 violations (two M6 shorts) after 13 passes, and its sign-off without DRC and the benches (`top-signoff-4`) reads setup -398.5 ps at SS, hold -173.1 ps, port skew 187.3 ps, slew on 222 pins, IR drop 4.77% (VDD_AG), 4.04% (VDD) and 2.63% (VSS), and the 2 shorts in LVS; placement, structure, grid, macros, crossings, parasitics and corners pass, and the clamp check and scan flush pass on its final netlist. The last routed and signed-off top is top route 13 of the fifth round (`runs/top_route_5.rst`). `runs/top_route_12.rst` traces that layout's hold, port skew and worst slew to its routed clock tree, where long clock nets without the tree's spacing rule came up to 243 ps later than the tree's estimate and the swap stage had swapped the slices' clock trunk to SLVT; the detailed route now gives those nets the rule and the swap stage keeps the clock tree. The third layout from the same tree (`top-route-16`) routed with the same two M6 shorts at slice 7's east edge, its routed clock came at most 96.5 ps after the tree's estimate (243.1 ps before), and after the swap stage it reads -97.2 ps (TNS -0.76 ns) and hold -52.6 ps on the flow's extraction (`top-final-5`, against -398.5 ps and -173.1 ps for `top-final-4`). Its partial sign-off (`top-signoff-6`, without routing, LVS, IR, DRC and the benches) reads setup -97.2 ps at SS (416 endpoints, led by lane 6's second relay into slice 6), hold -71.8 ps at FF (`desc_data` into the descriptor queue), output setup -37.1 ps and slew on 222 pins; placement, structure, crossings, grid, macros, parasitics and corners pass, and the clamp check and scan flush pass on its final netlist. The port step's mend (`top-groute-27`, -128.9 ps at global route against -182.0 ps) came after that layout's global route.
-- Earlier slices and tops, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_8.rst` and `runs/top_route_4.rst` to `runs/top_route_9.rst`.
+- The slice is slice pass 7 (`runs/slice_route_9.rst`), built from the eighth round's RTL, whose slice the ninth round leaves unchanged, and rebuilt from the committed files with every figure of that pass (`runs/top_route_14.rst`): setup +10.2 ps and hold +17.1 ps on its final database, a detailed route without violations after eight passes. It is signed off (`slice-signoff-11`, with `--record`: SIGNOFF PASS, 28 checks, setup +9.5 ps at SS, hold +6.6 ps at FF, routing, DRC, LVS, `rtl` and IR drop 0.276% among them). The same layout with the wires that the extraction had rewritten failed routing (38,391 markers), DRC and the GDS's wires under the present sign-off command (`slice-signoff-10`).
+- The top has no finished layout of the ninth round at present. Its fifth layout (`runs/top_route_14.rst`), from the ninth round's RTL (commit 8209515) on the rebuilt slice, stands at global route: placed setup -74.0 ps (`top-place-32`), after the tree -62.5 ps (TNS -4.14 ns) and hold -35.6 ps (`top-cts-30`). Its first global route stopped at EST-0104 after repair and legalization, and runs again (`top-groute-28`). The third layout (`top-final-5`, by the flow of commit 60a00b0, carrying both mends) had a final database and GDS, read setup -97.2 ps and hold -71.8 ps in a partial sign-off (`top-signoff-6`) and IR drops of 2.26%, 2.76% and 2.57% with the rebuilt mesh (`top-signoff-7`); its build folder was lost, and its routed wires had been rewritten by the swap stage's extraction (below). The last routed top with a whole sign-off run is top route 12 of the fourth round (`top-signoff-2`, `runs/top_route_5.rst`, commit e44fb81), and the last partly signed-off one top route 13 of the fifth round (`top-signoff-3`, commit b5a4aa5); both carry the two defects that the ninth round mends.
+- Until the commit that added `flow/common/extract.tcl`, the ECO repair and swap stages of both levels wrote their databases after extracting in the same session, and OpenRCX rewrites the wires that it extracts, so every final database that the flow made before then carries wires other than the router's, slice pass 7's as signed off by `slice-signoff-8` among them (`runs/top_route_14.rst`). The extraction now runs in a session of its own.
+- The runs of both levels, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_9.rst` and `runs/top_route_4.rst` to `runs/top_route_14.rst`.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
@@ -29,9 +30,9 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 | Slice utilization | 52% | 52.7% at the floorplan without synthesis's fanout buffers, 57.6% on the final netlist, in the frozen die of 192.456 x 192.510 um | floorplan check on `slice-final-8` | afbacb9 |
 | Slice placed setup at SS, 5% OCV, 25 ps | WNS no worse than -45 ps | -64.8 ps, TNS -1.91 ns (pass 7), not met; -83.6 ps in pass 6 | `slice-place-14`, `runs/slice_route_9.rst` | 61d31e3 |
 | Slice routed setup and hold, SS, TT and FF | met | setup +9.5 ps at SS and hold +6.6 ps at FF by sign-off on slice pass 7, met; -12.1 ps and +2.7 ps on the routed wires before the swap stage | `slice-signoff-8`, `runs/slice_route_9.rst` | afbacb9 |
-| Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass on slice pass 7 | `slice-signoff-8` | afbacb9 |
-| Top placed setup at SS | WNS no worse than -45 ps | -55.4 ps, TNS -0.21 ns (ninth round on the final slice views), not met; -161.3 ps before the job word's north branch took buffers of its own (`top-place-28`) | `top-place-29`, `runs/top_route_10.rst` | 0014a33 |
-| Top after the clock tree | met | setup -27.3 ps (TNS -1.81 ns), hold -45.5 ps (hold repair stopped at inputs of the descriptor queue, RSZ-0064), not met | `top-cts-28`, `runs/top_route_11.rst` | d3605fc |
+| Slice routing, DRC and LVS | no violation | routing check, DRC and LVS pass on slice pass 7 rebuilt with the router's wires, met; with the wires rewritten by the ECO stage's extraction 38,391 routing markers, 6 DRC rules and 7 wires missing from the GDS (`slice-signoff-10`) | `slice-signoff-11` | this commit |
+| Top placed setup at SS | WNS no worse than -45 ps | -74.0 ps, TNS -0.31 ns on the fifth layout (lane 6's relay loop), not met; -55.4 ps, TNS -0.21 ns on the earlier placement (`top-place-29`) | `top-place-32`, `runs/top_route_14.rst` | this commit |
+| Top after the clock tree | met | setup -62.5 ps (TNS -4.14 ns; ports 304 failing at -28.0 ps, internal 16 at -62.5 ps) and hold -35.6 ps on the fifth layout, not met; -27.3 ps (TNS -1.81 ns) and hold -45.5 ps on `top-cts-28` | `top-cts-30`, `runs/top_route_14.rst` | this commit |
 | Top global route | no overflow | 153 after the first route (147 on M6, in the channel beside slice 5's pins) with 0.6 and 0.4 kept on M2 and M3; setup -128.9 ps (TNS -57.64 ns) and hold -63.4 ps with the mended port step (`top-groute-27`, ports -56.6 ps on the placement estimate against -110.2 ps), not met; -160.5 ps, -75.73 ns and -57.4 ps before it (`top-groute-23`); 0 overflow, -161.9 ps, -8.88 ns and -76.4 ps on the first layout (`top-groute-21`) | `top-groute-27`, `top-groute-23`, `runs/top_route_12.rst`, `runs/top_route_11.rst` | aafb8fb, c107cf5 |
 | Top detailed route | no violation | 24 after 13 passes on the first layout of the ninth round (all M5 against VDD under the north slices' pin edge, since cut back), not met; 4 on the second layout after 13 passes (two M6 shorts, one VDD_AG and one VSS); 4 on the third after 8 passes (the same two shorts) | `top-route-14`, `top-route-15`, `top-route-16`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` | 0014a33, c107cf5, 60a00b0 |
 | Top sign-off, ninth round, partial | SIGNOFF PASS | FAIL on a stale pending row (levels); open: setup -398.5 ps at SS (652 endpoints), hold -173.1 ps, port skew 187.3 ps, slew on 222 pins, IR 4.77% (VDD_AG), 2 shorts in routing and LVS; placement, structure, grid, macros, crossings, parasitics and corners pass; no DRC run | `top-signoff-4`, `runs/top_route_11.rst` | c107cf5 |
@@ -48,9 +49,9 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 
 ## Closed and open
 
-Closed: the slice, signed off on pass 7 (`slice-signoff-8`); the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the ninth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the top's global route without overflow on the new floorplan; the clamp-sequence and command-loop checks on the sixth round.
+Closed: the slice, signed off on pass 7 with the router's wires (`slice-signoff-11`); the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the ninth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the clamp-sequence and command-loop checks on the sixth round.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round on the final slice views, at -128.9 ps (TNS -57.64 ns) and hold -63.4 ps at global route with the mended port step (`top-groute-27`; the descriptor port's narrow window, lane 6's north relay placed across the gap between slices 1 and 2 three times, the north row's sum register placed in the spine 200 um from its logic, the ranker's `write_index` fanout), routed with two M6 shorts and signed off in part (setup -398.5 ps, hold -173.1 ps, port skew, slew on 222 pins); the top's IR drop (4.63% on VDD_AG against 2.1% with 16 um pads; the grid does not yet give the north row the shares of design review DR-7, R3-29), its DRC, which has not run on this grid; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round, whose fifth layout stands at global route (`runs/top_route_14.rst`: after the tree -62.5 ps, TNS -4.14 ns, hold -35.6 ps; lane 6's north relay loop across the gap between slices, the descriptor queue's `head_first` into `job_word`, `re_data` into the ingest stages; a first global route with 316 of overflow, 130 of it in the channel where the gap between slices 0 and 1 meets it; the slew rounds after legalization, whose first run stopped at EST-0104), and whose earlier layouts were routed with two M6 shorts (since cleared on a trial by the ECO stage's reroute) and signed off in part (setup -97.2 ps, hold -71.8 ps, port skew 85.7 ps, slew on 222 pins); the top's IR drop (2.26%, 2.76% and 2.57% against 2.1% with the rebuilt mesh, M7 pairs every 3.6 um over the slices not yet measured); the top's DRC and routing rules, which have not run on a ninth-round layout; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
