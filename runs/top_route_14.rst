@@ -180,9 +180,25 @@ hold (8,938 endpoints under the 40 ps margin, RSZ-0064), legalization moved cell
 to 193.6 um, and the port step padded 248 pins in eight rounds (104, 79, 28, 23, 5, 3, 3,
 3), leaving 693 under its margin. After the port pads' legalization the stage stopped with
 ``[ERROR EST-0104] inconsistent parasitics state``, 50 minutes in, before any slew round
-had printed, so either the end of the incremental route or the first estimate on the
-global route's wires raised it; the database was not written. The stage now writes the
-legalized placement before the incremental route ends (``7_groute_legal.odb``), and runs
-the slew rounds only where that estimate succeeds; it was started again (``top-groute-28``).
+had printed; the database was not written. Run again with the legalized placement written
+just before the incremental route's end (``7_groute_legal.odb``), it stopped at the same
+point with the same figures, in the call that ends the incremental route: the error is
+the incremental route's, not the slew rounds'. Neither the kit's small design nor
+``top-groute-27`` (3 threads, the same stage without the slew rounds) met it, and its
+cause is not traced. The stage now starts no incremental route: after the legalization of
+the repair buffers and the port pads it routes the top again from the start (about 11
+minutes), and each slew round legalizes its buffers and routes the top again. That run
+(``top-groute-28``, 14 threads) was started at 20:56 and had not finished when this
+record was written.
 
-TOP_RUN
+What this leaves open
+---------------------
+
+The top's global route, detailed route, ECO, swap, final database and GDS of the fifth
+layout, and its whole sign-off with ``--record``; the IR drop with the M7 pairs every
+3.6 um, which only a routed layout's sign-off measures; the slew rounds' effect on a
+routed top; the cause of EST-0104; setup after the tree (-62.5 ps, lane 6's relay loop,
+the descriptor queue's ``head_first``, ``re_data`` into the ingest stages) and the
+overflow where the gap between slices 0 and 1 meets the channel. ``.ci/run`` passed on
+commit e7d6b3d from a clean clone with an empty HOME (7 cores, beside the top's global
+route).

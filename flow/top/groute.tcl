@@ -130,11 +130,11 @@ proc set_routing_layers {args} {
 # The legalization after repair, in the script that the slice shares, reaches as far as
 # the top's other stages (global_place.tcl): a repair buffer in a gap between slices is
 # up to 96 um from a free row.
-# The incremental route starts ahead of that legalization, so that the nets of the cells
-# it moves are routed again. The shared script starts it after the legalization, so the
+# Every net is routed again after that legalization (global_route below). An incremental
+# route started after it, as in the script that the slice shares, kept the routes of the
 # long-wire buffers that repair put on the north scan ports' nets over the north slices
-# kept their routes there once legalization had moved them up to 168 um into the
-# channel, and 40 gcells over the north slices overflowed (top-groute-17).
+# once legalization had moved them up to 168 um into the channel, and 40 gcells over the
+# north slices overflowed (top-groute-17).
 # Hold is repaired here, ahead of detailed routing, since no later repair can add cells:
 # the detailed router reroutes the whole top for any change (top-route-14's ECO, and a
 # trial on its repaired database that kept the other nets' wires stood at 117,504
@@ -150,7 +150,6 @@ rename detailed_placement detailed_placement_default
 # setup was lost when legalization moved them and their neighbours in the spine by up to
 # 193.6 um, and 511 port endpoints failed setup.
 proc detailed_placement {args} {
-    global_route -start_incremental
     estimate_parasitics -placement
     repair_timing -hold -hold_margin 40
     detailed_placement_default -max_displacement {30 110} {*}$args
@@ -171,51 +170,48 @@ proc detailed_placement {args} {
         $inst setPlacementStatus PLACED
     }
 }
-# Slew and capacitance are repaired again on the global route's wires after legalization,
-# once the incremental route has ended. The first repair places its buffers on the
-# straight line between their pins, often over a slice, and legalization moved them up
-# to 110 um into the channels and the spine, so that the nets between them grew long and
-# went unrepaired: 222 pins over the slew limit at SS on top-signoff-6, 168 of their 172
-# nets over 150 um of routed wire, the worst 336 um on M2 and M3 between two such buffers
-# (runs/top_route_13.rst). Each round legalizes its own buffers and routes their nets
-# again; a second round takes what the first one's moves made.
+# Slew and capacitance are repaired again on the global route's wires after legalization.
+# The first repair places its buffers on the straight line between their pins, often over
+# a slice, and legalization moved them up to 110 um into the channels and the spine, so
+# that the nets between them grew long and went unrepaired: 222 pins over the slew limit
+# at SS on top-signoff-6, 168 of their 172 nets over 150 um of routed wire, the worst
+# 336 um on M2 and M3 between two such buffers (runs/top_route_13.rst). Each round
+# legalizes its own buffers and routes the top again; a second round takes what the
+# first one's moves made.
 proc slew_rounds {route_args} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= 2} {incr round} {
-        # the first run of these rounds on the top stopped here at EST-0104 (inconsistent
-        # parasitics state), not yet traced; the stage then goes on without them
-        if {[catch {estimate_parasitics -global_routing} message]} {
-            puts "SLEW round $round not run: $message"
-            return
-        }
+        estimate_parasitics -global_routing
         set cells [llength [$block getInsts]]
-        global_route_default -start_incremental
         repair_design -slew_margin $::slew_margin -cap_margin 10
         set added [expr {[llength [$block getInsts]] - $cells}]
         puts "SLEW round $round after legalization: $added buffers"
-        detailed_placement_default -max_displacement {30 110}
-        global_route_default {*}$route_args
         if {$added == 0} {
             break
         }
+        detailed_placement_default -max_displacement {30 110}
+        global_route_default {*}$route_args
     }
 }
+# No incremental route: on top-cts-30's repaired and legalized database, ending the
+# incremental route stopped the stage twice at EST-0104 (inconsistent parasitics state),
+# 50 minutes in (top-groute-28). After legalization the top is routed again from the
+# start, about 11 minutes, and the legalized placement is kept ahead of that route.
 rename global_route global_route_default
 proc global_route {args} {
     if {"-start_incremental" in $args} {
-        if {[info exists ::incremental_started]} {
+        return
+    }
+    if {"-end_incremental" in $args} {
+        set args [lsearch -all -inline -not -exact $args -end_incremental]
+        if {![info exists ::slew_repaired]} {
+            set ::slew_repaired 1
+            write_db $::build/7_groute_legal.odb
+            global_route_default {*}$args -verbose
+            slew_rounds [concat $args -verbose]
             return
         }
-        set ::incremental_started 1
-    }
-    if {"-end_incremental" in $args && ![info exists ::slew_repaired]} {
-        # the legalized placement before its last incremental route, kept for a restart
-        write_db $::build/7_groute_legal.odb
     }
     global_route_default {*}$args
-    if {"-end_incremental" in $args && ![info exists ::slew_repaired]} {
-        set ::slew_repaired 1
-        slew_rounds $args
-    }
 }
 source [file join [file dirname [info script]] .. common groute.tcl]
