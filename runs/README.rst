@@ -1643,7 +1643,7 @@ decided something stands beside this file.
      - top_route_14.rst
    * - top-groute-28
      - top
-     - global route of top-cts-30 with the slew rounds after legalization: stopped twice at EST-0104 where the incremental route ended after the port pads' legalization (first route 316 of overflow); started again with full routes in place of the incremental one, 14 threads
+     - global route of top-cts-30 with the slew rounds after legalization: stopped twice at EST-0104 where the incremental route ended after the port pads' legalization (first route 316 of overflow); third run (14 threads) with a full route in place of the incremental one: 532 of overflow, then EST-0026 and EST-0104 at the first estimate on the route's wires
      -
      -
      -

@@ -188,8 +188,15 @@ the incremental route's, not the slew rounds'. Neither the kit's small design no
 cause is not traced. The stage now starts no incremental route: after the legalization of
 the repair buffers and the port pads it routes the top again from the start (about 11
 minutes), and each slew round legalizes its buffers and routes the top again. That run
-(``top-groute-28``, 14 threads) was started at 20:56 and had not finished when this
-record was written.
+(``top-groute-28``, 14 threads, started at 20:56) wrote the legalized placement at 21:53
+and routed the top again from the start with 532 of overflow (M6 403, M2 64, M4 61), but
+from the third of its ten rounds the estimator warned of routes missing to pins (1,001
+EST-0026 warnings, ``hold26901/A`` in ``_00000_`` the first), and the estimate on the
+route's wires that opens the first slew round stopped at EST-0104 again. So the state
+that the estimator is left in by the repairs and the port step on the placement estimate
+is what the next global route and estimate cannot take, whether the route is incremental
+or not; ``top-groute-27`` ran the same repairs and port step without it. The next attempt
+is to route and estimate in a session of its own that reads ``7_groute_legal.odb``.
 
 What this leaves open
 ---------------------

@@ -5,7 +5,7 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off as a whole. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top: the north ports' beats at a mute and the descriptor port at an AXI reset.
 
 - The slice is slice pass 7 (`runs/slice_route_9.rst`), built from the eighth round's RTL, whose slice the ninth round leaves unchanged, and rebuilt from the committed files with every figure of that pass (`runs/top_route_14.rst`): setup +10.2 ps and hold +17.1 ps on its final database, a detailed route without violations after eight passes. It is signed off (`slice-signoff-11`, with `--record`: SIGNOFF PASS, 28 checks, setup +9.5 ps at SS, hold +6.6 ps at FF, routing, DRC, LVS, `rtl` and IR drop 0.276% among them). The same layout with the wires that the extraction had rewritten failed routing (38,391 markers), DRC and the GDS's wires under the present sign-off command (`slice-signoff-10`).
-- The top has no finished layout of the ninth round at present. Its fifth layout (`runs/top_route_14.rst`), from the ninth round's RTL (commit 8209515) on the rebuilt slice, stands at global route: placed setup -74.0 ps (`top-place-32`), after the tree -62.5 ps (TNS -4.14 ns) and hold -35.6 ps (`top-cts-30`). Its global route stopped twice at EST-0104 when its incremental route ended after repair and legalization; the stage now routes the top again from the start instead, and that run (`top-groute-28`) had not finished at this commit. The third layout (`top-final-5`, by the flow of commit 60a00b0, carrying both mends) had a final database and GDS, read setup -97.2 ps and hold -71.8 ps in a partial sign-off (`top-signoff-6`) and IR drops of 2.26%, 2.76% and 2.57% with the rebuilt mesh (`top-signoff-7`); its build folder was lost, and its routed wires had been rewritten by the swap stage's extraction (below). The last routed top with a whole sign-off run is top route 12 of the fourth round (`top-signoff-2`, `runs/top_route_5.rst`, commit e44fb81), and the last partly signed-off one top route 13 of the fifth round (`top-signoff-3`, commit b5a4aa5); both carry the two defects that the ninth round mends.
+- The top has no finished layout of the ninth round at present. Its fifth layout (`runs/top_route_14.rst`), from the ninth round's RTL (commit 8209515) on the rebuilt slice, stands at global route: placed setup -74.0 ps (`top-place-32`), after the tree -62.5 ps (TNS -4.14 ns) and hold -35.6 ps (`top-cts-30`). Its global route stops at EST-0104 after repair and legalization, where the route that follows them (incremental or, since, from the start) leaves the estimator without routes to some pins (`top-groute-28`, three runs); the legalized placement is kept for a route in a session of its own. The third layout (`top-final-5`, by the flow of commit 60a00b0, carrying both mends) had a final database and GDS, read setup -97.2 ps and hold -71.8 ps in a partial sign-off (`top-signoff-6`) and IR drops of 2.26%, 2.76% and 2.57% with the rebuilt mesh (`top-signoff-7`); its build folder was lost, and its routed wires had been rewritten by the swap stage's extraction (below). The last routed top with a whole sign-off run is top route 12 of the fourth round (`top-signoff-2`, `runs/top_route_5.rst`, commit e44fb81), and the last partly signed-off one top route 13 of the fifth round (`top-signoff-3`, commit b5a4aa5); both carry the two defects that the ninth round mends.
 - Until the commit that added `flow/common/extract.tcl`, the ECO repair and swap stages of both levels wrote their databases after extracting in the same session, and OpenRCX rewrites the wires that it extracts, so every final database that the flow made before then carries wires other than the router's, slice pass 7's as signed off by `slice-signoff-8` among them (`runs/top_route_14.rst`). The extraction now runs in a session of its own.
 - The runs of both levels, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_9.rst` and `runs/top_route_4.rst` to `runs/top_route_14.rst`.
 
@@ -51,7 +51,7 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 
 Closed: the slice, signed off on pass 7 with the router's wires (`slice-signoff-11`); the specification of ports, registers, descriptor, results, power sequence and resets; the bit-exact model and its bench cases; the full RTL of both levels, frozen after the ninth round; the benches of both levels, also on the netlists of earlier rounds; coverage and mutants at both levels; the constraints by mode; scan insertion at both levels with flush simulations on earlier rounds; the slice's size and the top's own size; the per-candidate estimates in the estimate SRAMs (R3-4); the staged power-down and mute completion (R3-23, R3-24); the clamp-sequence and command-loop checks on the sixth round.
 
-Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round, whose fifth layout stands at global route (`runs/top_route_14.rst`: after the tree -62.5 ps, TNS -4.14 ns, hold -35.6 ps; lane 6's north relay loop across the gap between slices, the descriptor queue's `head_first` into `job_word`, `re_data` into the ingest stages; a first global route with 316 of overflow, 130 of it in the channel where the gap between slices 0 and 1 meets it; the global route's incremental end, which stopped twice at EST-0104 and has been replaced by a full route), and whose earlier layouts were routed with two M6 shorts (since cleared on a trial by the ECO stage's reroute) and signed off in part (setup -97.2 ps, hold -71.8 ps, port skew 85.7 ps, slew on 222 pins); the top's IR drop (2.26%, 2.76% and 2.57% against 2.1% with the rebuilt mesh, M7 pairs every 3.6 um over the slices not yet measured); the top's DRC and routing rules, which have not run on a ninth-round layout; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
+Open, each with its figure and cause in `signoff/pending` or the run records: the slice's placed setup (-64.8 ps), which global route and the swap stage recover; the top of the ninth round, whose fifth layout stands at global route (`runs/top_route_14.rst`: after the tree -62.5 ps, TNS -4.14 ns, hold -35.6 ps; lane 6's north relay loop across the gap between slices, the descriptor queue's `head_first` into `job_word`, `re_data` into the ingest stages; a first global route with 316 of overflow, 130 of it in the channel where the gap between slices 0 and 1 meets it; the global route, which stops at EST-0104 after repair and legalization), and whose earlier layouts were routed with two M6 shorts (since cleared on a trial by the ECO stage's reroute) and signed off in part (setup -97.2 ps, hold -71.8 ps, port skew 85.7 ps, slew on 222 pins); the top's IR drop (2.26%, 2.76% and 2.57% against 2.1% with the rebuilt mesh, M7 pairs every 3.6 um over the slices not yet measured); the top's DRC and routing rules, which have not run on a ninth-round layout; flat timing, the clamp check, the power cycle and the command loop on final netlists of both levels; the top bench's run time. The top's scan flush stands the slices in by models of their chains.
 
 ## RTL freeze
 
