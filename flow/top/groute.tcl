@@ -193,13 +193,9 @@ proc slew_rounds {route_args} {
         global_route_default {*}$route_args
     }
 }
-# No incremental route: on top-cts-30's repaired and legalized database, ending the
-# incremental route stopped the stage twice at EST-0104 (inconsistent parasitics state),
-# 50 minutes in (top-groute-28). After legalization the top is routed again from the
-# start, about 11 minutes, and the legalized placement is kept ahead of that route. On
-# the same database that route left the estimator without routes to some pins, and the
-# first slew round's estimate stopped at EST-0104 too (top-groute-28's third run); the
-# cause is not traced.
+# No incremental route: legalization moves repair buffers up to 110 um, so after it the
+# top is routed again from the start (about 11 minutes), and the legalized placement is
+# kept ahead of that route.
 rename global_route global_route_default
 proc global_route {args} {
     if {"-start_incremental" in $args} {

@@ -66,4 +66,10 @@ proc pad_port_holds {margin} {
         }
     }
     global_connect
+    # The pads of the last round leave their nets in the estimator's list of invalid
+    # parasitics, which only a placement estimate or a repair empties: a global route's
+    # estimate keeps it, and the next repair then stops at EST-0104 (inconsistent
+    # parasitics state), as top-groute-28 did three times. Reproduced on the kit's gcd with
+    # one pad, and gone with this estimate.
+    estimate_parasitics -placement
 }
