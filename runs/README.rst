@@ -1651,3 +1651,93 @@ decided something stands beside this file.
      -
      -
      - top_route_14.rst
+   * - slice-place-16
+     - slice
+     - pass 7 rebuilt a third time at fd5f111 (116,785 cells): placed
+     - -64.8
+     - -1.91
+     -
+     -
+     -
+     -
+     - top_route_15.rst
+   * - slice-cts-15
+     - slice
+     - clock tree of slice-place-16
+     - -0.7
+     - 0.0
+     - +8.3
+     -
+     -
+     -
+     - top_route_15.rst
+   * - slice-groute-15
+     - slice
+     - global route of slice-cts-15
+     - +1.9
+     - 0.0
+     - -1.1
+     -
+     -
+     -
+     - top_route_15.rst
+   * - slice-route-16
+     - slice
+     - detailed route of slice-groute-15, 8 passes, 1 h 55 min on 8 threads
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top_route_15.rst
+   * - slice-swap-6
+     - slice
+     - swap stage, 3 cells to RVT for hold, 22 swapped in place
+     - +10.2
+     - 0.0
+     - +3.5
+     -
+     -
+     -
+     - top_route_15.rst
+   * - slice-final-10
+     - slice
+     - final database and GDS of slice-swap-6, SS
+     - +10.2
+     - 0.0
+     - +17.1
+     -
+     -
+     -
+     - top_route_15.rst
+   * - slice-signoff-12
+     - slice
+     - sign-off 1.6d with --record on slice-final-10: SIGNOFF PASS, 28 passed, figures equal to slice-signoff-11's
+     - +9.5
+     -
+     - +6.6
+     -
+     -
+     -
+     - top_route_15.rst
+   * - top-place-33
+     - top
+     - sixth layout of the ninth round, on slice-route-16's routed views
+     - -67.9
+     - -0.34
+     -
+     -
+     -
+     -
+     - top_route_15.rst
+   * - top-cts-31
+     - top
+     - clock tree of top-place-33
+     - -113.4
+     - -21.38
+     - -29.6
+     -
+     -
+     -
+     - top_route_15.rst

@@ -4,9 +4,10 @@ Top of the ninth RTL round, sixth layout: the cause of EST-0104, the build rebui
 The build folder of the previous session was lost again, with slice pass 7's rebuilt
 databases and the fifth layout's tree database (``top-cts-30``) and legalized placement.
 This record finds the cause of the EST-0104 stops of ``top-groute-28``
-(``runs/top_route_14.rst``), rebuilds the slice from the committed files and lays out the
-top's sixth layout with the mended global-route stage.
-
+(``runs/top_route_14.rst``). The session that found it was cut off while it rebuilt the
+slice, and its build folder was lost with it; the next session rebuilt slice pass 7 and
+laid out the top's sixth layout with the mended global-route stage, as far as the figures
+below.
 EST-0104
 --------
 
@@ -38,3 +39,131 @@ port step does, detailed placement, a global route, its estimate and ``repair_de
 The port step now ends with a placement estimate (``flow/top/port_hold.tcl``). It is
 shared with the top's ECO repair stage, whose incremental route's end would have met the
 same list.
+
+Slice pass 7, third rebuild
+---------------------------
+
+``make BUILD=build/pass7 NUM_CORES=8 CPUS=0-7 final-slice`` at commit fd5f111, whose
+slice flow and RTL are those of deb4bb6, gave every figure of slice pass 7 again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Run
+     - Figures (the same as ``runs/top_route_14.rst``'s)
+   * - placed
+     - slice-place-16
+     - setup -64.8 ps, TNS -1.91 ns, 49 min from the start of synthesis
+   * - clock tree
+     - slice-cts-15
+     - setup -0.7 ps, hold +8.3 ps
+   * - global route
+     - slice-groute-15
+     - setup +1.9 ps, hold -1.1 ps, 53 min
+   * - detailed route
+     - slice-route-16
+     - 30,628, 4,763, 3,162, 114, ... 1, 0 violations in eight passes, 1 h 55 min on
+       8 threads (beside the rehearsal below on the other 7 cores)
+   * - swap stage
+     - slice-swap-6
+     - 3 cells to RVT for hold, 22 cells swapped in place, setup +10.2 ps
+   * - final
+     - slice-final-10
+     - setup +10.2 ps, hold +17.1 ps; GDS at 4 h 16 min from the start
+
+Its sign-off (``slice-signoff-12``: ``signoff run signoff/pucch_slice.toml`` with
+``--record``, 7 threads, 53 min) passed every check that applies, and left
+``runs/signoff.csv`` unchanged, since every figure equals ``slice-signoff-11``'s::
+
+    PASS  lvs          7 of 7 items passed, 775 s
+    PASS  drc          3 of 3 items passed, 2663 s
+    PASS  routing      6 of 6 items passed, 2791 s
+    PASS  rtl          7 of 7 items passed, 3159 s
+    SIGNOFF PASS pucch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routed slice's abstract differs from the placed slice's only in the top edge of its
+full-layer obstructions (y = 192.173 um against 191.993 um).
+
+A rehearsal on the placed slice's views
+---------------------------------------
+
+While the slice was routed, the top's floorplan, grid and placement ran on the placed
+slice's views, by the committed scripts called one by one into a folder of their own
+(``top-gr-probe-6``, 7 threads). As on ``top-place-31``, the tree stopped at the core
+reset's arrival check, since the placed views carry no clock latency; a copy of the tree
+script outside the repository that skips that check built the tree, and the global-route
+stage ran on it. Its timing means nothing (worst hold -38.5 ns), and what it was for, the
+port step and the estimate after it, it never reached: hold repair inserted 13,150 buffers
+and legalization failed (``DPL-0036``). Its first route left 933 of overflow (M6 907),
+889 of it within 60 um of slice 7's north-east corner (x = 760 to 820 um, y = 380 to
+430 um), on ``scan_in`` nets over the slice where M6 has no capacity, and about 60 where
+the gap between slices 0 and 1 meets the channel (x = 255 to 262 um, y = 212 to 229 um;
+``slice_job_data``, ``slice_cmd_data`` and the north relays' nets), the place that
+``top-groute-27`` and ``top-groute-28`` also overflowed.
+
+The sixth layout
+----------------
+
+``make BUILD=build/pass7 NUM_CORES=7 CPUS=8-14 TOP_VIEWS=routed``, started on the routed
+slice's views while the slice's ECO stages ran. The top's synthesis on the placed slice's
+views gave 48,189 cells again (8,210 sequential, SLVT 11.4%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Stage
+     - Run
+     - Figures
+   * - placed
+     - top-place-33
+     - setup -67.9 ps, TNS -0.34 ns, 18 internal endpoints failing (lane 6's relay loop
+       from ``out_valid`` to itself, -67.9 ps; ``u_axi_regs.ar_held`` into the descriptor
+       queue's ``port_ready``, -46.1 ps; ``head_first`` into ``job_word``, -38.0 ps);
+       ports +12.8 ps; 30 min from the floorplan's start
+   * - clock tree
+     - top-cts-31
+     - setup -113.4 ps, TNS -21.38 ns, hold -29.6 ps; internal 29 failing at -113.4 ps
+       (``ar_held`` into ``port_ready``, and into the descriptor queue's ``sample``
+       registers at -67.8 ps), ports 617 failing at -100.3 ps (TNS -20.56 ns; ``desc_data``
+       into the queue's ``entry_mask`` registers, 217 endpoints; ``re_data`` into the
+       ingest stages of lanes 0 to 7, up to -49.6 ps); 41 min; the core tree's registers
+       at 891 to 930 ps at SS after two balance rounds (400 delay buffers)
+
+The tree reads worse than ``top-cts-30`` (-62.5 ps, TNS -4.14 ns, ports 304 failing at
+-28.0 ps), on the same RTL and flow but on the routed slice's views in place of the final
+ones. The routed and final slices' abstracts are byte for byte the same; their timing views
+differ in 129 values at SS, by up to 79.6 ps (``stat_data[33]``'s clock to output, 701.6 ps
+routed against 622.0 ps final, which the slice's ECO repaired, and ``scan_out[23]``'s,
+75.3 ps), and the final view asks up to 42.7 ps more hold at the ``scan_in`` pins, which the
+top repairs against the routed view. The worst paths of ``top-cts-31`` are the top's own
+(``desc_data`` into the descriptor queue, ``ar_held`` into ``port_ready``), which no slice
+view times; why they lost about 50 to 70 ps against ``top-cts-30`` has not been traced.
+
+
+The global-route stage (``top-groute-29``, 7 threads) started at 12:02 on the tree
+database. Its first route left 243 of overflow after its ten rounds (M6 206, M4 24, M2 13),
+91 of the 110 gcells in its congestion report at x = 240 to 280 um and y = 200 to 240 um,
+where the gap between slices 0 and 1 meets the channel between the rows, and 7 near slice
+7's north-east corner; ``top-groute-27`` and ``top-cts-30``'s first routes left 153 and 316
+at the same place.
+
+Where the work stood at this record's commit
+--------------------------------------------
+
+The global-route stage of the sixth layout was running its repairs, with the port step and
+its closing estimate, the full route after legalization and the slew rounds still ahead.
+Its detailed route, the reroute and ECO stages, the swap stage, the final database and GDS,
+and the top's whole sign-off with ``--record`` have not run on any layout of the ninth round.
+
+The times of this rebuild, from the committed files with both levels on their own cores:
+the slice's GDS 4 h 16 min after the start of its synthesis, its routed views (which the
+top's floorplan waits for) after 4 h; then the top's floorplan to placement 30 min and the
+tree 41 min. By the earlier layouts' records the top's global route takes about 1 h 40 min,
+its detailed route about 3 h, the ECO, swap and final stages about 45 min and its sign-off
+about 1 h 15 min: nearly 12 h from an empty build folder to a signed-off top, against a
+session of 8 h. Each of the last three sessions began without the previous one's build
+folder, so the top's layout finishes only in a session that finds the previous one's
+databases.
