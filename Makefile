@@ -307,6 +307,55 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/slice-lanes*
 
+# Checkpoints: a stage's database kept in the repository as DEF, global-route guides, the
+# kept nets and cells and the stage's reports (scripts/checkpoint.tcl), for a layout that
+# takes longer than a session when the build folder is not kept.
+# checkpoint-slice keeps the final slice with its views. restore-slice writes the database
+# back as the swap stage's and puts the kept views in place, and then
+#   make -o $(SLICE)/7_swap.odb $(foreach view,$(SLICE_VIEWS),-o $(view)) final-slice
+# makes the final database, extraction, netlist and GDS again from it. Written again from a
+# restored database, the views list the same pins in another order and another area, so the
+# kept ones stand.
+# checkpoint-top keeps the top's global route with its synthesized netlist. restore-top
+# writes it back after restore-slice, and then
+#   make TOP_VIEWS=final -o $(TOP)/7_groute.odb <the -o of the slice's views> final-top
+# runs the top's detailed route and the stages after it.
+CHECKPOINT_DIR ?= checkpoints
+CHECKPOINT_SLICE = $(CHECKPOINT_DIR)/slice-final
+CHECKPOINT_TOP = $(CHECKPOINT_DIR)/top-groute
+
+.PHONY: checkpoint-slice restore-slice checkpoint-top restore-top
+checkpoint-slice:
+	rm -rf $(CHECKPOINT_SLICE) && mkdir -p $(CHECKPOINT_SLICE)
+	CKPT_MODE=save CKPT_ODB=$(SLICE)/8_final.odb CKPT_DIR=$(CHECKPOINT_SLICE) $(OPENROAD) scripts/checkpoint.tcl
+	tar -C $(SLICE) -cf $(CHECKPOINT_SLICE)/reports.tar reports $(notdir $(SLICE_VIEWS))
+	$(PIN) xz -T$(NUM_CORES) -6 $(CHECKPOINT_SLICE)/design.def $(CHECKPOINT_SLICE)/design.guide $(CHECKPOINT_SLICE)/reports.tar
+
+restore-slice:
+	mkdir -p $(SLICE)/checkpoint $(SLICE)/logs
+	for f in design.def design.guide reports.tar; do xz -dc $(CHECKPOINT_SLICE)/$$f.xz > $(SLICE)/checkpoint/$$f; done
+	cp $(CHECKPOINT_SLICE)/kept.txt $(CHECKPOINT_SLICE)/counts.txt $(SLICE)/checkpoint/
+	tar -C $(SLICE) -xf $(SLICE)/checkpoint/reports.tar
+	CKPT_MODE=restore CKPT_ODB=$(SLICE)/7_swap.odb CKPT_DIR=$(SLICE)/checkpoint $(OPENROAD) scripts/checkpoint.tcl \
+	    > $(SLICE)/logs/restore.log 2>&1 || { tail -5 $(SLICE)/logs/restore.log; exit 1; }
+	tail -1 $(SLICE)/logs/restore.log
+
+checkpoint-top:
+	rm -rf $(CHECKPOINT_TOP) && mkdir -p $(CHECKPOINT_TOP)
+	CKPT_MODE=save CKPT_ODB=$(TOP)/7_groute.odb CKPT_DIR=$(CHECKPOINT_TOP) SLICE_LEF=$(TOP_SLICE_DIR)/pucch_slice.lef \
+	    $(OPENROAD) scripts/checkpoint.tcl
+	tar -C $(TOP) -cf $(CHECKPOINT_TOP)/reports.tar reports 1_synth.v
+	$(PIN) xz -T$(NUM_CORES) -6 $(CHECKPOINT_TOP)/design.def $(CHECKPOINT_TOP)/design.guide $(CHECKPOINT_TOP)/reports.tar
+
+restore-top:
+	mkdir -p $(TOP)/checkpoint $(TOP)/logs
+	for f in design.def design.guide reports.tar; do xz -dc $(CHECKPOINT_TOP)/$$f.xz > $(TOP)/checkpoint/$$f; done
+	cp $(CHECKPOINT_TOP)/kept.txt $(CHECKPOINT_TOP)/counts.txt $(TOP)/checkpoint/
+	tar -C $(TOP) -xf $(TOP)/checkpoint/reports.tar
+	CKPT_MODE=restore CKPT_ODB=$(TOP)/7_groute.odb CKPT_DIR=$(TOP)/checkpoint SLICE_LEF=$(SLICE)/pucch_slice.lef \
+	    $(OPENROAD) scripts/checkpoint.tcl > $(TOP)/logs/restore.log 2>&1 || { tail -5 $(TOP)/logs/restore.log; exit 1; }
+	tail -1 $(TOP)/logs/restore.log
+
 # continuous integration: the benches, coverage and mutants of both levels and the benches of
 # the descriptor port at an AXI reset and of CONTROL writes at a core reset, beside the slice
 # flow through global placement, then the early constraint checks of both levels

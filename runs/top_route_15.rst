@@ -150,6 +150,24 @@ where the gap between slices 0 and 1 meets the channel between the rows, and 7 n
 7's north-east corner; ``top-groute-27`` and ``top-cts-30``'s first routes left 153 and 316
 at the same place.
 
+Checkpoints
+-----------
+
+So that the next session can go on from this one's databases, a stage's result can now be
+kept in the repository (``scripts/checkpoint.tcl``, the ``Makefile``'s ``checkpoint-*`` and
+``restore-*`` targets, ``checkpoints/README.rst``): DEF, which holds none of the kit's
+files, the global-route guides, the nets and cells kept from repair, and the stage's
+reports. ``read_guides`` stores each net's guides in the reverse of the file's order, so
+they are written reversed. Saved from the slice's global-route database, restored and
+saved again, the DEF and guides came out byte for byte the same. The final slice
+(``slice-final-10``) was saved (14.1 MB of DEF and 3.3 MB of guides, compressed) and
+restored into an empty folder, and its final stage and GDS step ran again on it: the same
+DEF, a GDS whose 19,363,957 records equal the run's but for the dates of the library and its
+structures, a netlist with the same lines in another order, and views that list the same
+pins in another order, with an area of 20,904.2 against 20,895.8 um2, whose cause was not
+traced; the checkpoint therefore keeps the run's own views. Whether a detailed route on a
+restored database gives what it gives on the original was not compared.
+
 Where the work stood at this record's commit
 --------------------------------------------
 
@@ -166,4 +184,4 @@ its detailed route about 3 h, the ECO, swap and final stages about 45 min and it
 about 1 h 15 min: nearly 12 h from an empty build folder to a signed-off top, against a
 session of 8 h. Each of the last three sessions began without the previous one's build
 folder, so the top's layout finishes only in a session that finds the previous one's
-databases.
+databases or restores them from the checkpoints above.
