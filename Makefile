@@ -331,14 +331,19 @@ checkpoint-slice:
 	tar -C $(SLICE) -cf $(CHECKPOINT_SLICE)/reports.tar reports $(notdir $(SLICE_VIEWS))
 	$(PIN) xz -T$(NUM_CORES) -6 $(CHECKPOINT_SLICE)/design.def $(CHECKPOINT_SLICE)/design.guide $(CHECKPOINT_SLICE)/reports.tar
 
+# restore <checkpoint> <level's folder> <database> <settings>
+define restore
+	mkdir -p $(2)/checkpoint $(2)/logs
+	for f in design.def design.guide reports.tar; do xz -dc $(1)/$$f.xz > $(2)/checkpoint/$$f; done
+	cp $(1)/kept.txt $(1)/counts.txt $(2)/checkpoint/
+	tar -C $(2) -xf $(2)/checkpoint/reports.tar
+	CKPT_MODE=restore CKPT_ODB=$(2)/$(3) CKPT_DIR=$(2)/checkpoint $(4) $(OPENROAD) scripts/checkpoint.tcl \
+	    > $(2)/logs/restore.log 2>&1 || { tail -5 $(2)/logs/restore.log; exit 1; }
+	tail -1 $(2)/logs/restore.log
+endef
+
 restore-slice:
-	mkdir -p $(SLICE)/checkpoint $(SLICE)/logs
-	for f in design.def design.guide reports.tar; do xz -dc $(CHECKPOINT_SLICE)/$$f.xz > $(SLICE)/checkpoint/$$f; done
-	cp $(CHECKPOINT_SLICE)/kept.txt $(CHECKPOINT_SLICE)/counts.txt $(SLICE)/checkpoint/
-	tar -C $(SLICE) -xf $(SLICE)/checkpoint/reports.tar
-	CKPT_MODE=restore CKPT_ODB=$(SLICE)/7_swap.odb CKPT_DIR=$(SLICE)/checkpoint $(OPENROAD) scripts/checkpoint.tcl \
-	    > $(SLICE)/logs/restore.log 2>&1 || { tail -5 $(SLICE)/logs/restore.log; exit 1; }
-	tail -1 $(SLICE)/logs/restore.log
+	$(call restore,$(CHECKPOINT_SLICE),$(SLICE),7_swap.odb,)
 
 checkpoint-top:
 	rm -rf $(CHECKPOINT_TOP) && mkdir -p $(CHECKPOINT_TOP)
@@ -348,13 +353,7 @@ checkpoint-top:
 	$(PIN) xz -T$(NUM_CORES) -6 $(CHECKPOINT_TOP)/design.def $(CHECKPOINT_TOP)/design.guide $(CHECKPOINT_TOP)/reports.tar
 
 restore-top:
-	mkdir -p $(TOP)/checkpoint $(TOP)/logs
-	for f in design.def design.guide reports.tar; do xz -dc $(CHECKPOINT_TOP)/$$f.xz > $(TOP)/checkpoint/$$f; done
-	cp $(CHECKPOINT_TOP)/kept.txt $(CHECKPOINT_TOP)/counts.txt $(TOP)/checkpoint/
-	tar -C $(TOP) -xf $(TOP)/checkpoint/reports.tar
-	CKPT_MODE=restore CKPT_ODB=$(TOP)/7_groute.odb CKPT_DIR=$(TOP)/checkpoint SLICE_LEF=$(SLICE)/pucch_slice.lef \
-	    $(OPENROAD) scripts/checkpoint.tcl > $(TOP)/logs/restore.log 2>&1 || { tail -5 $(TOP)/logs/restore.log; exit 1; }
-	tail -1 $(TOP)/logs/restore.log
+	$(call restore,$(CHECKPOINT_TOP),$(TOP),7_groute.odb,SLICE_LEF=$(SLICE)/pucch_slice.lef)
 
 # continuous integration: the benches, coverage and mutants of both levels and the benches of
 # the descriptor port at an AXI reset and of CONTROL writes at a core reset, beside the slice
