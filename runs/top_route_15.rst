@@ -140,7 +140,17 @@ routed against 622.0 ps final, which the slice's ECO repaired, and ``scan_out[23
 75.3 ps), and the final view asks up to 42.7 ps more hold at the ``scan_in`` pins, which the
 top repairs against the routed view. The worst paths of ``top-cts-31`` are the top's own
 (``desc_data`` into the descriptor queue, ``ar_held`` into ``port_ready``), which no slice
-view times; why they lost about 50 to 70 ps against ``top-cts-30`` has not been traced.
+view times. The stage reports with the slow and fast corners loaded together. Timed with
+one corner a session, as sign-off times, on the same placement estimate (an OpenROAD
+session of its own on ``6_cts.odb``), the tree reads setup -74.2 ps (TNS -8.37 ns) at SS,
+with 284 port endpoints failing (the AXI write channel's inputs into ``u_axi_regs``,
+-74.2 ps; ``desc_data`` into the descriptor queue, -66.2 ps, through a hold buffer of
+193.6 ps) and 8 internal at -10.9 ps, and hold -39.8 ps at FF. ``ar_held`` into
+``port_ready`` has +144.9 ps there, against -113.4 ps in the stage's report with both
+corners loaded; it is launched by the divided AXI clock, a generated clock, whose latency
+a session with several corners can take from the wrong corner, which was not checked
+further.
+Why the ports read worse than on ``top-cts-30`` has not been traced.
 
 
 The global-route stage (``top-groute-29``, 7 threads) started at 12:02 on the tree
