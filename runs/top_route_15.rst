@@ -158,7 +158,18 @@ database. Its first route left 243 of overflow after its ten rounds (M6 206, M4 
 91 of the 110 gcells in its congestion report at x = 240 to 280 um and y = 200 to 240 um,
 where the gap between slices 0 and 1 meets the channel between the rows, and 7 near slice
 7's north-east corner; ``top-groute-27`` and ``top-cts-30``'s first routes left 153 and 316
-at the same place.
+at the same place. Repair on its wires then inserted 791 buffers for slew on 596 nets and
+7,601 for hold, which took the worst hold slack against the 40 ps margin only from
+-56.9 ps to -45.0 ps (TNS -9.88 to -8.06 ns; ``top-groute-28`` inserted 105 on 8,938
+endpoints under the margin, and why so many more went in here was not looked at);
+legalization moved cells by up to 193.9 um. The port step padded 433 pins in eight rounds
+(123, 110, 71, 69, 31, 24, 4, 1), ending, as on ``top-groute-28``, with pads in its last
+round, and then made its closing placement estimate. After the pads' legalization the
+stage routed the top again from the start: 453 of overflow (M6 331, M2 66, M4 52), with
+the same EST-0026 warnings of routes missing to pins from the third of its rounds (over
+1,000, the first on ``hold22932/A`` in ``_00000_``). The estimate on its wires and the
+first slew round's repair then started without EST-0104, where ``top-groute-28`` stopped:
+the stop's traced cause, and its mend, hold on the top.
 
 Checkpoints
 -----------
@@ -181,8 +192,8 @@ restored database gives what it gives on the original was not compared.
 Where the work stood at this record's commit
 --------------------------------------------
 
-The global-route stage of the sixth layout was running its repairs, with the port step and
-its closing estimate, the full route after legalization and the slew rounds still ahead.
+The global-route stage of the sixth layout was in its first slew round's repair, with the
+legalization and full routes of the slew rounds still ahead.
 Its detailed route, the reroute and ECO stages, the swap stage, the final database and GDS,
 and the top's whole sign-off with ``--record`` have not run on any layout of the ninth round.
 

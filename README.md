@@ -5,7 +5,7 @@ Leedsa-PUCCH detects NR PUCCH format 0 and format 1 users on one PRB of one slot
 The design is not signed off as a whole. Both levels have their full-size RTL, a bit-exact model, a passing testbench and scan chains. The RTL is frozen after its ninth round (below), which mends two defects of data in the top: the north ports' beats at a mute and the descriptor port at an AXI reset.
 
 - The slice is slice pass 7 (`runs/slice_route_9.rst`), built from the eighth round's RTL, whose slice the ninth round leaves unchanged, and rebuilt from the committed files with every figure of that pass, twice (`runs/top_route_14.rst`, `runs/top_route_15.rst`): setup +10.2 ps and hold +17.1 ps on its final database, a detailed route without violations after eight passes. It is signed off (`slice-signoff-11` and, on the last rebuild, `slice-signoff-12`, with `--record`: SIGNOFF PASS, 28 checks, setup +9.5 ps at SS, hold +6.6 ps at FF, routing, DRC, LVS, `rtl` and IR drop 0.276% among them). The same layout with the wires that the extraction had rewritten failed routing (38,391 markers), DRC and the GDS's wires under the present sign-off command (`slice-signoff-10`).
-- The top has no finished layout of the ninth round at present. Its sixth layout (`runs/top_route_15.rst`), from the ninth round's RTL (commit 8209515) on slice pass 7 rebuilt a third time, stands at global route: placed setup -67.9 ps (`top-place-33`), after the tree -113.4 ps (TNS -21.38 ns) and hold -29.6 ps with both corners loaded, -74.2 ps (TNS -8.37 ns) at SS and -39.8 ps at FF with one corner a session (`top-cts-31`), and a first global route with 243 of overflow, most of it where the gap between slices 0 and 1 meets the channel between the rows. The global route of the fifth layout stopped at EST-0104 (`top-groute-28`), because the port step left its last round's pads on the estimator's list of nets to estimate again; the step now ends with a placement estimate, which removed the same stop on the kit's `gcd`. From the committed files the slice takes about 4 h 16 min to its GDS and the top, by the times of its stages so far, about 7 h more to a final database, before about 1 h 15 min of the top's sign-off, so a top layout finishes only where a build folder outlasts a session, and each of the last three sessions began without the previous one's build folder; the final slice is therefore kept as a checkpoint in `checkpoints/` (DEF, guides, views and reports, `make restore-slice`), from which its final database and GDS are made again. The third layout (`top-final-5`, by the flow of commit 60a00b0, carrying both mends) had a final database and GDS, read setup -97.2 ps and hold -71.8 ps in a partial sign-off (`top-signoff-6`) and IR drops of 2.26%, 2.76% and 2.57% with the rebuilt mesh (`top-signoff-7`); its build folder was lost, and its routed wires had been rewritten by the swap stage's extraction (below). The last routed top with a whole sign-off run is top route 12 of the fourth round (`top-signoff-2`, `runs/top_route_5.rst`, commit e44fb81), and the last partly signed-off one top route 13 of the fifth round (`top-signoff-3`, commit b5a4aa5); both carry the two defects that the ninth round mends.
+- The top has no finished layout of the ninth round at present. Its sixth layout (`runs/top_route_15.rst`), from the ninth round's RTL (commit 8209515) on slice pass 7 rebuilt a third time, stands at global route: placed setup -67.9 ps (`top-place-33`), after the tree -113.4 ps (TNS -21.38 ns) and hold -29.6 ps with both corners loaded, -74.2 ps (TNS -8.37 ns) at SS and -39.8 ps at FF with one corner a session (`top-cts-31`), and a first global route with 243 of overflow, most of it where the gap between slices 0 and 1 meets the channel between the rows. The global route of the fifth layout stopped at EST-0104 (`top-groute-28`), because the port step left its last round's pads on the estimator's list of nets to estimate again; the step now ends with a placement estimate, which removed the same stop on the kit's `gcd` and on the sixth layout, whose global route after the port step (453 of overflow) went on into its slew rounds (`top-groute-29`). From the committed files the slice takes about 4 h 16 min to its GDS and the top, by the times of its stages so far, about 7 h more to a final database, before about 1 h 15 min of the top's sign-off, so a top layout finishes only where a build folder outlasts a session, and each of the last three sessions began without the previous one's build folder; the final slice is therefore kept as a checkpoint in `checkpoints/` (DEF, guides, views and reports, `make restore-slice`), from which its final database and GDS are made again. The third layout (`top-final-5`, by the flow of commit 60a00b0, carrying both mends) had a final database and GDS, read setup -97.2 ps and hold -71.8 ps in a partial sign-off (`top-signoff-6`) and IR drops of 2.26%, 2.76% and 2.57% with the rebuilt mesh (`top-signoff-7`); its build folder was lost, and its routed wires had been rewritten by the swap stage's extraction (below). The last routed top with a whole sign-off run is top route 12 of the fourth round (`top-signoff-2`, `runs/top_route_5.rst`, commit e44fb81), and the last partly signed-off one top route 13 of the fifth round (`top-signoff-3`, commit b5a4aa5); both carry the two defects that the ninth round mends.
 - Until the commit that added `flow/common/extract.tcl`, the ECO repair and swap stages of both levels wrote their databases after extracting in the same session, and OpenRCX rewrites the wires that it extracts, so every final database that the flow made before then carries wires other than the router's, slice pass 7's as signed off by `slice-signoff-8` among them (`runs/top_route_14.rst`). The extraction now runs in a session of its own.
 - The runs of both levels, with their sign-off runs, are described in `runs/slice_route_5.rst` to `runs/slice_route_9.rst` and `runs/top_route_4.rst` to `runs/top_route_14.rst`.
 
