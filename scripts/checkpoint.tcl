@@ -81,7 +81,10 @@ if {$mode eq "save"} {
     set block [ord::get_db_block]
     set kept [open $dir/kept.txt]
     while {[gets $kept line] >= 0} {
-        lassign $line kind name
+        # names keep their backslashes, so the line is split by hand, not as a list
+        set space [string first " " $line]
+        set kind [string range $line 0 [expr {$space - 1}]]
+        set name [string range $line [expr {$space + 1}] end]
         if {$kind eq "net"} {
             set object [$block findNet $name]
         } else {
