@@ -186,8 +186,15 @@ restored into an empty folder, and its final stage and GDS step ran again on it:
 DEF, a GDS whose 19,363,957 records equal the run's but for the dates of the library and its
 structures, a netlist with the same lines in another order, and views that list the same
 pins in another order, with an area of 20,904.2 against 20,895.8 um2, whose cause was not
-traced; the checkpoint therefore keeps the run's own views. Whether a detailed route on a
-restored database gives what it gives on the original was not compared.
+traced; the checkpoint therefore keeps the run's own views. The top's legalized placement
+of ``top-groute-29`` (``7_groute_legal.odb``, with the first route's guides) was saved,
+restored and saved again with the same DEF, guides and 592 kept nets (the north row's
+clamp nets, held from repair); the first try stopped on a kept name whose backslashes a
+list reading had dropped, and a restore from a counts file with one guide too many stopped
+as it should. The top's detailed-route script, started on that restored database for
+7 minutes, read its 668,433 guides and the tree's rule and began to route; whether a
+detailed route on a restored database gives what it gives on the original was not
+compared.
 
 Where the work stood at this record's commit
 --------------------------------------------
