@@ -316,13 +316,14 @@ clean:
 # makes the final database, extraction, netlist and GDS again from it. Written again from a
 # restored database, the views list the same pins in another order and another area, so the
 # kept ones stand.
-# checkpoint-top keeps the top's global route with its synthesized netlist. restore-top
-# writes it back after restore-slice, and then
-#   make TOP_VIEWS=final -o $(TOP)/7_groute.odb <the -o of the slice's views> final-top
-# runs the top's detailed route and the stages after it.
+# checkpoint-top keeps a stage of the top (CHECKPOINT_STAGE, the global route unless set)
+# with its synthesized netlist. restore-top writes it back after restore-slice, and then
+#   make TOP_VIEWS=final -o $(TOP)/$(CHECKPOINT_STAGE).odb <the -o of the slice's views> final-top
+# runs the stages after it.
 CHECKPOINT_DIR ?= checkpoints
+CHECKPOINT_STAGE ?= 7_groute
 CHECKPOINT_SLICE = $(CHECKPOINT_DIR)/slice-final
-CHECKPOINT_TOP = $(CHECKPOINT_DIR)/top-groute
+CHECKPOINT_TOP = $(CHECKPOINT_DIR)/top-$(CHECKPOINT_STAGE)
 
 .PHONY: checkpoint-slice restore-slice checkpoint-top restore-top
 checkpoint-slice:
@@ -334,7 +335,7 @@ checkpoint-slice:
 # restore <checkpoint> <level's folder> <database> <settings>
 define restore
 	mkdir -p $(2)/checkpoint $(2)/logs
-	for f in design.def design.guide reports.tar; do xz -dc $(1)/$$f.xz > $(2)/checkpoint/$$f; done
+	for f in design.def design.guide reports.tar; do [ ! -f $(1)/$$f.xz ] || xz -dc $(1)/$$f.xz > $(2)/checkpoint/$$f; done
 	cp $(1)/kept.txt $(1)/counts.txt $(2)/checkpoint/
 	tar -C $(2) -xf $(2)/checkpoint/reports.tar
 	CKPT_MODE=restore CKPT_ODB=$(2)/$(3) CKPT_DIR=$(2)/checkpoint $(4) $(OPENROAD) scripts/checkpoint.tcl \
@@ -347,13 +348,13 @@ restore-slice:
 
 checkpoint-top:
 	rm -rf $(CHECKPOINT_TOP) && mkdir -p $(CHECKPOINT_TOP)
-	CKPT_MODE=save CKPT_ODB=$(TOP)/7_groute.odb CKPT_DIR=$(CHECKPOINT_TOP) SLICE_LEF=$(TOP_SLICE_DIR)/pucch_slice.lef \
+	CKPT_MODE=save CKPT_ODB=$(TOP)/$(CHECKPOINT_STAGE).odb CKPT_DIR=$(CHECKPOINT_TOP) SLICE_LEF=$(TOP_SLICE_DIR)/pucch_slice.lef \
 	    $(OPENROAD) scripts/checkpoint.tcl
 	tar -C $(TOP) -cf $(CHECKPOINT_TOP)/reports.tar reports 1_synth.v
 	$(PIN) xz -T$(NUM_CORES) -6 $(CHECKPOINT_TOP)/design.def $(CHECKPOINT_TOP)/design.guide $(CHECKPOINT_TOP)/reports.tar
 
 restore-top:
-	$(call restore,$(CHECKPOINT_TOP),$(TOP),7_groute.odb,SLICE_LEF=$(SLICE)/pucch_slice.lef)
+	$(call restore,$(CHECKPOINT_TOP),$(TOP),$(CHECKPOINT_STAGE).odb,SLICE_LEF=$(SLICE)/pucch_slice.lef)
 
 # continuous integration: the benches, coverage and mutants of both levels and the benches of
 # the descriptor port at an AXI reset and of CONTROL writes at a core reset, beside the slice

@@ -1741,3 +1741,13 @@ decided something stands beside this file.
      -
      -
      - top_route_15.rst
+   * - top-groute-29
+     - top
+     - global route of top-cts-31 with the port step's closing estimate: no EST-0104; 7,601 hold buffers, two slew rounds (378 and 328 buffers), four routes (243, 453, 531, 689 overflow); one corner a session: -88.3 ps, -9.52 ns, hold -25.1 ps
+     - -217.2
+     - -49.77
+     - -123.5
+     - 689
+     -
+     -
+     - top_route_15.rst

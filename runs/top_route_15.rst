@@ -171,6 +171,21 @@ the same EST-0026 warnings of routes missing to pins from the third of its round
 first slew round's repair then started without EST-0104, where ``top-groute-28`` stopped:
 the stop's traced cause, and its mend, hold on the top.
 
+The slew rounds then ran as written: the first repaired 391 slew violations with 378
+buffers on 358 nets, legalization moved cells by up to 194.0 um, and the top was routed
+again with 531 of overflow; the second inserted 328 buffers, and the last route left 689
+(M6 560, M2 69, M4 56), the fourth route of the stage and the fourth rise (243, 453, 531,
+689). The stage wrote ``7_groute.odb`` at 14:06 (2 h 04 min) with setup -217.2 ps (TNS
+-49.77 ns) and hold -123.5 ps on its global-route estimate with both corners loaded. Timed
+with one corner a session on the placement estimate, its database reads setup -88.3 ps
+(TNS -9.52 ns) at SS (291 port endpoints, the AXI write channel's inputs at -88.1 ps and
+``desc_data`` at -67.1 ps; 20 internal at -44.6 ps; two slice inputs from the combiner at
+-88.3 ps) and hold -25.1 ps at FF. Overflow that rises with each route and setup this far
+from met are not where a detailed route should start: the slew rounds' legalization moves
+their buffers as far as the first repair's, so each round makes the long nets that the
+next one repairs; where the 7,601 hold buffers stand against the overflow was not looked
+at. No detailed route was started.
+
 Checkpoints
 -----------
 
@@ -199,16 +214,16 @@ compared.
 Where the work stood at this record's commit
 --------------------------------------------
 
-The global-route stage of the sixth layout was in its first slew round's repair, with the
-legalization and full routes of the slew rounds still ahead.
+The sixth layout stands at global route (``top-groute-29``, above), kept as the checkpoints
+``top-6_cts`` and ``top-7_groute`` with the final slice (``checkpoints/README.rst``).
 Its detailed route, the reroute and ECO stages, the swap stage, the final database and GDS,
 and the top's whole sign-off with ``--record`` have not run on any layout of the ninth round.
 
 The times of this rebuild, from the committed files with both levels on their own cores:
 the slice's GDS 4 h 16 min after the start of its synthesis, its routed views (which the
-top's floorplan waits for) after 4 h; then the top's floorplan to placement 30 min and the
-tree 41 min. By the earlier layouts' records the top's global route takes about 1 h 40 min,
-its detailed route about 3 h, the ECO, swap and final stages about 45 min and its sign-off
+top's floorplan waits for) after 4 h; then the top's floorplan to placement 30 min, the
+tree 41 min and the global route 2 h 04 min. By the earlier layouts' records the top's
+detailed route takes 3 to 4 h, the ECO, swap and final stages about 45 min and its sign-off
 about 1 h 15 min: nearly 12 h from an empty build folder to a signed-off top, against a
 session of 8 h. Each of the last three sessions began without the previous one's build
 folder, so the top's layout finishes only in a session that finds the previous one's
