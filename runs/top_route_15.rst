@@ -184,7 +184,12 @@ with one corner a session on the placement estimate, its database reads setup -8
 from met are not where a detailed route should start: the slew rounds' legalization moves
 their buffers as far as the first repair's, so each round makes the long nets that the
 next one repairs; where the 7,601 hold buffers stand against the overflow was not looked
-at. No detailed route was started.
+at. No detailed route was started. The last route's congestion report, which the stage
+wrote to a file named by a newline in the working folder (its routes after the first
+named none; they now do), lists 536 gcells, 366 of them with no capacity: 300 at x = 200
+to 280 um and y = 160 to 240 um, where the gap between slices 0 and 1 meets the channel,
+and 233 within 80 um of slice 7's north-east corner, on ``scan_in`` nets over the slice,
+as on the rehearsal.
 
 Checkpoints
 -----------

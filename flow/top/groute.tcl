@@ -190,9 +190,11 @@ proc slew_rounds {route_args} {
             break
         }
         detailed_placement_default -max_displacement {30 110}
-        global_route_default {*}$route_args
+        global_route_default {*}$route_args -congestion_report_file $::build/reports/7_congestion_slew$round.rpt
     }
 }
+# Each route names its congestion report: left unnamed, the routes after the first wrote
+# theirs to a file named by a newline in the working folder (top-groute-29).
 # No incremental route: legalization moves repair buffers up to 110 um, so after it the
 # top is routed again from the start (about 11 minutes), and the legalized placement is
 # kept ahead of that route.
@@ -206,7 +208,7 @@ proc global_route {args} {
         if {![info exists ::slew_repaired]} {
             set ::slew_repaired 1
             write_db $::build/7_groute_legal.odb
-            global_route_default {*}$args -verbose
+            global_route_default {*}$args -verbose -congestion_report_file $::build/reports/7_congestion_legal.rpt
             slew_rounds [concat $args -verbose]
             return
         }
