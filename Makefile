@@ -51,7 +51,7 @@ TOP_SLICE_DIR = $(if $(filter routed,$(TOP_VIEWS)),$(SLICE)/routed,$(SLICE))
 TOP_SLICE_VIEWS = $(if $(filter routed,$(TOP_VIEWS)),$(ROUTED_VIEWS),$(SLICE_VIEWS))
 
 .PHONY: all synth-slice synth-slice-sweep floorplan-slice place-slice abstract-slice ci-slice \
-        cts-slice route-slice eco-slice final-slice scan-flush-slice scan-flush-top \
+        cts-slice route-slice eco-slice final-slice scan-flush-slice scan-flush-top scan-flush-synth \
         synth-top floorplan-top place-top cts-top route-top eco-top final-top check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -178,6 +178,13 @@ scan-flush-top: $(TOP)/$(SCAN_STAGE).v
 	$(PIN) python3 scripts/scan_flush.py --level top --slice-model --netlist $(TOP)/$(SCAN_STAGE).v \
 	    --chains $(TOP)/reports/chains.txt --slice-chains $(SLICE)/reports/chains.txt \
 	    --out $(BUILD)/scan-flush-top-$(SCAN_STAGE) --threads $(NUM_CORES)
+
+# The synthesized top, before its own chains are stitched: the slices' chains, stood in by
+# models of the lengths that the slice's global placement stitched, through the top's scan
+# ports, and the top's own scan_out ports low.
+scan-flush-synth: $(TOP)/1_synth.v $(SLICE)/4_global_place.odb
+	$(PIN) python3 scripts/scan_flush.py --level top --slice-model --unstitched --netlist $< \
+	    --slice-chains $(SLICE)/reports/chains.txt --out $(BUILD)/scan-flush-top-1_synth --threads $(NUM_CORES)
 
 $(SLICE)/abstract.stamp: $(SLICE)/8_final.odb FORCE
 	@$(STAMP) $@ $< flow/slice/abstract.tcl $(KIT_TCL) $(SLICE_SDC)
@@ -377,6 +384,7 @@ ci-flow: ci-slice
 	signoff run signoff/pucch_slice.toml --early $(SLICE)/4_global_place.odb -j 4 --out $(SIGNOFF_CI)/early-slice
 	LEVEL=slice ODB=$(SLICE)/4_global_place.odb FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) synth-top
+	$(MAKE) scan-flush-synth
 	signoff run signoff/pucch_top.toml --early $(TOP)/1_synth.v -j 4 --out $(SIGNOFF_CI)/early-top
 
 # command loop, reset state and clamps

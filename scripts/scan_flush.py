@@ -4,6 +4,11 @@
 A chain of n scan flops returns its input n cycles later, inverted for odd n, since the
 kit's scan flop has only QN. The clock gates get a model here because their Liberty has
 only a state table.
+
+With --unstitched, the top's netlist is the synthesized one, before the flow stitches the
+top's own chains: the slices' chains, stood in by their models, are flushed through the
+top's scan_in and scan_out ports, and the top's own scan_out ports must stay low, as the
+RTL ties them.
 """
 
 import argparse
@@ -66,12 +71,23 @@ def cell_models(out):
     return models
 
 
+def scan_width(netlists):
+    """Width of the scan_out port, from the netlist's declaration."""
+    for netlist in netlists:
+        with open(netlist) as handle:
+            found = re.search(r"output\s*\[(\d+):0\]\s*scan_out\s*;", handle.read())
+        if found:
+            return int(found.group(1)) + 1
+    sys.exit("FAIL: no scan_out port declared in " + " ".join(netlists))
+
+
 def bench(level, lengths, path):
     width = max(lengths) + 1
     missing = [k for k in range(width) if k not in lengths]
     if missing:
         sys.exit(f"FAIL: no chain on scan ports {missing[:8]}")
     longest = max(lengths.values())
+    unstitched = sum(1 for length in lengths.values() if length == 0)
     cycles = longest + 256
     seed = 1
     rng = random.Random(seed)
@@ -115,7 +131,12 @@ module scan_flush_tb;
 
   always @(negedge clk) begin
     for (int k = 0; k < WIDTH; k++) begin
-      if (cycle >= LENGTH[k]) begin
+      if (LENGTH[k] == 0) begin
+        if (scan_out[k] !== 1'b0) begin
+          if (errors < 20) $display("FAIL: scan_out[%0d] is %b, expected the unstitched port low at cycle %0d", k, scan_out[k], cycle);
+          errors++;
+        end
+      end else if (cycle >= LENGTH[k]) begin
         logic expected;
         expected = PATTERN[cycle - LENGTH[k]][k] ^ LENGTH[k][0];
         if (scan_out[k] !== expected) begin
@@ -125,7 +146,8 @@ module scan_flush_tb;
       end
     end{power}
     if (cycle == CYCLES) begin
-      if (errors == 0) $display("SCAN FLUSH PASS: %0d chains, longest %0d flops, %0d cycles", WIDTH, {longest}, CYCLES);
+      if (errors == 0) $display("SCAN FLUSH PASS: %0d chains, %0d unstitched ports held low, longest %0d flops, %0d cycles",
+                                WIDTH - {unstitched}, {unstitched}, {longest}, CYCLES);
       else $display("SCAN FLUSH FAIL: %0d mismatches", errors);
       $finish;
     end
@@ -172,7 +194,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["slice", "top"], required=True)
     parser.add_argument("--netlist", action="append", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains", help="the netlist's own chains; not with --unstitched")
+    parser.add_argument("--unstitched", action="store_true",
+                        help="the synthesized top, whose own scan_out ports must stay low")
     parser.add_argument("--slice-chains")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", default="4")
@@ -181,7 +205,11 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    lengths = read_chains(args.chains)
+    if args.unstitched == bool(args.chains):
+        sys.exit("FAIL: give either --chains or --unstitched")
+    if args.unstitched and not (args.level == "top" and args.slice_model):
+        sys.exit("FAIL: --unstitched is for the top with --slice-model")
+    lengths = {} if args.unstitched else read_chains(args.chains)
     if args.level == "top":
         if not args.slice_chains:
             sys.exit("FAIL: the top needs --slice-chains")
@@ -195,6 +223,12 @@ def main():
     for netlist in args.netlist:
         if not os.path.exists(netlist):
             sys.exit(f"FAIL: no netlist {netlist}")
+    if args.unstitched:
+        width = scan_width(args.netlist)
+        if width <= SLICES * per_slice:
+            sys.exit(f"FAIL: scan_out has {width} bits, the slices' chains {SLICES * per_slice}")
+        for port in range(SLICES * per_slice, width):
+            lengths[port] = 0
 
     models = cell_models(args.out)
     netlists = list(args.netlist)

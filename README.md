@@ -44,7 +44,7 @@ Final `pucch_slice` (run `slice-final-8`, drawn from its GDS by `scripts/gds_pic
 | Clamps through a mute in each cycle of an unmute | on outside unmuted | 592 enables in each of 3,345 cycles, 44 mute offsets, with the row closed before `pwr_ag_req` falls and no mute complete before a synchronized low of `pwr_ag_good`; the new checks fail on the fifth round; passes on the ninth round's RTL (44 mute offsets) | `make clamp-sequence` | 6012618, 49db2f0 |
 | Power-cycle simulation (acceptance) | no unknown, results match | passes from an unknown start on the ninth round's RTL (18 result words, no unknown in 612 top flops); on netlists only from a random start, on the fourth round's placed netlists; not run on final netlists | `make power-cycle` | 49db2f0, 3201ed2 |
 | Command loop | 14 cycles | 13 on the ninth round's RTL | `make command-loop` | 49db2f0 |
-| Scan chains | 350 flops | slice 41 chains, longest 314, flushed on pass 7's final netlist (570 cycles); top 28 chains, longest 329 | `make scan-flush-slice` on `slice-final-8`, `top-place-11` | afbacb9, 84d22d7 |
+| Scan chains | 350 flops | slice 41 chains, longest 314, flushed on pass 7's final netlist (570 cycles); top 28 chains, longest 329; on the synthesized top in CI, the slices' 328 chains through the top's ports and its own 28 ports low (570 cycles), failing on the RTL without the line that joins the slices' chains to `scan_out` (42,434 mismatches) and on the netlist with one own port tied high (571) | `make scan-flush-slice` on `slice-final-8`, `top-place-11`; `make scan-flush-synth` | afbacb9, 84d22d7, this commit |
 | Static IR drop | 0.3% slice, 2.1% top | slice 0.276% (VDD, 1.93 mV), 0.25% (VSS) on pass 7, met (`slice-signoff-8`); top 2.26% (VDD), 2.76% (VDD_AG), 2.57% (VSS) on the ninth round's third layout with the rebuilt M8 and M9 mesh, not met (1.64% of VDD_AG's drop lies between the slices' M6 pins and the slice grid's M7 straps) | `slice-signoff-8`, `top-signoff-7` | afbacb9, this commit's mesh and bump sources |
 
 ## Closed and open
@@ -70,6 +70,7 @@ The RTL is frozen after its ninth round, whose RTL was last changed at commit 7a
 - the descriptor port's and the write channel's reset benches (`make descriptor-reset`, `make control-reset`), which delay each path of a reset on its own;
 - the slice flow through global placement (`make ci-slice`);
 - `signoff run --early` on the slice's placed database and on the top's synthesized netlist;
+- a scan flush of the top's synthesized netlist (`make scan-flush-synth`): the slices' 328 chains, stood in by shift registers of the lengths that the slice's global placement stitched, through the top's `scan_in` and `scan_out` ports, and the top's own 28 `scan_out` bits held low until its chains are stitched. The RTL benches cannot see a lost connection of the slices' chains to `scan_out`: the RTL's slices tie their `scan_out` low, and Verilator, which builds the benches, reads an undriven output as 0 as well;
 - `scripts/check_floorplan.tcl` on the placed slice, scan chains included.
 
 `make signoff` (outside CI, hours) rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks on the final netlists (`make -k signoff` to see every failure).
