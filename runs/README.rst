@@ -1751,3 +1751,23 @@ decided something stands beside this file.
      -
      -
      - top_route_15.rst
+   * - top-groute-30
+     - top
+     - global route of top-cts-31 restored from its checkpoint, on the final slice's views; slew rounds on the placement estimate with one route after them (not kept), hold margin 40 ps: 7,600 hold buffers, rounds of 1,145 to 786 buffers without converging; stopped in the last repair. Timing after the first legalization, one corner a session (SS setup, worst hold of SS and FF)
+     - -179.9
+     - -15.30
+     - -20.3
+     - 2,177
+     -
+     -
+     - top_route_16.rst
+   * - top-groute-31
+     - top
+     - as top-groute-30 with a hold margin of 20 ps: 1,031 hold buffers, rounds of 1,146 to 785 buffers; overflow over slice 7 on its scan_in nets; stopped in the last repair
+     - -184.1
+     - -14.53
+     - -22.9
+     - 1,806
+     -
+     -
+     - top_route_16.rst

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Draws a placed database as a small PNG: cell density in grey, macros and
-# hardened blocks in blue, placement blockages in red.
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH]
+# hardened blocks in blue, placement blockages in red, and, where a global route's
+# congestion report is given, its congested gcells in orange.
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH [CONGESTION_REPORT]]
+import re
 import struct
 import sys
 import zlib
@@ -11,6 +13,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 480
+congestion_path = sys.argv[4] if len(sys.argv) > 4 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -55,11 +58,35 @@ for blockage in block.getBlockages():
         for x in range(x0, x1 + 1):
             blocked[y][x] = True
 
+congested = [[False] * width for _ in range(height)]
+if congestion_path:
+    units = block.getDbUnitsPerMicron()
+    boxes = 0
+    with open(congestion_path) as report:
+        for line in report:
+            found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+            if not found:
+                continue
+            xa, ya, xb, yb = (float(value) * units for value in found.groups())
+            x0 = min(width - 1, max(0, int((xa - die.xMin()) * scale)))
+            x1 = min(width - 1, max(0, int((xb - die.xMin()) * scale)))
+            y0 = min(height - 1, max(0, int((ya - die.yMin()) * scale)))
+            y1 = min(height - 1, max(0, int((yb - die.yMin()) * scale)))
+            for y in range(y0, y1 + 1):
+                for x in range(x0, x1 + 1):
+                    congested[y][x] = True
+            boxes += 1
+    if boxes == 0:
+        sys.exit(f"no congested gcell read from {congestion_path}")
+    print(f"{boxes} congested gcells drawn")
+
 rows = []
 for y in range(height - 1, -1, -1):
     row = bytearray([0])
     for x in range(width):
-        if macro[y][x]:
+        if congested[y][x]:
+            row += bytes((255, 150, 0))
+        elif macro[y][x]:
             row += bytes((70, 110, 190))
         elif blocked[y][x]:
             row += bytes((220, 80, 80))
