@@ -324,9 +324,10 @@ clean:
 # restored database, the views list the same pins in another order and another area, so the
 # kept ones stand.
 # checkpoint-top keeps a stage of the top (CHECKPOINT_STAGE, the global route unless set)
-# with its synthesized netlist. restore-top writes it back after restore-slice, and then
-#   make TOP_VIEWS=final -o $(TOP)/$(CHECKPOINT_STAGE).odb <the -o of the slice's views> final-top
-# runs the stages after it.
+# with its synthesized netlist. restore-top writes it back after restore-slice. A make target
+# of the top then reaches back to the slice's stages, whose stamps a restore does not write,
+# so the stages after it are run by their scripts:
+#   BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/top/STEP.tcl
 CHECKPOINT_DIR ?= checkpoints
 CHECKPOINT_STAGE ?= 7_groute
 CHECKPOINT_SLICE = $(CHECKPOINT_DIR)/slice-final

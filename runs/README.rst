@@ -1771,3 +1771,13 @@ decided something stands beside this file.
      -
      -
      - top_route_16.rst
+   * - top-groute-32
+     - top
+     - global route of top-cts-31 as committed before the trials, with the north row's 328 scan port nets kept from repair and a hold margin of 20 ps: 1,031 hold buffers, slew rounds of 267 and 228 buffers, routes of 315, 197, 259 and 399 overflow; one corner a session (SS setup, worst hold of SS and FF); kept as the checkpoint top-7_groute
+     - -215.5
+     - -17.11
+     - -23.1
+     - 399
+     -
+     -
+     - top_route_16.rst

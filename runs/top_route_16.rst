@@ -1,11 +1,11 @@
-Top of the ninth RTL round, sixth layout: restored from checkpoints, judged one corner a session, two global-route trials
-=========================================================================================================================
+Top of the ninth RTL round, sixth layout: restored from checkpoints, judged one corner a session, three global-route trials
+===========================================================================================================================
 
 The build folder of the previous session was lost once more. This session began from the
-checkpoints of ``checkpoints/`` and took the sixth layout's global route up again. Neither
-of its two trials reached a database fit for detailed routing, so no detailed route ran;
+checkpoints of ``checkpoints/`` and took the sixth layout's global route up again. None of
+its three trials reached a database fit for detailed routing, so no detailed route ran;
 this record gives what they measured and the causes that the trials and the judgements
-between them found.
+between them found. The third is kept as the new checkpoint of the global route.
 
 Restore
 -------
@@ -142,7 +142,7 @@ before its checkpoint; the restored database lists its nets and cells in DEF ord
 the router may take differently, and this was not traced. The two thread counts gave the
 same first route and the same repair up to the hold step.
 
-What the trials showed:
+What the two trials showed:
 
 - The slew rounds on the placement estimate do not converge: about 660 nets ask for
   repair again in every round, and legalization still moved cells by up to 129.7 um in the
@@ -157,7 +157,8 @@ What the trials showed:
   buffer that repair gives it is legalized off the slice. ``top-groute-29``'s 233 gcells
   near slice 7's north-east corner have the same cause. The ports belong where the nets
   can leave them, in the channel between the rows or at the edges beside the north row;
-  that is a change to the top's floorplan, not made here. The rest lies where the gap
+  that is a change to the top's floorplan, not made here; the third trial below keeps the
+  nets from repair instead. The rest lies where the gap
   between slices 0 and 1 meets the channel (x 240 um, y 160 to 240 um), as before.
 - The setup that the global route loses is lost before the slew rounds: after the first
   repair, the hold repair, the port step and their legalization the database reads
@@ -168,6 +169,67 @@ What the trials showed:
   (SS) and -22.9 ps (FF) against -20.3 and -16.8 ps with 40 ps, on the placement
   estimate; setup is no better with it. Whether the routed wires then keep hold within
   what the ECO stage can mend was not measured.
+
+A third trial: the north scan nets kept from repair
+---------------------------------------------------
+
+``top-groute-32`` ran the stage as committed before these trials (a full route after each
+of its two slew rounds), with two changes that the trials above justify: the nets between
+the north row's scan ports and their input and output buffers (328, found from the
+slice's ``scan_in`` pins) are kept from repair, so that no buffer is put on them over a
+slice, and the hold margin is 20 ps. It ran in an OpenROAD session of its own,
+``BUILD_DIR=build/pass7c/top SLICE_DIR=build/pass7/slice openroad -threads 14
+flow/top/groute.tcl`` on cores 1 to 14, from 10:11 to 11:35 (1 h 24 min, against 2 h 04 min
+for ``top-groute-29``). A ``make`` of the same target from a build folder with restored
+databases went back to the slice's synthesis, since the restored slice has no stamps; it
+was stopped at once and the files that it had begun were removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Step
+     - ``top-groute-29``
+     - ``top-groute-32``
+   * - first route
+     - 243
+     - 315
+   * - repair on its wires
+     - 791 buffers
+     - 671 buffers on 539 nets (640 slew violations against 863)
+   * - hold repair
+     - 7,601 buffers (margin 40 ps)
+     - 1,031 buffers (margin 20 ps)
+   * - route after the port step
+     - 453
+     - 197 (M6 144)
+   * - first slew round, then its route
+     - 378 buffers, 531
+     - 267 buffers (legalization moved cells by up to 98.0 um), 259
+   * - second slew round, then its route
+     - 328 buffers, 689
+     - 228 buffers (95.3 um), 399 (M6 318, M2 40, M4 40)
+   * - one corner a session, placement estimate
+     - SS -216.0 ps (TNS -17.84 ns), hold -19.9 ps SS, -35.9 ps FF
+     - SS -215.5 ps (TNS -17.11 ns), hold -20.3 ps SS, -23.1 ps FF
+   * - the stage's own report, both corners
+     - -217.2 ps, hold -123.5 ps
+     - -204.5 ps (TNS -50.40 ns), hold -97.9 ps
+
+Slice 7's congestion is gone: the last route's report lists 194 gcells, 141 of them where
+the gap between slices 0 and 1 meets the channel (x 240 um, y 200 um), and 21 on
+``scan_in`` nets. Its legalized database (``7_groute_legal.odb``) read the same timing as
+``top-groute-31``'s (SS -184.1 ps, hold -21.4 and -22.9 ps), so keeping the scan nets from
+repair changed no timing. Setup is where ``top-groute-29`` left it: lane 6's relay loop
+(-215.5 ps), the descriptor queue's ``head_first`` into ``job_word`` (-186.7 ps) and
+``south_word`` into ``north_word`` (-183.7 ps), each through nets that repair buffers left
+long after legalization; the AXI write channel's inputs at -96.0 ps. Overflow still rises
+with each route after the first legalization (197, 259, 399). The database is no place to
+start a detailed route, but it is the best global route of the sixth layout, and it
+replaces ``top-groute-29`` as the checkpoint ``checkpoints/top-7_groute`` (written by
+``make BUILD=build/pass7c TOP_VIEWS=final CHECKPOINT_STAGE=7_groute checkpoint-top``,
+restored into an empty folder with its counts: 66,201 cells, 59,674 nets, 676,289 guides).
+The flow keeps both changes (``flow/top/groute.tcl``).
 
 .. image:: pictures/pucch_top_groute_31.png
 
@@ -183,10 +245,11 @@ Where the work stood at this record's commit
 --------------------------------------------
 
 The sixth layout stands at the checkpointed tree and global route (``top-cts-31``,
-``top-groute-29``). Its global route is not fit for detailed routing (setup -216.0 ps at
-SS one corner a session, overflow 689 with 233 gcells from slice 7's ``scan_in`` ports).
-The next layout needs, before anything else, the scan ports of the north slices moved off
-the slices at the die's edge (floorplan), and a repair after global routing whose buffers
-do not land over a slice. The port paths' windows (the AXI write channel's inputs,
+``top-groute-32``). Its global route is not fit for detailed routing (setup -215.5 ps at
+SS one corner a session, 399 of overflow, most of it where the gap between slices 0 and 1
+meets the channel). What stands between it and a detailed route is the setup that the
+first repair and its legalization lose (-108.0 ps on the tree, -184.1 ps after them), on
+nets that legalization leaves long between repair buffers, and the overflow that each
+slew round's legalization adds. The port paths' windows (the AXI write channel's inputs,
 ``desc_data``) need a shallower tree. The top's sign-off, with ``--record``, has not run on
 a ninth-round layout.

@@ -20,6 +20,29 @@ set_false_path -setup -to [get_ports scan_out*]
 set_propagated_clock [all_clocks]
 set_kit_parasitics
 
+# The north row's scan ports stand on the die's north edge above their slices, and their
+# nets cross the slice on M7 to the slice's pins and pads on its south edge (floorplan.tcl).
+# Repair gave such a net a buffer, which no row over the slice could hold: legalized east
+# of slice 7, the buffer of scan_in[300] stood at (806.7, 393.7 um), and the nets to it ran
+# over the slice on the horizontal layers that it closes, 233 congested gcells on
+# top-groute-29 and 1,354 on top-groute-31 (runs/top_route_16.rst). Those nets are kept
+# from repair; on M7 they are about 195 um long.
+set north_scan {}
+set chains 0
+foreach mterm [[[ord::get_db] findMaster pucch_slice] getMTerms] {
+    if {[string match {scan_in\[*} [$mterm getName]]} {
+        incr chains
+    }
+}
+for {set bit [expr {4 * $chains}]} {$bit < 8 * $chains} {incr bit} {
+    foreach kind {in out} {
+        set net [[[ord::get_db_block] findBTerm scan_${kind}\[$bit\]] getNet]
+        $net setDoNotTouch 1
+        lappend north_scan $net
+    }
+}
+puts "north scan port nets kept from repair: [llength $north_scan]"
+
 # Signals are on M2 to M7; M8 and M9 carry only the supplies.
 # The global router closes the routing range's top layer over a macro whose obstructions
 # reach the layer below it (its extendObstructions step), so with M7 on top the slices'
@@ -142,6 +165,12 @@ proc set_routing_layers {args} {
 # incremental updates are quick. On the global route's wires it had not finished its first
 # round after 35 minutes (1,264 endpoints, -101.0 ps), and the tree's placement figures
 # read hold 30 to 45 ps better than top-route-14's routed wires, hence the margin.
+# That margin was 40 ps; on top-cts-31's database 8,705 register paths stood under it at
+# FF with one corner a session, 261 of them under 0 ps, and top-groute-29's repair put in
+# 7,601 buffers. With 20 ps, 1,800 stand under it, top-groute-31 put in 1,031, and its
+# legalized database read hold -21.4 ps at SS and -22.9 ps at FF against -20.3 and -16.8 ps
+# with 40 ps, on the placement estimate (runs/top_route_16.rst).
+set hold_margin 20
 source [file join [file dirname [info script]] wires.tcl]
 source [file join [file dirname [info script]] port_hold.tcl]
 rename detailed_placement detailed_placement_default
@@ -151,7 +180,7 @@ rename detailed_placement detailed_placement_default
 # 193.6 um, and 511 port endpoints failed setup.
 proc detailed_placement {args} {
     estimate_parasitics -placement
-    repair_timing -hold -hold_margin 40
+    repair_timing -hold -hold_margin $::hold_margin
     detailed_placement_default -max_displacement {30 110} {*}$args
     set block [ord::get_db_block]
     set placed {}
@@ -161,7 +190,7 @@ proc detailed_placement {args} {
         }
     }
     estimate_parasitics -placement
-    pad_port_holds 40
+    pad_port_holds $::hold_margin
     foreach inst $placed {
         $inst setPlacementStatus LOCKED
     }
