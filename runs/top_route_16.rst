@@ -241,6 +241,25 @@ and the rest where the gap between slices 0 and 1 meets the channel. The script 
 congestion report as its fourth argument and stops when it reads no gcell from it (seen on
 a report without one).
 
+A probe: setup repair with one corner loaded
+--------------------------------------------
+
+The stage repairs no setup on the global route, since repair on the route's wires with
+both corners loaded had not finished its first pass in 50 minutes (top route 13). On
+``top-groute-32``'s database, in an OpenROAD session with only SS loaded, on the
+placement estimate, ``repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 20``
+(14 threads) took 127 s, and 136 s in a second session that gave the same figures: it
+repaired the worst fifth of 512 failing endpoints, removed 44 buffers, inserted 15 and
+resized 634 cells (492 of them to another Vt), and took setup from -215.5 ps (TNS
+-17.11 ns) to -45.2 ps (TNS -0.13 ns; -0.25 ns after a legalization that moved cells by up to
+84.9 um, 209.4 um in all). Hold then read -90.1 ps at SS and -80.6 ps at FF, against -20.3 and -23.1 ps: the
+worst are ``desc_data`` into the descriptor queue's ``entry_mask`` registers, whose hold
+pads the repair took out, and the AXI write channel's inputs (-21.9 ps). Setup and hold of
+the port registers cannot both be met in their present window (above); the register
+paths can. The repaired database was not routed; this points the next global route to a
+setup repair one corner a session ahead of its hold repair, with the port registers'
+window settled first.
+
 Where the work stood at this record's commit
 --------------------------------------------
 
@@ -250,6 +269,7 @@ SS one corner a session, 399 of overflow, most of it where the gap between slice
 meets the channel). What stands between it and a detailed route is the setup that the
 first repair and its legalization lose (-108.0 ps on the tree, -184.1 ps after them), on
 nets that legalization leaves long between repair buffers, and the overflow that each
-slew round's legalization adds. The port paths' windows (the AXI write channel's inputs,
+slew round's legalization adds. A setup repair with one corner loaded recovers most of the
+first (probe above) at the price of the port registers' hold. The port paths' windows (the AXI write channel's inputs,
 ``desc_data``) need a shallower tree. The top's sign-off, with ``--record``, has not run on
 a ninth-round layout.
