@@ -255,8 +255,8 @@ resized 634 cells (492 of them to another Vt), and took setup from -215.5 ps (TN
 84.9 um, 209.4 um in all). Hold then read -90.1 ps at SS and -80.6 ps at FF, against -20.3 and -23.1 ps: the
 worst are ``desc_data`` into the descriptor queue's ``entry_mask`` registers, whose hold
 pads the repair took out, and the AXI write channel's inputs (-21.9 ps). Setup and hold of
-the port registers cannot both be met in their present window (above); the register
-paths can. The repaired database was not routed; this points the next global route to a
+the port registers cannot both be met in their present window (above); how many register
+paths fell under hold was not counted. The repaired database was not routed; this points the next global route to a
 setup repair one corner a session ahead of its hold repair, with the port registers'
 window settled first.
 
